@@ -225,9 +225,9 @@ proc scan_enable_tree {loads fanout buffer_cell} {
         incr x $px
         incr y $py
       }
-      set name scan_en_tree_${level}_$group
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      # A buffer and its net are named apart, because the netlist declares both in one scope
+      set buffer [odb::dbInst_create $block $master scan_en_tree_${level}_$group]
+      set branch [odb::dbNet_create $block scan_en_branch_${level}_$group]
       foreach iterm $pins {
         $iterm disconnect
         $iterm connect $branch
@@ -243,7 +243,7 @@ proc scan_enable_tree {loads fanout buffer_cell} {
   }
   # Timing-driven placement rebuilds buffer trees by its own measure, and the enable is
   # a constant there; held untouched, the tree stays as built.
-  set_dont_touch [get_nets {scan_en scan_en_tree_*}]
+  set_dont_touch [get_nets {scan_en scan_en_branch_*}]
   set_dont_touch [get_cells scan_en_tree_*]
   puts "scan_en tree: $level levels, [llength $loads] loads on the port"
 }
