@@ -35,8 +35,99 @@ chip's, and the UPF file of the unit creates none. Every slice output is clamped
 AND gate (to 0) or an OR gate (to 1 for the slices' idle flags) on VDD, driven from the power
 sequencer's flops. The clamps are kit cells instantiated in the RTL, so the UPF's isolation
 strategies describe existing cells and must not make a tool insert more. The UPF gives two power
-states, ``SLICES_ON`` and ``SLICES_OFF``. M8 and M9 carry VDD_SW over the slices and VDD over the
-rest of the block, with VSS everywhere, fed from the chip's 50 um bump array.
+states, ``SLICES_ON`` and ``SLICES_OFF``.
+
+M8 and M9 carry VDD_SW over the slices and VDD over the rest of the block, with VSS everywhere.
+They are fed from the chip's bump array at a 50 um pitch, on 60 sites of the block: 10 columns
+from x = 30.528 um and 6 rows from y = 17.56 um, in the block's own coordinates. Each site
+carries one rail and lands on the block's M9 straps through a pad of 16 um, the size that the
+block's drop analysis assumes. The map below has north at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - 30.5
+     - 80.5
+     - 130.5
+     - 180.5
+     - 230.5
+     - 280.5
+     - 330.5
+     - 380.5
+     - 430.5
+     - 480.5
+   * - 267.6
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 217.6
+     - VSS
+     - VDD_SW
+     - VDD
+     - VDD_SW
+     - VSS
+     - VSS
+     - VDD_SW
+     - VDD
+     - VDD_SW
+     - VSS
+   * - 167.6
+     - VDD_SW
+     - VSS
+     - VSS
+     - VSS
+     - VDD_SW
+     - VDD_SW
+     - VSS
+     - VSS
+     - VSS
+     - VDD_SW
+   * - 117.6
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_SW
+     - VSS
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_SW
+     - VSS
+   * - 67.6
+     - VDD_SW
+     - VSS
+     - VSS
+     - VSS
+     - VDD_SW
+     - VDD_SW
+     - VSS
+     - VSS
+     - VSS
+     - VDD_SW
+   * - 17.6
+     - VSS
+     - VDD_SW
+     - VDD
+     - VDD_SW
+     - VSS
+     - VSS
+     - VDD_SW
+     - VDD
+     - VDD_SW
+     - VSS
+
+VDD takes 9 sites, VDD_SW 20 and VSS 31. The block's grid is designed to hold the static drop
+from these bumps to every cell within 2.4% of the supply on each rail at the workload's power,
+the specification's 3% at 1.25 times that power. The drop of the package and of the chip up to
+the bumps is the chip's budget.
 
 Power sequence and handshake
 ----------------------------
@@ -219,8 +310,9 @@ Hand-off views
      - the two domains, the clamps and the power states
      - in the repository
    * - IR maps
-     - static drop of VDD and of VDD_SW at the workload's power
-     - not yet produced
+     - static drop of VDD, VDD_SW and VSS at the workload's power
+     - not yet produced; a drop estimate of the grid alone, at a guessed power, is in the run
+       records
 
 The views are built from a clean checkout by the project's make targets once the layout flow
 reaches them. Figures that rest on the kit's SRAM models, which are abstract and have a typical

@@ -790,11 +790,10 @@ SLVT stays within 25% of the cells, and each placement gives the real share.
 Power grid and IR drop
 ----------------------
 
-The slices route signals up to M6 and the top up to M7. M8 and M9 carry power from a 50 um bump
-array, VDD_SW over the partitions and VDD elsewhere, with VSS everywhere. Each slice brings its
-supply pins out on M6 straps, which the top meets from M7. Inside each SRAM the supply rails run
-on M4, and M5 straps cross them. The bump map is designed for each rail, and the sign-off power
-sources are each bump's pad area on the M9 straps, not one point a bump.
+The slices route signals up to M6 and the top up to M7. M8 and M9 carry power from the chip's
+bump array, VDD_SW over the partitions and VDD elsewhere, with VSS everywhere. Each slice brings
+its supply pins out on its M6 straps, which the top meets from M7. Inside each SRAM the supply
+rails run on M4, and M5 straps cross them.
 
 Static IR drop must stay within 3% per rail at 1.25 times the sustained-gather power. Static drop
 scales with current, so at the workload's measured power the limit is 3 / 1.25 = 2.4%. A slice's
@@ -827,13 +826,188 @@ own grid, so the 2.4% is shared between the levels.
 
 The drops in millivolts are at the typical supply (0.70 V), the corner at which sign-off takes
 the workload's power. The first split gave the top 1.6%, which the design review record (DR-9)
-showed cannot be met with one source point a bump while VSS shares the bump sites. Pad-area
-sources, a bump map for each rail, M8 and M9 straps sized from the drop and the SRAMs spread along
-the band bring the top within 2.0%. The same review cites about 0.2% for a block's own drop on
-this kit, so the slice's 0.4% leaves it room. The SRAMs are counted at 3 mW for a 128x64 and 5 mW for a
-64x256, which are estimates. That gives 19 mW a slice and 24 mW in the top, 100 mW in all. The rest of the
-power comes from the workload run on the final netlist. Until that exists the grid is sized with
-a drop analysis of the grid alone on the first floorplan, with estimated power.
+showed cannot be met with one source point a bump while VSS shares the bump sites. The SRAMs are
+counted at 3 mW for a 128x64 and 5 mW for a 64x256, which are estimates. That gives 19 mW a slice
+and 24 mW in the top, 100 mW in all. The rest of the power comes from the workload run on the
+final netlist.
+
+Bump map
+~~~~~~~~
+
+The chip's bumps stand on a 50 um grid, and each site carries one rail. The block's array is
+centred on the die (511 x 285 um), which gives 10 columns from x = 30.5 um and 6 rows from
+y = 17.6 um. One row falls in the middle of the band and five over the slices, and no pad
+crosses the edge between the band, the slices and the strip. Two columns fall on the channels
+between slices 0 and 1 and between slices 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sites
+     - Count
+     - VDD
+     - VDD_SW
+     - VSS
+   * - band row
+     - 10
+     - 5
+     - 0
+     - 5
+   * - over each slice, 2 columns of 5
+     - 10
+     - 0
+     - 5
+     - 5
+   * - channel columns, 2 of 5
+     - 10
+     - 4
+     - 0
+     - 6
+   * - all
+     - 60
+     - 9
+     - 20
+     - 31
+
+Over a slice the sites alternate VDD_SW and VSS as a checkerboard. The column nearer the slice's
+middle takes three VDD_SW bumps and the other two, because the slice's supply pins have their
+centres on that middle line, where sign-off reads the drop of a hardened block. The band's row
+alternates VDD and VSS. Each channel column carries VDD at its two ends, next to the strip and to
+the channel's mouth, where band logic spills into the channel, and VSS between. VSS takes more
+sites than either supply, since it returns the current of all three.
+
+Each bump has a 16 um pad. The sign-off power sources are the M9 straps of the bump's net under
+its pad, as points 2 um apart along each strap, not one point a bump. M9 is thin (0.4 ohm a
+square), and the design review record (DR-9) cites 2.7% of drop with one point a bump against
+1.3% with pad-sized sources. The top's grid script writes the bump
+map and these points, and ``flow/gather_unit/power_sources.sh`` copies them into
+``signoff/gather_unit.power.toml``, which the top's sign-off configuration includes. With
+``--check`` it fails when the committed file no longer matches the floorplan. The slice needs no
+sources, since sign-off feeds it over its M6 supply pins.
+
+Straps
+~~~~~~
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M1, M2
+     - VDD and VSS rails on the rows
+     - 0.018
+     - 0.54
+     - band, strip, channels
+   * - M5
+     - VDD and VSS pairs
+     - 0.12
+     - 2.16, and 1.44 over each SRAM
+     - band, strip, channels
+   * - M6
+     - VDD and VSS pairs
+     - 0.288
+     - 4.32
+     - band, strip, channels
+   * - M7
+     - VSS and power pairs
+     - 0.544
+     - 10.8, 5.4 over the slices, one pair in the middle of each channel
+     - everywhere
+   * - M8
+     - VSS and power, alternating
+     - 1.44
+     - 2.5 (5 for each net)
+     - everywhere
+   * - M9
+     - VSS and power, alternating
+     - 1.44
+     - 2.5 (5 for each net), on the bump columns
+     - everywhere
+
+The power straps of M7, M8 and M9 carry VDD_SW over the slices and VDD over the band, the strip
+and the channels, with a 1.6 um gap at each edge. Half of the M8 power straps over the slices'
+height run unbroken from the first slice to the last, which joins the four slices' VDD_SW in
+metal. The other half change to VDD over the channels, so that the channel cells reach the
+channels' M9 straps, which carry VDD except under a VSS pad. The strip's M8 straps are all VDD,
+because its memory-port registers (5 mW, estimate) take their VDD along the strip from the
+channels, and their VSS from the first VSS strap over the slices. M8 and M9 are 1.44 um wide at
+a 2.5 um step, so that the step divides the bump pitch and every pad lies over the same straps,
+three of VSS centred on it and four of the power net beside them. The vias from M6 to M7 and
+from M8 to M9 go at cut pitches of 0.078 and 0.114 um, which keep the kit's via spacing.
+
+.. list-table:: Slice
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - VDD and VSS rails on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - VDD and VSS pairs
+     - 0.12
+     - 2.16, and 1.44 over each SRAM
+   * - M6
+     - VDD and VSS pairs, the slice's supply pins
+     - 0.288
+     - 4.32
+
+Nothing of the slice's grid goes above M6. The M5 pitch is set by the clock buffers and clock
+gates, whose current runs along the thin rails to the nearest M5 strap. At a 4.32 um pitch the
+hottest of them read 1.3 to 1.6 times the drop, in the slice and in the clusters of clock gates
+in the top's band alike.
+
+Drop
+~~~~
+
+The grid was sized with a drop analysis of the grid alone (``make drop-estimate``), on the
+placed top and the routed slice, at the typical corner with an activity of 0.2 on every net,
+the SRAMs at their estimated power and each slice at its own estimate. That power is a guess:
+84 mW a slice and 76 mW in the top, 412 mW in all. The analysis takes every instance at 1.25
+times its power, and the grid holds each level's share even there, which leaves the guess a
+margin of a quarter. The run record Power grid and drop estimate gives the maps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Level
+     - At 1.25 times (estimate)
+     - At the estimated power
+     - Share
+   * - VDD
+     - top
+     - 1.91%
+     - 1.53%
+     - 2.0%
+   * - VDD_SW
+     - top
+     - 1.73%
+     - 1.38%
+     - 2.0%
+   * - VSS
+     - top
+     - 1.87%
+     - 1.50%
+     - 2.0%
+   * - VDD
+     - slice
+     - 0.26%
+     - 0.21%
+     - 0.4%
+   * - VSS
+     - slice
+     - 0.31%
+     - 0.25%
+     - 0.4%
+
+Sign-off's own analysis, at the workload's power on the final netlists, has not run yet.
 
 Clock distribution
 ------------------

@@ -48,3 +48,7 @@ pad-sized points on the M9 straps, are written to
 
 After the grid change the top's placement moved (run 7): WNS -203.9 ps, TNS -27,371 ps,
 with the same failing paths as in run 5.
+
+These figures are of the first grid and of the first estimate, at the slow corner on VDD alone.
+The estimate now covers all three rails of the top and the slice's two at the typical corner,
+and the grid was reworked from its maps; the record Power grid and drop estimate has both.

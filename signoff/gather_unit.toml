@@ -1,5 +1,6 @@
 # Gather unit top level: the four slices are hardened blocks
-include = "signoff/gather_unit.limits.toml"
+# The bumps' sources for the drop analysis come from the grid script, in their own file
+include = ["signoff/gather_unit.limits.toml", "signoff/gather_unit.power.toml"]
 design = "designs/gather_unit.json"
 patience = 4
 

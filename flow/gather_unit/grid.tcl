@@ -19,11 +19,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
-# Upper mesh
+# Zones of the upper mesh
 # pdngen cannot change a strap's net part way, so the M7, M8 and M9 straps are drawn here
-# by zone and pdngen then joins them. Each strap is a pair, VSS first. VSS runs unbroken
-# over the whole core, so the ground is one net in metal. The power strap of a pair takes
-# VDD_SW over a slice and VDD elsewhere, parted by a gap at each slice edge.
+# by zone and pdngen then joins them. VSS runs unbroken over the whole core, so the
+# ground is one net in metal. A power strap carries VDD_SW over the slices and VDD over
+# the band, the strip and the channels, parted by a gap at each zone edge.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
@@ -32,10 +32,12 @@ set core_y1 [microns [$core yMax]]
 set zone_gap 1.6
 set slice_spans [lmap name $slices {
   set box [[$block findInst $name] getBBox]
-  list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] [microns [$box yMax]]
+  list [microns [$box xMin]] [microns [$box xMax]]
 }]
-set slice_y0 [lindex $slice_spans 0 2]
-set slice_y1 [lindex $slice_spans 0 3]
+set slice_y0 [microns [[[$block findInst [lindex $slices 0]] getBBox] yMin]]
+set slice_y1 [microns [[[$block findInst [lindex $slices 0]] getBBox] yMax]]
+set first_x [lindex $slice_spans 0 0]
+set last_x [lindex $slice_spans end 1]
 
 proc strap {net layer x0 y0 x1 y1} {
   set block [ord::get_db_block]
@@ -52,90 +54,188 @@ proc strap {net layer x0 y0 x1 y1} {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] STRIPE
 }
 
-# Vertical pairs: the power strap is split where it crosses a slice, and its piece under
-# the slice feeds the strip. On M7 the channels and margins get one pair each at their
-# middle in place of the regular pitch, so that every channel carries VDD from the band
-# to the strip (without it one channel's cells dropped 7% in a first estimate).
-proc vertical_pairs {layer width spacing pitch offset in_channels} {
-  global core_x0 core_y0 core_x1 core_y1 zone_gap slice_spans slice_y0 slice_y1
-  set gaps {}
-  set from $core_x0
+proc over_slice {x0 x1} {
+  global slice_spans
   foreach span $slice_spans {
-    lappend gaps [list $from [lindex $span 0]]
-    set from [lindex $span 1]
+    lassign $span sx0 sx1
+    if {$x0 >= $sx0 && $x1 <= $sx1} {
+      return 1
+    }
   }
-  lappend gaps [list $from $core_x1]
-  for {set x [expr {$core_x0 + $offset}]} {$x + 2 * $width + $spacing < $core_x1} {set x [expr {$x + $pitch}]} {
-    set pair_x1 [expr {$x + 2 * $width + $spacing}]
-    if {$in_channels} {
-      set in_gap 0
+  return 0
+}
+
+# M7 pairs
+# Pairs at a wide pitch, VSS first, to leave M7 to the top's signals. The power strap is
+# split at the slice edges. Over the slices, where the top routes nothing, a second pair
+# halves the pitch, which halves the run of current along the slices' M6 pins. The
+# channels and margins get one pair each at their middle in place of the regular pitch,
+# so that every channel carries VDD from the band to the strip.
+set m7_width 0.544
+set m7_pitch 10.8
+set gaps {}
+set from $core_x0
+foreach span $slice_spans {
+  lappend gaps [list $from [lindex $span 0]]
+  set from [lindex $span 1]
+}
+lappend gaps [list $from $core_x1]
+for {set x [expr {$core_x0 + 2.7}]} {$x + 3 * $m7_width < $core_x1} {set x [expr {$x + $m7_pitch}]} {
+  set power_x [expr {$x + 2 * $m7_width}]
+  set pair_x1 [expr {$power_x + $m7_width}]
+  set in_gap 0
+  foreach gap $gaps {
+    lassign $gap gx0 gx1
+    if {$pair_x1 > $gx0 - $zone_gap && $x < $gx1 + $zone_gap} {
+      set in_gap 1
+    }
+  }
+  if {$in_gap} continue
+  strap VSS M7 $x $core_y0 [expr {$x + $m7_width}] $core_y1
+  strap VDD M7 $power_x $core_y0 $pair_x1 [expr {$slice_y0 - $zone_gap}]
+  strap VDD_SW M7 $power_x $slice_y0 $pair_x1 $slice_y1
+  strap VDD M7 $power_x [expr {$slice_y1 + $zone_gap}] $pair_x1 $core_y1
+  set half_x [expr {$x + $m7_pitch / 2}]
+  if {[over_slice $half_x [expr {$half_x + 3 * $m7_width}]]} {
+    strap VSS M7 $half_x $slice_y0 [expr {$half_x + $m7_width}] $slice_y1
+    strap VDD_SW M7 [expr {$half_x + 2 * $m7_width}] $slice_y0 [expr {$half_x + 3 * $m7_width}] $slice_y1
+  }
+}
+foreach gap $gaps {
+  lassign $gap gx0 gx1
+  set x [expr {($gx0 + $gx1) / 2 - 1.5 * $m7_width}]
+  strap VSS M7 $x $core_y0 [expr {$x + $m7_width}] $core_y1
+  strap VDD M7 [expr {$x + 2 * $m7_width}] $core_y0 [expr {$x + 3 * $m7_width}] $core_y1
+}
+
+# Bumps
+# The chip's bump array has a 50 um pitch, and each site carries one rail. The array is
+# centred on the die, which puts one row in the middle of the band, five over the slices
+# and none across a zone edge. Over a slice the sites alternate VDD_SW and VSS as a
+# checkerboard, with three VDD_SW bumps in the column nearer the slice's middle, where the
+# slice's supply pins have their centres. The two columns that fall on channels carry VDD
+# at their ends, next to the strip and to the channels' mouths, and VSS between. The
+# band's row alternates VDD and VSS.
+set bump_pitch 50.0
+set pad 16.0
+set die [$block getDieArea]
+set columns [expr {int(floor(([microns [$die xMax]] - $pad) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(([microns [$die yMax]] - $pad) / $bump_pitch)) + 1}]
+set bump_x0 [expr {([microns [$die xMax]] - ($columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {([microns [$die yMax]] - ($rows - 1) * $bump_pitch) / 2}]
+set band_vss_columns {1 3 5 7 9}
+
+proc near_centre {x} {
+  global slice_spans bump_pitch
+  foreach span $slice_spans {
+    lassign $span sx0 sx1
+    if {$x > $sx0 && $x < $sx1} {
+      return [expr {abs($x - ($sx0 + $sx1) / 2) <= $bump_pitch / 2}]
+    }
+  }
+  return 0
+}
+
+set bump_sites {}
+for {set column 0} {$column < $columns} {incr column} {
+  set x [expr {$bump_x0 + $column * $bump_pitch}]
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$bump_y0 + $row * $bump_pitch}]
+    if {$y > $slice_y1} {
+      set net [expr {$column in $band_vss_columns ? "VSS" : "VDD"}]
+    } elseif {![over_slice [expr {$x - $pad / 2}] [expr {$x + $pad / 2}]]} {
+      set net [expr {$row == 0 || $y + $bump_pitch > $slice_y1 ? "VDD" : "VSS"}]
+    } else {
+      set net [expr {($row + [near_centre $x]) % 2 ? "VDD_SW" : "VSS"}]
+    }
+    lappend bump_sites [list $net $x $y]
+  }
+}
+
+# M8 and M9 straps
+# Both layers carry power alone, so their straps alternate VSS and power, 1.44 um wide at
+# a 2.5 um step, just over the kit's 1 um spacing for wide metal. The step divides the
+# bump pitch, so every pad lies over the same M9 straps: three of VSS centred on it and
+# four of the power net beside them.
+set strap_width 1.44
+set strap_step 2.5
+set strap_space [expr {$strap_step - $strap_width}]
+
+# M8 runs east to west. Over the slices' height every other power strap carries VDD_SW
+# from the first slice to the last, which joins the four slices' supply in metal. The
+# others carry VDD_SW over each slice and VDD over the channels and margins, so that the
+# channels' cells reach the M9 straps over them. The strip's straps are all VDD: its
+# memory-port registers take their VDD along it from the channels, and their VSS from
+# the first VSS strap over the slices, a few microns away.
+foreach {zone_y0 zone_y1 power} [list \
+    $core_y0 [expr {$slice_y0 - $zone_gap / 2}] VDD \
+    [expr {$slice_y0 + $zone_gap / 2}] [expr {$slice_y1 - $zone_gap / 2}] VDD_SW \
+    [expr {$slice_y1 + $zone_gap / 2}] $core_y1 VDD] {
+  set count [expr {int(($zone_y1 - $zone_y0 + $strap_space) / $strap_step)}]
+  set y [expr {($zone_y0 + $zone_y1 - $count * $strap_step + $strap_space) / 2}]
+  for {set i 0} {$i < $count} {incr i} {
+    if {$i % 2 == 0 && $zone_y0 > $core_y0} {
+      strap VSS M8 $core_x0 $y $core_x1 [expr {$y + $strap_width}]
+    } elseif {$power eq "VDD_SW" && $i % 4 == 1} {
+      strap VDD_SW M8 $first_x $y $last_x [expr {$y + $strap_width}]
+    } elseif {$power eq "VDD_SW"} {
       foreach gap $gaps {
         lassign $gap gx0 gx1
-        if {$pair_x1 > $gx0 - $zone_gap && $x < $gx1 + $zone_gap} {
-          set in_gap 1
-        }
+        set vdd_x0 [expr {$gx0 > $core_x0 ? $gx0 + $zone_gap / 2 : $core_x0}]
+        set vdd_x1 [expr {$gx1 < $core_x1 ? $gx1 - $zone_gap / 2 : $core_x1}]
+        strap VDD M8 $vdd_x0 $y $vdd_x1 [expr {$y + $strap_width}]
       }
-      if {$in_gap} continue
-    }
-    strap VSS $layer $x $core_y0 [expr {$x + $width}] $core_y1
-    set power_x [expr {$x + $width + $spacing}]
-    set over_slice 0
-    foreach span $slice_spans {
-      lassign $span sx0 sx1
-      if {$power_x > $sx0 && $power_x + $width < $sx1} {
-        set over_slice 1
+      foreach span $slice_spans {
+        lassign $span sx0 sx1
+        strap VDD_SW M8 [expr {$sx0 + $zone_gap / 2}] $y [expr {$sx1 - $zone_gap / 2}] [expr {$y + $strap_width}]
       }
-    }
-    if {$over_slice} {
-      strap VDD $layer $power_x $core_y0 [expr {$power_x + $width}] [expr {$slice_y0 - $zone_gap}]
-      strap VDD_SW $layer $power_x $slice_y0 [expr {$power_x + $width}] $slice_y1
-      strap VDD $layer $power_x [expr {$slice_y1 + $zone_gap}] [expr {$power_x + $width}] $core_y1
     } else {
-      strap VDD $layer $power_x $core_y0 [expr {$power_x + $width}] $core_y1
+      strap VDD M8 $core_x0 $y $core_x1 [expr {$y + $strap_width}]
     }
-  }
-  if {$in_channels} {
-    foreach gap $gaps {
-      lassign $gap gx0 gx1
-      set x [expr {($gx0 + $gx1 - 2 * $width - $spacing) / 2}]
-      strap VSS $layer $x $core_y0 [expr {$x + $width}] $core_y1
-      strap VDD $layer [expr {$x + $width + $spacing}] $core_y0 [expr {$x + 2 * $width + $spacing}] $core_y1
-    }
+    set y [expr {$y + $strap_step}]
   }
 }
 
-# Horizontal pairs: within the slices' height the power strap is VDD_SW from the first
-# slice to the last, which joins the four slices' supply in metal; the channel cells
-# take VDD from the M7 straps in the channels. The strip under the slices gets a VDD strap
-# of its own, fed by the bumps over it, since VDD from the band reaches it only down the
-# three channels (11% of drop in a first estimate).
-proc horizontal_pairs {layer width spacing pitch offset} {
-  global core_x0 core_y0 core_x1 core_y1 slice_spans slice_y0 slice_y1 zone_gap
-  set strip_y [expr {($core_y0 + $slice_y0 - $zone_gap - $width) / 2 - $width}]
-  strap VDD $layer $core_x0 $strip_y $core_x1 [expr {$strip_y + $width}]
-  set first_x [lindex $slice_spans 0 0]
-  set last_x [lindex $slice_spans end 1]
-  for {set y [expr {$core_y0 + $offset}]} {$y + 2 * $width + $spacing < $core_y1} {set y [expr {$y + $pitch}]} {
-    strap VSS $layer $core_x0 $y $core_x1 [expr {$y + $width}]
-    set power_y [expr {$y + $width + $spacing}]
-    if {$power_y > $slice_y0 && $power_y + $width < $slice_y1} {
-      strap VDD_SW $layer $first_x $power_y $last_x [expr {$power_y + $width}]
-    } elseif {$power_y > $slice_y1} {
-      strap VDD $layer $core_x0 $power_y $core_x1 [expr {$power_y + $width}]
+# M9 runs north to south. Its power straps carry VDD_SW over a slice, parted from VDD
+# above and below it, and VDD over the channels and margins. Over a channel or margin
+# every strap carries VDD unless it lies under a VSS pad, because the channels' VDD
+# comes down from the band and up from the strip, and their VSS from the slices' sides.
+proc under_pad {net x0 x1} {
+  global bump_sites pad
+  foreach site $bump_sites {
+    lassign $site site_net x
+    if {$site_net eq $net && $x1 > $x - $pad / 2 && $x0 < $x + $pad / 2} {
+      return 1
     }
   }
+  return 0
 }
 
-vertical_pairs M7 0.544 0.544 10.8 2.7 1
-horizontal_pairs M8 1.6 1.6 25.0 5.0
-vertical_pairs M9 1.6 1.6 25.0 5.0 0
+set first [expr {int(ceil(($core_x0 - $bump_x0 + $strap_width / 2) / $strap_step))}]
+for {set i $first} {$bump_x0 + $i * $strap_step + $strap_width / 2 <= $core_x1} {incr i} {
+  set x [expr {$bump_x0 + $i * $strap_step - $strap_width / 2}]
+  set x1 [expr {$x + $strap_width}]
+  set over [over_slice $x $x1]
+  if {$i % 2 == 0 && ($over || [under_pad VSS $x $x1])} {
+    strap VSS M9 $x $core_y0 $x1 $core_y1
+  } elseif {$over} {
+    strap VDD M9 $x $core_y0 $x1 [expr {$slice_y0 - $zone_gap}]
+    strap VDD_SW M9 $x $slice_y0 $x1 $slice_y1
+    strap VDD M9 $x [expr {$slice_y1 + $zone_gap}] $x1 $core_y1
+  } else {
+    strap VDD M9 $x $core_y0 $x1 $core_y1
+  }
+}
 
 # Rails and the lower straps of the band, strip and channels, then the joins
+# M5 and M6 straps stand at 2.16 and 4.32 um, because clusters of clock gates in the band
+# draw up to 7 W/mm2 and their current runs along the thin rails to the nearest M5 strap.
+# Over each SRAM a denser M5 meets all of its M4 supply rails.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -149,7 +249,9 @@ define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
@@ -158,58 +260,52 @@ pdngen
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Bumps
-# Sites on a 25 um checkerboard over the M9 pairs, so each rail's bumps stand 50 um apart
-# in rows and columns. VSS takes the even sites and sits on the VSS strap of its pair; the
-# others sit on the power strap, VDD_SW over a slice and VDD elsewhere, the strip under
-# the slices included. The sign-off sources are points
-# spread over each bump's 16 um pad along its strap.
-set bump_pitch 25.0
-set pad 16.0
+# Sign-off sources
+# A bump feeds every M9 strap of its net under its pad. The sources are points 2 um
+# apart along each such strap, written with the bump map for the sign-off configuration.
+set dbu [$block getDbUnitsPerMicron]
+set m9 [[[ord::get_db] getTech] findLayer M9]
 set sources {VDD {} VDD_SW {} VSS {}}
 file mkdir $build/reports
 set bumps [open $build/reports/bumps.csv w]
-puts $bumps "net,x,y"
-for {set column 0} {$core_x0 + 5.0 + $column * $bump_pitch + 4.8 < $core_x1} {incr column} {
-  set strap_x [expr {$core_x0 + 5.0 + $column * $bump_pitch}]
-  for {set row 0} {$core_y0 + 5.0 + $row * $bump_pitch < $core_y1} {incr row} {
-    set y [expr {$core_y0 + 5.0 + $row * $bump_pitch}]
-    set y0 $core_y0
-    set y1 $core_y1
-    if {($column + $row) % 2 == 0} {
-      set net VSS
-      set x [expr {$strap_x + 0.8}]
-    } else {
-      set net VDD
-      set x [expr {$strap_x + 4.0}]
-      foreach span $slice_spans {
-        lassign $span sx0 sx1
-        if {$x > $sx0 && $x < $sx1} {
-          if {$y < $slice_y0} {
-            set y1 [expr {$slice_y0 - $zone_gap}]
-          } elseif {$y < $slice_y1} {
-            set net VDD_SW
-            set y0 $slice_y0
-            set y1 $slice_y1
-          } else {
-            set y0 [expr {$slice_y1 + $zone_gap}]
-          }
-        }
-      }
-    }
-    puts $bumps [format "%s,%.3f,%.3f" $net $x $y]
-    for {set step -4} {$step <= 4} {incr step} {
-      set point_y [expr {$y + $step * $pad / 8.0}]
-      if {$point_y > $y0 && $point_y < $y1} {
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} $x $point_y]
+puts $bumps "net,x,y,straps"
+foreach site $bump_sites {
+  lassign $site net x y
+  set pad_x0 [expr {$x - $pad / 2}]
+  set pad_x1 [expr {$x + $pad / 2}]
+  set pad_y0 [expr {$y - $pad / 2}]
+  set pad_y1 [expr {$y + $pad / 2}]
+  set straps 0
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y0 [expr {max($pad_y0, [$box yMin] / double($dbu))}]
+      set y1 [expr {min($pad_y1, [$box yMax] / double($dbu))}]
+      if {$strap_x < $pad_x0 || $strap_x > $pad_x1 || $y1 <= $y0} continue
+      incr straps
+      for {set point_y [expr {ceil($y0)}]} {$point_y <= $y1} {set point_y [expr {$point_y + 2.0}]} {
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
       }
     }
   }
+  if {$straps == 0} {
+    error "grid: the $net bump at $x $y has no $net strap under its pad"
+  }
+  puts $bumps [format "%s,%.3f,%.3f,%d" $net $x $y $straps]
 }
 close $bumps
 set toml [open $build/reports/power_sources.toml w]
+puts $toml "# Sign-off power sources of the top: points on the M9 straps under each bump's pad."
+puts $toml "# Generated by flow/gather_unit/grid.tcl at the floorplan stage, from the bump map in"
+puts $toml "# build/gather_unit/reports/bumps.csv. Do not edit; flow/gather_unit/power_sources.sh"
+puts $toml "# copies it into the sign-off configuration."
 puts $toml "\[power\]"
 dict for {net points} $sources {
-  puts $toml "sources.$net = \[[join $points {, }]\]"
+  puts $toml "sources.$net = \["
+  foreach point $points {
+    puts $toml "  $point,"
+  }
+  puts $toml "\]"
 }
 close $toml
