@@ -45,7 +45,10 @@ from the model check record, and the layout results from the run records, at pla
        in its own cycle. A waiting request compares its entry with every commit and, if the entry
        closes, looks up again and allocates. The commit is never delayed.
      - The pipeline model passes. Passes in ``+test=races``, one to four groups at each offset
-       from 8 cycles before to 8 after the return (260 lines merged, 12 requested again)
+       from 6 cycles before to 10 after the return (248 lines merged, 24 requested again), and an
+       index that waits behind a full-set stall across its line's commit, with the line's own set
+       full and a partner line holding up its three counters, at each offset from 6 cycles before
+       to 6 after the last beat (all 52 requested again)
    * - DR-4
      - An index stalls in S3 on a full set while a second index of its line reads zero counters in
        S2 and keeps that result. When the first allocates, the second allocates again and the line
@@ -56,6 +59,8 @@ from the model check record, and the layout results from the run records, at pla
        second index sees the first one's way and insert, and merges.
      - Passes in ``+test=races`` (full set) and ``+test=protocol`` (same line behind a stall),
        one request per line, with the assertion that no two valid ways of a set hold one tag.
+       In ``+test=protocol`` every counter of every bank meets returns committing beside
+       allocations on the same counters, with no second request for an outstanding line.
        The pipeline model checks the plan's S2 compare, not the S3 decision
    * - DR-5
      - A group accepted just before the intake closes is still in the dispatch queues, or entering
@@ -81,9 +86,10 @@ from the model check record, and the layout results from the run records, at pla
      - Each memory port belongs to ``rst_n``, so the memory controller drops its outstanding
        requests. A response whose slot is not reserved is dropped and counted, and no counter is
        decremented at zero.
-     - Passes in ``+test=resets``, ``rst_n`` in each of the 49 cycles from accept to delivery,
-       then a stale response dropped and counted on every port. The filter's assertion against a
-       decrement at zero holds
+     - Passes in ``+test=resets``, ``rst_n`` in each of the 50 cycles from accept to delivery,
+       then a stale response dropped and counted on every port, and 32 rounds of 64 held lines a
+       slice on counter families, each family on both sides of an ``rst_n``, with every line
+       requested. The filter's assertion against a decrement at zero holds
    * - DR-8
      - The 12 um channels and the edge margins cut about 759 rows into pieces under 14 um, which
        get no taps, and the tap rule fails almost every row.

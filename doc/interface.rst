@@ -262,10 +262,14 @@ because a bank must be a power of two. Bank ``k``
 (0 to 2) is indexed by ``fold(rotl(L, 11k))``, where ``rotl`` rotates the 40-bit slice-local line
 left and ``fold`` XORs its consecutive ``H``-bit pieces from bit 0 up, the last piece padded with
 zeros. A new request adds 1 to its three counters and the return of its second beat takes 1 off.
-A line whose three counters are all nonzero is searched for in the miss table; any other line is
-a definite miss and allocates at once. Lines that share a counter with 15 outstanding lines
-stall, as the table above says. For example, with ``H`` = 9, the lines ``L`` and
-``L ^ (d | d << 9)`` for any 9-bit ``d`` share their bank-0 counter.
+A request and a return that meet on one counter in the same cycle leave it unchanged, so a
+counter always holds the number of the slice's open lines that share it, and the slice reset
+sets every counter to 0. A line whose three counters are all nonzero is searched for in
+the miss table; any other line is a definite miss and allocates at once. A line waits on the
+filter only while 15 open lines share one of its counters, as the table below says. For
+example, with ``H`` = 9, the lines ``L`` and ``L ^ (d | d << 9)`` for any 9-bit ``d`` share
+their bank-0 counter, and since neither ``d`` nor ``d << 9`` reaches the end of the rotation,
+their counters in the other two banks as well.
 
 The outcome of each race that can meet on one line or one resource is given below. In every case
 every index gets its element exactly once and the element groups stay in order.
@@ -280,7 +284,8 @@ every index gets its element exactly once and the element groups stay in order.
    * - Back-to-back groups on one line
      - one request while the line is outstanding
    * - An index for line L in the cycle L's last beat returns, or at any point while L's return is
-       being committed
+       being committed, also while other outstanding lines share L's counters or fill L's set, or
+       while the index waits behind a stalled index across the commit
      - the index either merges into L's request or makes a new request for L; the order is free,
        and both give the same element
    * - All ways of the set are taken

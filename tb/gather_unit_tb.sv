@@ -1341,8 +1341,8 @@ module gather_unit_tb;
     return line ^ line_t'(flip) ^ (line_t'(flip) << 9);
   endfunction
 
-  // Counter families: base b (0 to 511) sits in bits 8:0 above a fixed offset, so each bank's
-  // counter is a one-to-one function of b, and its members share all three counters of the base
+  // Counter families: base b (0 to 511) is XORed into bits 8:0 of a fixed offset, so each bank's
+  // counter is a one-to-one function of b, and the members share all three counters of the base
   line_t family_offset = 40'h200_0000;
 
   function automatic line_t family_line(int base, int member);
@@ -2477,8 +2477,11 @@ module gather_unit_tb;
           line = line_t'($urandom_range(32'h03FF_FFFF));
           line[4:0] = 5'(16 * (round % 2) + j / 2);
           first[s][j] = line_on_counter(line, bank, COUNTER_WINDOW[bank], counter);
-          line = first[s][j] ^ (line_t'($urandom_range(32'h03FF_FFFF)) & ~line_t'(31));
-          second[s][j] = line_on_counter(line, bank, COUNTER_WINDOW[bank], counter);
+          // A change that the counter's window undoes would give the first line again
+          do begin
+            line = first[s][j] ^ (line_t'($urandom_range(32'h03FF_FFFF)) & ~line_t'(31));
+            second[s][j] = line_on_counter(line, bank, COUNTER_WINDOW[bank], counter);
+          end while (second[s][j] == first[s][j]);
           check(filter_index(first[s][j], bank) == 16'(counter) && filter_index(second[s][j], bank) == 16'(counter)
                 && first[s][j] != second[s][j] && second[s][j][4:0] == first[s][j][4:0],
                 $sformatf("pair %h and %h is not on counter %0d of bank %0d in one set", first[s][j], second[s][j],
@@ -2528,10 +2531,13 @@ module gather_unit_tb;
 
   // Every counter of every filter bank with returns committing beside new lines on the same
   // counters. Each slice works through 128 counter families in turn, 16 lines each, opening a line
-  // every fourth cycle and visiting it again 10 cycles later. The memory answers after 6 to 15
-  // cycles, so returns commit at every phase of the allocations, while two to four lines of the
-  // family are outstanding. Empty groups keep the release path below its full rate, because a
-  // saturated release path locks the commits to one phase.
+  // every fourth cycle and visiting it again 10 and 15 cycles later, while it is outstanding. The
+  // memory answers after 10 to 19 cycles and interleaves the beats of its lines, so returns commit
+  // at every phase of the allocations. A counter that lost a count would read zero while lines on
+  // it are outstanding, and a later visit would request one of them again. One group in four is
+  // empty, to keep the release path below its full rate. A saturated release path, or beats sent
+  // in order as soon as the beat rate allows, lock the commits to one phase and they never meet
+  // an allocation.
   localparam int FAMILY_LINES = 16;
 
   task automatic protocol_filter_families();
@@ -2539,27 +2545,31 @@ module gather_unit_tb;
     int line_number;
     int visit;
     int slice;
+    logic [3:0] keep;
     logic [127:0] data;
     longint unsigned start;
 
     to_negedge();
     family_offset = line_t'(8'h80 | 8'($urandom_range(127))) << 18;
-    memory_latency = 6;
+    memory_latency = 10;
     latency_steps = 4;
     latency_spread = 6;
-    groups = 4 * 128 * FAMILY_LINES;
+    interleave = 1'b1;
+    groups = 4 * 128 * FAMILY_LINES + 32;
     for (int g = 0; g < groups; g++) begin
       visit = g % 4;
       line_number = g / 4 - visit;
-      if (line_number < 0) begin
-        line_number = g / 4;
+      keep = visit == 1 ? 4'h0 : 4'hF;
+      if (line_number < 0 || line_number >= 128 * FAMILY_LINES) begin
+        line_number = 0;
+        keep = 4'h0;
       end
       for (int k = 0; k < 4; k++) begin
         slice = (k + g) % 4;
         data[32*k +: 32] = index_to(slice, family_line(4 * (line_number / FAMILY_LINES) + slice, line_number % FAMILY_LINES),
                                     (5 * line_number + 3 * visit + slice) % 16);
       end
-      push_group(data, visit % 2 == 0 ? 4'hF : 4'h0);
+      push_group(data, keep);
     end
     start = cycle;
     wait_drained(groups + 2000);
