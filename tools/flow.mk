@@ -153,11 +153,15 @@ equiv: flow
 	@THREADS=$(THREADS) tools/equiv.sh $(BUILD_SLICE) $(SLICE) clk "" "$(SLOW_LIBS) $(MACRO_LIBS)" "synth/synth.v route.odb" $(SLICE_RTL)
 	@THREADS=$(THREADS) tools/equiv.sh $(BUILD_TOP) $(TOP) "clk tck" $(SLICE) "$(SLOW_LIBS) $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_slow.lib" "synth/synth.v cts.odb" $(TOP_RTL)
 
-# Drop estimate of the top's VDD with guessed powers (not sign-off)
+# Drop estimate of every rail with guessed powers (not sign-off): the final slice first,
+# whose power the top's estimate takes for each slice, then the placed top
 
 drop-estimate: place-top
-	@$(call LAYOUT_ENV,$(TOP)) SDC=$(TOP_SDC) LIB_FILES="$(TOP_LAYOUT_LIBS)" \
-	$(LAYOUT) -threads $(THREADS) -exit flow/checks/drop_estimate.tcl 2>&1 | grep -A9 "IR report"
+	@$(call LAYOUT_ENV,$(SLICE)) SDC=$(SLICE_SDC) LIB_FILES="$(SLICE_LAYOUT_LIBS)" DATABASE=final \
+	$(LAYOUT) -threads $(THREADS) -exit flow/checks/drop_estimate.tcl > $(BUILD_SLICE)/reports/drop_estimate.log 2>&1 || { tail -20 $(BUILD_SLICE)/reports/drop_estimate.log; exit 1; }
+	@$(call LAYOUT_ENV,$(TOP)) SDC=$(TOP_SDC) LIB_FILES="$(TOP_LAYOUT_LIBS)" DATABASE=place \
+	$(LAYOUT) -threads $(THREADS) -exit flow/checks/drop_estimate.tcl > $(BUILD_TOP)/reports/drop_estimate.log 2>&1 || { tail -20 $(BUILD_TOP)/reports/drop_estimate.log; exit 1; }
+	@grep -B1 -A8 "worst pin of each part" $(BUILD_SLICE)/reports/drop_estimate.txt $(BUILD_TOP)/reports/drop_estimate.txt
 
 # Clock tree and routing of the slice, outside flow and ci until the slice routes clean.
 # Both stages time the slow and fast corners together in one laypnr session, so the
