@@ -46,6 +46,7 @@ signoff_step function_gather_unit signoff/gather_unit.toml -j "$threads" \
   --only lock,design,bench,coverage --out "$out/gather_unit.function"
 
 run_step flow make flow THREADS="$threads"
+run_step power_sources flow/gather_unit/power_sources.sh --check
 
 for level in gather_slice gather_unit; do
   signoff_step "early_$level" "signoff/$level.toml" -j "$threads" \
