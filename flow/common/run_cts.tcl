@@ -102,6 +102,25 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off the clock net"
 
+# Registers of the level's own clock branches
+# A level can name groups of registers (branch_registers, a pattern whose first match
+# names the branch) that hang on branches of its trunk instead of the register tree.
+set branch_clock_pins {}
+if {[info exists branch_registers]} {
+  foreach inst [$block getInsts] {
+    if {![regexp $branch_registers [$inst getName] -> branch]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] in $clock_nets} {
+        dict lappend branch_clock_pins $branch $iterm
+        $iterm disconnect
+      }
+    }
+  }
+  dict for {branch pins} $branch_clock_pins {
+    puts "clock tree: [llength $pins] register clock pins of branch $branch taken off the clock net"
+  }
+}
+
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root -max_skew $tree_max_skew
 
 # SRAM clock pins on their own leaves
@@ -173,6 +192,9 @@ detailed_placement
 # Hardened blocks on the level's trunk
 if {[llength $block_clock_pins]} {
   build_clock_trunk $block_clock_pins
+}
+if {[dict size $branch_clock_pins]} {
+  build_register_branches $branch_clock_pins
 }
 
 # Port budgets follow the tree

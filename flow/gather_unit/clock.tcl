@@ -28,6 +28,7 @@ set route_hold_margin 3
 # a buffer of a slice pin's arrival plus the slice's internal latency, taken midway
 # between the clock tree paths of its slow view.
 set hardened_blocks gather_slice
+set branch_registers {^u_memory_port([0-3])\.}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_delay_buffer BUFx4_ASAP7_75t_SL
 set trunk_corner slow
@@ -55,17 +56,32 @@ proc clock_arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
-# Mean arrival over every tenth top register, against the slices' effective arrival
-proc trunk_offset {slice_pins slice_latency corner} {
-  set registers {}
+# Every tenth clock pin of the top's register tree, without macros, clock gates and branch
+# registers. Clock gates sit early in the tree, and counted in they pulled the mean 26 ps
+# below the port budgets' reference.
+proc tree_register_pins {} {
+  global branch_registers
+  set pins {}
   set count 0
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string match ICG* [get_property [get_property $inst liberty_cell] name]]
+        || [regexp $branch_registers [get_full_name $inst]]} continue
     if {[incr count] % 10 == 0} {
-      lappend registers [clock_arrival $pin $corner]
+      lappend pins $pin
     }
   }
-  set top [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  return $pins
+}
+
+proc mean_arrival {pins corner} {
+  set arrivals [lmap pin $pins {clock_arrival $pin $corner}]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Mean arrival over the top's register tree, against the slices' effective arrival
+proc trunk_offset {slice_pins slice_latency corner} {
+  set top [mean_arrival [tree_register_pins] $corner]
   set slices [lmap iterm $slice_pins {
     expr {[clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner] + $slice_latency}
   }]
@@ -187,4 +203,139 @@ proc build_clock_trunk {slice_pins} {
   set other_offset [trunk_offset $slice_pins [block_latency gather_slice $other] $other]
   puts [format "clock trunk: %d delay buffers, top minus slices %.1f ps at the %s corner and %.1f ps at the %s corner" \
     $added $offset $trunk_corner $other_offset $other]
+}
+
+# Strip branches
+# The memory-port registers lie in the strip under each slice, 230 um south of the band.
+# On the register tree they were clocked about 120 ps after the band's registers, which
+# the memory inputs' hold could not absorb, so each strip gets a branch of the trunk of
+# its own. The branch leaves the trunk's root net beside the west or east trunk buffer,
+# which stand at the top of a channel, runs down that channel in steps of about a third
+# of the slice's height and turns to a tap in the strip, which drives leaves at the
+# centres of runs of registers taken in x order. Delay buffers at the head of each branch
+# then bring its registers' mean arrival close to the register tree's.
+# The branches are LVT. Most of the tree's registers sit behind RVT clock gates, and an
+# SLVT branch balanced at the slow corner came out 24 ps late at the fast one.
+set branch_buffer BUFx16f_ASAP7_75t_L
+set branch_leaf_buffer BUFx12_ASAP7_75t_L
+set branch_delay_buffer BUFx4_ASAP7_75t_R
+set branch_leaf_fanout 40
+set branch_step 80.0
+set branch_fast_limit 0.0
+set branch_slow_limit 25.0
+
+# A branch's mean arrival minus the tree's at two corners
+proc branch_offsets {sample tree_pins corner other} {
+  list [expr {[mean_arrival $sample $corner] - [mean_arrival $tree_pins $corner]}] \
+    [expr {[mean_arrival $sample $other] - [mean_arrival $tree_pins $other]}]
+}
+
+proc build_register_branches {branch_pins} {
+  global branch_buffer branch_leaf_buffer branch_delay_buffer branch_leaf_fanout branch_step branch_fast_limit branch_slow_limit core_margin
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set trunk_net [[[$block findInst trunk_root] findITerm Y] getNet]
+  set west_x [lindex [inst_center [$block findInst trunk_west]] 0]
+  set east_x [lindex [inst_center [$block findInst trunk_east]] 0]
+  set heads {}
+  dict for {branch pins} $branch_pins {
+    set slice [$block findInst u_slice$branch]
+    set box [$slice getBBox]
+    set strip_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set strip_y [expr {(round($core_margin * $dbu) + [$box yMin]) / 2}]
+    set top_y [expr {[$box yMax] + round(1.08 * $dbu)}]
+    set channel_x [expr {abs($strip_x - $west_x) < abs($strip_x - $east_x) ? $west_x : $east_x}]
+
+    # Down the channel
+    set steps [expr {max(1, round(($top_y - $strip_y) / ($branch_step * $dbu)))}]
+    set net $trunk_net
+    for {set step 0} {$step <= $steps} {incr step} {
+      set y [expr {$top_y - $step * ($top_y - $strip_y) / $steps}]
+      set buffer [clock_buffer $branch_buffer trunk_strip${branch}_$step $net "" $channel_x $y]
+      set net [[$buffer findITerm Y] getNet]
+      if {$step == 0} {
+        dict set heads $branch $buffer
+      }
+    }
+    # Leaves over runs of registers in x order, and the tap at their centre
+    set sorted [lsort -integer -index 0 [lmap iterm $pins {
+      lassign [iterm_center $iterm] x y
+      list $x $y $iterm
+    }]]
+    set leaves [expr {([llength $sorted] + $branch_leaf_fanout - 1) / $branch_leaf_fanout}]
+    set size [expr {([llength $sorted] + $leaves - 1) / $leaves}]
+    set runs {}
+    for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+      set run [lrange $sorted [expr {$leaf * $size}] [expr {($leaf + 1) * $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $run {lindex $item 0}]] / [llength $run]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $run {lindex $item 1}]] / [llength $run]}]
+      lappend runs [list $x $y $run]
+    }
+    set tap_x [expr {[tcl::mathop::+ {*}[lmap run $runs {lindex $run 0}]] / [llength $runs]}]
+    # The strip is a fence of its memory port's cells, so tap and leaves join its group
+    set group [$block findGroup mem${branch}_strip]
+    set tap [clock_buffer $branch_buffer trunk_strip${branch}_tap $net "" $tap_x $strip_y]
+    $group addInst $tap
+    set tap_net [[$tap findITerm Y] getNet]
+    set leaf 0
+    foreach run $runs {
+      lassign $run x y items
+      set buffer [clock_buffer $branch_leaf_buffer trunk_strip${branch}_leaf_[incr leaf] $tap_net "" $x $y]
+      $group addInst $buffer
+      set leaf_net [[$buffer findITerm Y] getNet]
+      foreach item $items {
+        [lindex $item 2] connect $leaf_net
+      }
+    }
+    puts [format "clock branch %s: %d registers, %d steps down the channel at x %.1f um, %d leaves" \
+      $branch [llength $pins] $steps [expr {$channel_x / double($dbu)}] $leaves]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Balance each branch against the register tree
+  # The memory inputs into the strip registers have a narrow window. Hold at the fast
+  # corner wants the strip clocked no later than the tree, setup at the slow corner
+  # leaves room for the hold buffers only if the strip is not early there. The branches
+  # are built short, and RVT delay buffers, whose delay grows most at the slow corner,
+  # go in at the head while the fast offset stays within branch_fast_limit and the slow
+  # one within branch_slow_limit.
+  set tree_pins [tree_register_pins]
+  dict for {branch pins} $branch_pins {
+    set sample {}
+    set count 0
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+      if {[regexp $::branch_registers [get_full_name [$pin instance]] -> owner] && $owner eq $branch
+          && [incr count] % 4 == 0} {
+        lappend sample $pin
+      }
+    }
+    set head [dict get $heads $branch]
+    set offsets [branch_offsets $sample $tree_pins slow fast]
+    set added 0
+    while {$added < 20} {
+      set input [[$head findITerm A] getNet]
+      set box [$head getBBox]
+      set delay [clock_buffer $branch_delay_buffer trunk_strip${branch}_delay_[incr added] $input "" [$box xMin] [$box yMin]]
+      [$head findITerm A] connect [[$delay findITerm Y] getNet]
+      detailed_placement
+      estimate_parasitics -placement
+      set previous $offsets
+      set offsets [branch_offsets $sample $tree_pins slow fast]
+      lassign $offsets slow_offset fast_offset
+      if {$fast_offset > $branch_fast_limit || $slow_offset > $branch_slow_limit} {
+        set output [[$delay findITerm Y] getNet]
+        [$head findITerm A] connect [[$delay findITerm A] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        incr added -1
+        detailed_placement
+        estimate_parasitics -placement
+        set offsets $previous
+        break
+      }
+    }
+    puts [format "clock branch %s: %d delay buffers, branch minus tree %.1f ps at the slow corner and %.1f ps at the fast corner" \
+      $branch $added {*}$offsets]
+  }
 }
