@@ -152,6 +152,27 @@ foreach name $slices {
   }
 }
 
+# Scan-out clamps over their pins
+# The slices' scan outputs run to the east edge, and the placer drew their clamps far that
+# way, which left the untouched net from a slice pin to drive 32 fF (308 ps of slew at the
+# pin). Each of these clamps is held in a small box over its pin, and the path east is
+# buffered after the clamp.
+set clamp_box_half_width 2.16
+set clamp_box_height 1.08
+foreach name $slices {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+    set clamp [lmap load [[$iterm getNet] getITerms] {expr {$load eq $iterm ? [continue] : [$load getInst]}}]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$box yMax]
+    set region [odb::dbRegion_create $block ${name}_scan_clamp_$bit]
+    odb::dbBox_create $region [expr {$x - round($clamp_box_half_width * $dbu)}] $y \
+      [expr {$x + round($clamp_box_half_width * $dbu)}] [expr {$y + round(($macro_halo + $clamp_box_height) * $dbu)}]
+    [odb::dbGroup_create $region ${name}_scan_clamp_$bit] addInst [lindex $clamp 0]
+  }
+}
+
 # Memory-port cells
 # Every port gets a buffer. Between each slice and the south edge, a strip holds its
 # memory port's buffers, its registers and the slice's request clamps, so that every
