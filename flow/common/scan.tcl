@@ -206,13 +206,15 @@ proc scan_stitch {chains} {
 # scan_en tree
 # The enable reaches every scan flop. Neighbours along a chain lie close together, so each
 # run of loads in chain order gets a buffer at its centre, and the buffers are grouped
-# again the same way until the port drives no more than the fanout.
-proc scan_enable_tree {loads fanout buffer_cell} {
+# again the same way until the port drives no more than the fanout. The upper levels'
+# buffers drive loads spread over a larger area, and at the size of the leaves' they
+# left 220 ps of slew in the slice.
+proc scan_enable_tree {loads fanout leaf_cell branch_cell} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_cell]
   set net [port_net scan_en]
   set level 0
   while {[llength $loads] > $fanout} {
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_cell : $branch_cell}]]
     set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     set next {}
