@@ -1,6 +1,7 @@
 # Gather slice, a hardened block tested where it stands by the top's testbench
 include = "signoff/gather_slice.limits.toml"
 design = "designs/gather_slice.json"
+patience = 3
 
 [files]
 synth = "build/gather_slice/synth/synth.v"
