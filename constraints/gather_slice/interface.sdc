@@ -24,10 +24,7 @@ set_input_delay {*}$clk_outside -min 0 [get_ports rel_ready]
 set_output_delay {*}$clk_outside -max 555 [get_ports {mem_req_valid mem_req_addr* mem_req_tag*}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {mem_req_valid mem_req_addr* mem_req_tag*}]
 set_input_delay {*}$clk_outside -max 505 [get_ports mem_req_ready]
-# The top times the ready from its own mean arrival straight into the slice. With 5% early
-# on the top's clock and 5% late on the slice's, it can reach the pin about 20 ps before
-# the slice's mean arrival at FF, so the slice holds it from -20 ps.
-set_input_delay {*}$clk_outside -min -20 [get_ports mem_req_ready]
+set_input_delay {*}$clk_outside -min 0 [get_ports mem_req_ready]
 set_input_delay {*}$clk_outside -max 400 [get_ports mem_rsp_*]
 set_input_delay {*}$clk_outside -min 0 [get_ports mem_rsp_*]
 
