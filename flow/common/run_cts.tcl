@@ -31,6 +31,121 @@ proc iterm_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Clock buffers and arrivals for the levels' own trunks and branches
+proc clock_buffer {master name input_net output_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$output_net eq ""} {
+    set output_net [odb::dbNet_create $block clknet_$name]
+    $output_net setSigType CLOCK
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Arrival midway between early and late at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock trunk: no clock arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Every tenth clock pin of the register tree, without macros, clock gates and branch
+# registers. Clock gates sit early in the tree, and counted in they pulled the mean 26 ps
+# below the port budgets' reference.
+proc tree_register_pins {} {
+  set pins {}
+  set count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string match ICG* [get_property [get_property $inst liberty_cell] name]]
+        || ([info exists ::branch_registers] && [regexp $::branch_registers [get_full_name $inst]])} continue
+    if {[incr count] % 10 == 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins corner} {
+  set arrivals [lmap pin $pins {clock_arrival $pin $corner}]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# A branch's mean arrival minus the tree's at two corners
+proc branch_offsets {sample tree_pins corner other} {
+  list [expr {[mean_arrival $sample $corner] - [mean_arrival $tree_pins $corner]}] \
+    [expr {[mean_arrival $sample $other] - [mean_arrival $tree_pins $other]}]
+}
+
+# Runs of registers in x order for a branch's leaves, each with its centre
+proc register_runs {pins fanout} {
+  set sorted [lsort -integer -index 0 [lmap iterm $pins {
+    lassign [iterm_center $iterm] x y
+    list $x $y $iterm
+  }]]
+  set leaves [expr {([llength $sorted] + $fanout - 1) / $fanout}]
+  set size [expr {([llength $sorted] + $leaves - 1) / $leaves}]
+  set runs {}
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set run [lrange $sorted [expr {$leaf * $size}] [expr {($leaf + 1) * $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $run {lindex $item 0}]] / [llength $run]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $run {lindex $item 1}]] / [llength $run]}]
+    lappend runs [list $x $y $run]
+  }
+  return $runs
+}
+
+# Delay buffers at a branch's head
+# They go in while the branch's offsets from the tree stay within the limits at the slow
+# and fast corners; the call returns the count and the offsets.
+proc balance_branch {branch head delay_cell slow_limit fast_limit} {
+  set tree_pins [tree_register_pins]
+  set sample {}
+  set count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[regexp $::branch_registers [get_full_name [$pin instance]] -> owner] && $owner eq $branch
+        && [incr count] % 4 == 0} {
+      lappend sample $pin
+    }
+  }
+  if {[llength $sample] == 0} {
+    set sample [lmap pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+      expr {[regexp $::branch_registers [get_full_name [$pin instance]] -> owner] && $owner eq $branch ? $pin : [continue]}
+    }]
+  }
+  set offsets [branch_offsets $sample $tree_pins slow fast]
+  set added 0
+  while {$added < 20} {
+    set input [[$head findITerm A] getNet]
+    set box [$head getBBox]
+    set delay [clock_buffer $delay_cell [$head getName]_delay_[incr added] $input "" [$box xMin] [$box yMin]]
+    [$head findITerm A] connect [[$delay findITerm Y] getNet]
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $offsets
+    set offsets [branch_offsets $sample $tree_pins slow fast]
+    lassign $offsets slow_offset fast_offset
+    if {$fast_offset > $fast_limit || $slow_offset > $slow_limit} {
+      set output [[$delay findITerm Y] getNet]
+      [$head findITerm A] connect [[$delay findITerm A] getNet]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      incr added -1
+      detailed_placement
+      estimate_parasitics -placement
+      set offsets $previous
+      break
+    }
+  }
+  list $added {*}$offsets
+}
+
 # Latency and skew of the tree and slack at each corner, into the stage's clock report
 # and summary
 proc report_tree {stage} {

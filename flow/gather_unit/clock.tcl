@@ -33,52 +33,6 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_delay_buffer BUFx4_ASAP7_75t_SL
 set trunk_corner slow
 
-proc clock_buffer {master name input_net output_net x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  if {$output_net eq ""} {
-    set output_net [odb::dbNet_create $block clknet_$name]
-    $output_net setSigType CLOCK
-  }
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output_net
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# Arrival midway between early and late at one corner
-proc clock_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "clock trunk: no clock arrival at $pin"
-  }
-  expr {($early + $late) / 2}
-}
-
-# Every tenth clock pin of the top's register tree, without macros, clock gates and branch
-# registers. Clock gates sit early in the tree, and counted in they pulled the mean 26 ps
-# below the port budgets' reference.
-proc tree_register_pins {} {
-  global branch_registers
-  set pins {}
-  set count 0
-  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    set inst [$pin instance]
-    if {[get_property $inst is_macro] || [string match ICG* [get_property [get_property $inst liberty_cell] name]]
-        || [regexp $branch_registers [get_full_name $inst]]} continue
-    if {[incr count] % 10 == 0} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins corner} {
-  set arrivals [lmap pin $pins {clock_arrival $pin $corner}]
-  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
-}
-
 # Mean arrival over the top's register tree, against the slices' effective arrival
 proc trunk_offset {slice_pins slice_latency corner} {
   set top [mean_arrival [tree_register_pins] $corner]
@@ -224,12 +178,6 @@ set branch_step 80.0
 set branch_fast_limit 0.0
 set branch_slow_limit 25.0
 
-# A branch's mean arrival minus the tree's at two corners
-proc branch_offsets {sample tree_pins corner other} {
-  list [expr {[mean_arrival $sample $corner] - [mean_arrival $tree_pins $corner]}] \
-    [expr {[mean_arrival $sample $other] - [mean_arrival $tree_pins $other]}]
-}
-
 proc build_register_branches {branch_pins} {
   global branch_buffer branch_leaf_buffer branch_delay_buffer branch_leaf_fanout branch_step branch_fast_limit branch_slow_limit core_margin
   set block [ord::get_db_block]
@@ -258,19 +206,8 @@ proc build_register_branches {branch_pins} {
       }
     }
     # Leaves over runs of registers in x order, and the tap at their centre
-    set sorted [lsort -integer -index 0 [lmap iterm $pins {
-      lassign [iterm_center $iterm] x y
-      list $x $y $iterm
-    }]]
-    set leaves [expr {([llength $sorted] + $branch_leaf_fanout - 1) / $branch_leaf_fanout}]
-    set size [expr {([llength $sorted] + $leaves - 1) / $leaves}]
-    set runs {}
-    for {set leaf 0} {$leaf < $leaves} {incr leaf} {
-      set run [lrange $sorted [expr {$leaf * $size}] [expr {($leaf + 1) * $size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap item $run {lindex $item 0}]] / [llength $run]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap item $run {lindex $item 1}]] / [llength $run]}]
-      lappend runs [list $x $y $run]
-    }
+    set runs [register_runs $pins $branch_leaf_fanout]
+    set leaves [llength $runs]
     set tap_x [expr {[tcl::mathop::+ {*}[lmap run $runs {lindex $run 0}]] / [llength $runs]}]
     # The strip is a fence of its memory port's cells, so tap and leaves join its group
     set group [$block findGroup mem${branch}_strip]
@@ -296,46 +233,10 @@ proc build_register_branches {branch_pins} {
   # Balance each branch against the register tree
   # The memory inputs into the strip registers have a narrow window. Hold at the fast
   # corner wants the strip clocked no later than the tree, setup at the slow corner
-  # leaves room for the hold buffers only if the strip is not early there. The branches
-  # are built short, and RVT delay buffers, whose delay grows most at the slow corner,
-  # go in at the head while the fast offset stays within branch_fast_limit and the slow
-  # one within branch_slow_limit.
-  set tree_pins [tree_register_pins]
+  # leaves room for the hold buffers only if the strip is not early there.
   dict for {branch pins} $branch_pins {
-    set sample {}
-    set count 0
-    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-      if {[regexp $::branch_registers [get_full_name [$pin instance]] -> owner] && $owner eq $branch
-          && [incr count] % 4 == 0} {
-        lappend sample $pin
-      }
-    }
-    set head [dict get $heads $branch]
-    set offsets [branch_offsets $sample $tree_pins slow fast]
-    set added 0
-    while {$added < 20} {
-      set input [[$head findITerm A] getNet]
-      set box [$head getBBox]
-      set delay [clock_buffer $branch_delay_buffer trunk_strip${branch}_delay_[incr added] $input "" [$box xMin] [$box yMin]]
-      [$head findITerm A] connect [[$delay findITerm Y] getNet]
-      detailed_placement
-      estimate_parasitics -placement
-      set previous $offsets
-      set offsets [branch_offsets $sample $tree_pins slow fast]
-      lassign $offsets slow_offset fast_offset
-      if {$fast_offset > $branch_fast_limit || $slow_offset > $branch_slow_limit} {
-        set output [[$delay findITerm Y] getNet]
-        [$head findITerm A] connect [[$delay findITerm A] getNet]
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $output
-        incr added -1
-        detailed_placement
-        estimate_parasitics -placement
-        set offsets $previous
-        break
-      }
-    }
+    set added [balance_branch $branch [dict get $heads $branch] $branch_delay_buffer $branch_slow_limit $branch_fast_limit]
     puts [format "clock branch %s: %d delay buffers, branch minus tree %.1f ps at the slow corner and %.1f ps at the fast corner" \
-      $branch $added {*}$offsets]
+      $branch {*}$added]
   }
 }
