@@ -138,6 +138,16 @@ module drain (
     sent_keep <= elem_keep;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) spare_push |-> (spare_count != 2'd2) || spare_pop);
+  // The checks wait for the first reset, because the state is unknown or random before it. Only
+  // the checks read the flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) spare_push |-> (spare_count != 2'd2) || spare_pop);
 
 endmodule

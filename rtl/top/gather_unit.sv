@@ -581,6 +581,16 @@ module gather_unit (
     .scan_out      (slice_chain_out[3])
   );
 
+  // The checks wait for the first reset, because the state is unknown or random before it. Only
+  // the checks read the flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Clamps on every slice output
   for (genvar slice = 0; slice < 4; slice++) begin : g_clamps
     slice_clamps u_clamps (
@@ -617,7 +627,7 @@ module gather_unit (
     // The clamp control may take two cycles to reach the memory-request pins (a multicycle path
     // in the constraints), because the slice's request valid is low in the cycle in which the
     // sequencer's flip-flop changes and in the cycle after. Scan test holds the clamps open.
-    request_low_around_clamp_change: assert property (@(posedge clk) disable iff (!rst_sync_n || test_mode)
+    request_low_around_clamp_change: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen || test_mode)
       $changed(u_power_seq.pass_q[slice]) || $changed($past(u_power_seq.pass_q[slice])) |-> !slice_mem_req_valid[slice]);
   end
 

@@ -120,6 +120,16 @@ module index_intake (
   assign ring_empty = groups_in_use == 9'd0;
   assign busy = out_valid || spare_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) group_freed |-> groups_in_use != 9'd0);
+  // The checks wait for the first reset, because the state is unknown or random before it. Only
+  // the checks read the flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) group_freed |-> groups_in_use != 9'd0);
 
 endmodule

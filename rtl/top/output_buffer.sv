@@ -111,6 +111,16 @@ module output_buffer (
     end
   end
 
+  // The checks wait for the first reset, because the state is unknown or random before it. Only
+  // the checks read the flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Fill map
   for (genvar slot = 0; slot < 1024; slot++) begin : g_slot
     localparam int BANK = slot % 4;
@@ -136,7 +146,7 @@ module output_buffer (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) written |-> !filled[slot]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) written |-> !filled[slot]);
   end
 
   for (genvar group = 0; group < 256; group++) begin : g_group
@@ -147,8 +157,8 @@ module output_buffer (
   assign head_complete = |(group_complete & read_select);
   assign next_complete = |(group_complete & {read_select[254:0], read_select[255]});
 
-  assert property (@(posedge clk) disable iff (!rst_n) started |-> filled[4*started_group +: 4] == 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) read_en |-> group_complete[read_group]);
-  assert property (@(posedge clk) disable iff (!rst_n) read_en |-> read_select == (256'd1 << read_group));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) started |-> filled[4*started_group +: 4] == 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_en |-> group_complete[read_group]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_en |-> read_select == (256'd1 << read_group));
 
 endmodule

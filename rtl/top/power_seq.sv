@@ -172,8 +172,19 @@ module power_seq (
   assign clamp_pass = pass_q | {4{test_mode}};
   assign clamp_set = ~clamp_pass;
 
-  assert property (@(posedge clk) disable iff (!rst_n) $rose(pwr_req_q) |-> $past(!ack));
-  assert property (@(posedge clk) disable iff (!rst_n) $fell(pwr_req_q) |-> $past(ack));
-  assert property (@(posedge clk) disable iff (!rst_n) intake_open |-> (&pass_q) && (&slice_rst_n));
+  // The checks wait for the first reset, because the state is unknown or random before it. Only
+  // the checks read the flag, so synthesis drops it. The edge checks also skip the first edge
+  // after a reset, whose previous value is the one from before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $past(rst_n) && $rose(pwr_req_q) |-> $past(!ack));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $past(rst_n) && $fell(pwr_req_q) |-> $past(ack));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) intake_open |-> (&pass_q) && (&slice_rst_n));
 
 endmodule

@@ -102,6 +102,16 @@ module release_collect #(
     end
   end
 
+  // The checks wait for the first reset, because the state is unknown or random before it. Only
+  // the checks read the flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One write per SRAM a cycle, round robin over the slices
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     for (genvar half = 0; half < 2; half++) begin : g_half
@@ -148,7 +158,7 @@ module release_collect #(
         write_data[bank][half] <= chosen[63:0];
       end
 
-      assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant[bank][half]));
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(grant[bank][half]));
     end
   end
 
@@ -156,7 +166,7 @@ module release_collect #(
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_check
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         (count[slice][bank] != '0) |-> (head_half[slice][bank] == head[slice][bank][64]));
     end
   end

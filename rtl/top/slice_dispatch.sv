@@ -52,6 +52,16 @@ module slice_dispatch #(
     end
   end
 
+  // The checks wait for the first reset, because the state is unknown or random before it. Only
+  // the checks read the flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     logic [3:0]                 current;
     logic [3:0]                 current_next;
@@ -194,7 +204,7 @@ module slice_dispatch #(
     assign slice_busy[slice] = from_queue || req_valid[slice];
 
     // With no current group, nothing of this slice may wait
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !from_queue |-> (order_count == '0) && (queue_count == '0));
   end
 
