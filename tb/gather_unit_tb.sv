@@ -237,6 +237,7 @@ module gather_unit_tb;
   bit checks_on = 1'b0;
   bit tap_reset_seen = 1'b0;
   bit random_inputs = 1'b0;
+  bit scan_shifted = 1'b0;
 
   task automatic track_reset();
     if (!rst_n) begin
@@ -495,7 +496,7 @@ module gather_unit_tb;
     end
 
     // Request side
-    if (checks_on) begin
+    if (checks_on && !scan_shifted) begin
       if (request_pending[p]) begin
         if (mem_req_valid[p] !== 1'b1) begin
           fail($sformatf("port %0d: request for line %h withdrawn before it was taken", p, request_held_addr[p]));
@@ -886,7 +887,7 @@ module gather_unit_tb;
   endtask
 
   task automatic element_stream();
-    if (checks_on) begin
+    if (checks_on && !scan_shifted) begin
       if (element_pending) begin
         if (elem_valid !== 1'b1) begin
           fail("elem_valid fell before the element group was taken");
@@ -3156,6 +3157,11 @@ module gather_unit_tb;
       @(negedge clk);
     end
     check(pwr_ack === 1'b1, "the power controller saw no pwr_req with test_mode 1");
+
+    // A netlist's slices shift their chains into the open clamps, so the functional checks and the
+    // design's own assertions wait for the reset after the procedure.
+    scan_shifted = 1'b1;
+    $assertoff(0, dut);
     scan_en = 1'b1;
     repeat (100) begin
       @(negedge clk);
@@ -3167,6 +3173,8 @@ module gather_unit_tb;
     check(state == STATE_OFF, $sformatf("power state %0d with test_mode 1 after a write of SLICES_ON 0", state));
     test_mode = 1'b0;
     reset_unit();
+    scan_shifted = 1'b0;
+    $asserton(0, dut);
     last_polled_state = -1;
     wait_powered_on();
     push_random_groups(40, 50);
