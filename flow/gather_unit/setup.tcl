@@ -9,7 +9,7 @@ set channel 11.664
 set west_margin 6.048
 set east_margin 12.096
 set strip_height 7.56
-set band_utilization 0.60
+set band_utilization 0.40
 set core_margin 1.08
 
 # Signals route on M2 to M7; M8 and M9 carry power only
