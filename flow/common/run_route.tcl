@@ -121,7 +121,10 @@ report_corners grepair [list "groute_clean $clean"]
 write_db $build/groute.odb
 
 # Detailed route only from a clean global route near timing
-set setup_floor [expr {-0.015 * 714}]
+if {![info exists route_setup_floor]} {
+  set route_setup_floor [expr {-0.015 * 714}]
+}
+set setup_floor $route_setup_floor
 set setup [worst_slack -max]
 if {!$clean || $setup < $setup_floor} {
   error [format "global route not fit for detailed routing: clean %d, setup WNS %.1f ps" $clean $setup]

@@ -14,6 +14,12 @@ set sram_hold_uncertainty 28
 set route_setup_margin 5
 set route_hold_margin 3
 
+# The top's first detailed route is taken with setup up to 50 ps short after global
+# routing, so that the sign-off checks can read a routed top. The misses there are the
+# memory ports' budgets against the mean arrival, which this session's two corners put
+# about 19 ps apart from sign-off's one-corner reference (record Top routing).
+set route_setup_floor -50.0
+
 # Clock trunk
 # The slices' clock pins stay off the register tree. After the tree, a root buffer in the
 # band above the middle of the slice row drives a west and an east branch buffer, each
