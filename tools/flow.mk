@@ -115,10 +115,10 @@ $(BUILD_TOP)/place.odb: $(BUILD_TOP)/place.sha256
 	@$(call LAYOUT_ENV,$(TOP)) SDC=$(TOP_SDC) LIB_FILES="$(TOP_LAYOUT_LIBS)" \
 	$(LAYOUT) -threads $(THREADS) -exit flow/common/run_place.tcl > $(BUILD_TOP)/place.log 2>&1 || { tail -30 $(BUILD_TOP)/place.log; exit 1; }
 
-# The slice to GDS, the top through its clock tree. The top's routing stops at its gate
-# before detailed routing (run records), so make final-top and gds-top stay out of CI.
+# The slice to GDS and the top through detailed routing; the top's final stage and GDS
+# (make gds-top) stay out of CI for its time.
 
-flow: cts-top gds-slice
+flow: route-top gds-slice
 
 # Pictures of the placed levels
 
@@ -147,11 +147,11 @@ floorplan-check: place-top
 	@$(call FLOORPLAN_CHECK,$(TOP),$(TOP_LEFS),$(BUILD_TOP)/place.def) 2>&1 | grep -E "^(PASS|FAIL|floorplan check|Error)"
 
 # Equivalence with the RTL of each level's synthesized netlist and of its last one in flow,
-# the routed slice and the placed top
+# the routed slice and the routed top
 
 equiv: flow
 	@THREADS=$(THREADS) tools/equiv.sh $(BUILD_SLICE) $(SLICE) clk "" "$(SLOW_LIBS) $(MACRO_LIBS)" "synth/synth.v route.odb" $(SLICE_RTL)
-	@THREADS=$(THREADS) tools/equiv.sh $(BUILD_TOP) $(TOP) "clk tck" $(SLICE) "$(SLOW_LIBS) $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_slow.lib" "synth/synth.v cts.odb" $(TOP_RTL)
+	@THREADS=$(THREADS) tools/equiv.sh $(BUILD_TOP) $(TOP) "clk tck" $(SLICE) "$(SLOW_LIBS) $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_slow.lib" "synth/synth.v route.odb" $(TOP_RTL)
 
 # Drop estimate of every rail with guessed powers (not sign-off): the final slice first,
 # whose power the top's estimate takes for each slice, then the placed top
