@@ -21,8 +21,9 @@ help:
 	@echo "make place-slice, place-top      floorplan, power grid, scan and placement of one level"
 	@echo "make views-slice                 the slice's LEF and timing views for the top"
 	@echo "make cts-slice, route-slice      the slice's clock tree and routing"
-	@echo "make cts-top                     the top's clock tree"
-	@echo "make flow                        the slice to GDS, the top through its clock tree"
+	@echo "make cts-top, route-top          the top's clock tree and routing"
+	@echo "make gds-slice, gds-top          each level's final database and GDS"
+	@echo "make flow                        the slice to GDS, the top through detailed routing"
 	@echo "make equiv                       each level's last netlist proved equal to the RTL"
 	@echo "make floorplan-check             the placed levels held to the floorplan and scan targets"
 	@echo "make picture                     pictures of the placed levels"
@@ -76,7 +77,7 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 slack-check: flow
-	scripts/slack_check.py $(BUILD) signoff/pending gather_slice:place,route gather_unit:place,cts
+	scripts/slack_check.py $(BUILD) signoff/pending gather_slice:place,route gather_unit:place,cts,route
 
 # Tool recipes
 include $(sort $(wildcard tools/*.mk))
