@@ -13,7 +13,7 @@ set_dont_use $::env(DONT_USE)
 
 global_placement -density $place_density
 set enables [scan_stitch $scan_chains]
-scan_enable_tree $enables 24 BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+scan_enable_tree $enables 24 8 BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 global_connect
 
 global_placement -timing_driven -density $place_density

@@ -207,15 +207,17 @@ proc scan_stitch {chains} {
 # The enable reaches every scan flop. Neighbours along a chain lie close together, so each
 # run of loads in chain order gets a buffer at its centre, and the buffers are grouped
 # again the same way until the port drives no more than the fanout. The upper levels'
-# buffers drive loads spread over a larger area, and at the size of the leaves' they
-# left 220 ps of slew in the slice.
-proc scan_enable_tree {loads fanout leaf_cell branch_cell} {
+# buffers drive loads spread over a larger area, so they are larger and drive fewer: at
+# the leaves' size and fanout they left 220 ps of slew in the slice, and at 24 BUFx12f
+# loads still 210 ps.
+proc scan_enable_tree {loads fanout branch_fanout leaf_cell branch_cell} {
   set block [ord::get_db_block]
   set net [port_net scan_en]
   set level 0
-  while {[llength $loads] > $fanout} {
+  while {[llength $loads] > [expr {$level == 0 ? $fanout : $branch_fanout}]} {
+    set limit [expr {$level == 0 ? $fanout : $branch_fanout}]
     set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_cell : $branch_cell}]]
-    set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     set next {}
     for {set group 0} {$group < $groups} {incr group} {
