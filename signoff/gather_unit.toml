@@ -103,6 +103,17 @@ lef = "build/gather_slice/views/gather_slice.lef"
 gds = "build/gather_slice/final.gds"
 lib = { slow = "build/gather_slice/views/gather_slice_slow.lib", typical = "build/gather_slice/views/gather_slice_typical.lib", fast = "build/gather_slice/views/gather_slice_fast.lib" }
 
+# Ports the register bus leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register bus never inserts wait states and never answers with an error (interface specification, section Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "the registers are 32 bits wide at word addresses, every access is taken as a 32-bit access, and NONSEQ and SEQ transfers are served alike"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
