@@ -26,3 +26,7 @@ set sram_hold_uncertainty 28
 # Repair on the global routes, before detailed routing
 set route_setup_margin 5
 set route_hold_margin 3
+
+# The slice's extracted setup has come out better than its repaired global route, so a
+# route 15 ps short at that point still goes to the detailed router
+set route_setup_floor -15.0
