@@ -1218,6 +1218,10 @@ module gather_unit_tb;
   endtask
 
   task automatic random_start(int cycles);
+    // A reset synchronizer that starts low arms the design's assertions at the first edge, while
+    // test_mode at random opens the slice clamps and the clock gates. The assertions wait for the
+    // reset that follows.
+    $assertoff(0, dut);
     to_negedge();
     random_inputs = 1'b1;
     repeat (cycles) begin
@@ -1295,6 +1299,7 @@ module gather_unit_tb;
   task automatic start_unit();
     random_start(20);
     reset_both();
+    $asserton(0, dut);
     wait_powered_on();
   endtask
 
@@ -3308,6 +3313,7 @@ module gather_unit_tb;
     watchdog_cycle = 20000;
     random_start(20);
     reset_both();
+    $asserton(0, dut);
 
     // Reset values, read in the first cycles after reset
     assert_rst_n();
