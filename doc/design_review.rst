@@ -170,7 +170,7 @@ from the model check record, and the layout results from the run records, at pla
 Changes found by layout
 -----------------------
 
-The first layout of the whole unit found one case that changed the plan. It has not been
+The layouts of the whole unit found three cases that changed the plan. They have not been
 through an independent review.
 
 .. list-table::
@@ -195,3 +195,19 @@ through an independent review.
        still open (the open items).
      - Layout: the run record Memory ports of the top. Bench: the stray-beat cases of
        ``+test=protocol`` and ``+test=races`` check the order at the pins
+   * - LR-2
+     - On the register tree, whose root is in the band, the response registers in the strips are
+       clocked about 120 ps after the band's registers at FF, and every memory input needs that
+       much hold delay, which setup at SS cannot give (-56.8 ps of hold, TNS -25,190 ps).
+     - high
+     - Each strip has its own LVT branch of the trunk down a channel, balanced at SS and FF
+       against the register tree's mean arrival.
+     - Layout: the run record Clock branches for the memory-port strips
+   * - LR-3
+     - Over the slices the top has only M7, which runs north to south, so every east-west wire
+       runs in the band, where the SRAMs close M1 to M4. With a 46.4 um band the top's global
+       route kept 6,924 tracks of overflow over slices 1 and 2.
+     - high
+     - The band is 55.1 um high (die 511.1 x 293.8 um), and the top's global route has no
+       overflow.
+     - Layout: the run record Top routing

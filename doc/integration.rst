@@ -39,7 +39,7 @@ states, ``SLICES_ON`` and ``SLICES_OFF``.
 
 M8 and M9 carry VDD_SW over the slices and VDD over the rest of the block, with VSS everywhere.
 They are fed from the chip's bump array at a 50 um pitch, on 60 sites of the block: 10 columns
-from x = 30.528 um and 6 rows from y = 17.56 um, in the block's own coordinates. Each site
+from x = 30.528 um and 6 rows from y = 21.88 um, in the block's own coordinates. Each site
 carries one rail and lands on the block's M9 straps through a pad of 16 um, the size that the
 block's drop analysis assumes. The map below has north at the top.
 
@@ -57,7 +57,7 @@ block's drop analysis assumes. The map below has north at the top.
      - 380.5
      - 430.5
      - 480.5
-   * - 267.6
+   * - 271.9
      - VDD
      - VSS
      - VDD
@@ -68,7 +68,7 @@ block's drop analysis assumes. The map below has north at the top.
      - VSS
      - VDD
      - VSS
-   * - 217.6
+   * - 221.9
      - VSS
      - VDD_SW
      - VDD
@@ -79,7 +79,7 @@ block's drop analysis assumes. The map below has north at the top.
      - VDD
      - VDD_SW
      - VSS
-   * - 167.6
+   * - 171.9
      - VDD_SW
      - VSS
      - VSS
@@ -90,7 +90,7 @@ block's drop analysis assumes. The map below has north at the top.
      - VSS
      - VSS
      - VDD_SW
-   * - 117.6
+   * - 121.9
      - VSS
      - VDD_SW
      - VSS
@@ -101,7 +101,7 @@ block's drop analysis assumes. The map below has north at the top.
      - VSS
      - VDD_SW
      - VSS
-   * - 67.6
+   * - 71.9
      - VDD_SW
      - VSS
      - VSS
@@ -112,7 +112,7 @@ block's drop analysis assumes. The map below has north at the top.
      - VSS
      - VSS
      - VDD_SW
-   * - 17.6
+   * - 21.9
      - VSS
      - VDD_SW
      - VDD

@@ -698,6 +698,12 @@ The top is sparse so that the band can carry the 16 request and release buses be
 slices, the dispatch and collect queues and the drain. The die size is fixed after the first
 synthesis and placement.
 
+As built, each slice is 114.5 x 229.0 um and the die is 511.1 x 293.8 um. The band is 55.1 um
+high, more than its cells need, because every east-west wire of the top runs through it. Over
+the slices the top has only M7, which runs north to south, and the SRAMs close M1 to M4 over
+33.6 um of the band. A band of 46.4 um left the first global route of the top with 6,924 tracks
+of overflow (record Top routing).
+
 .. list-table:: Pin sides
    :header-rows: 1
 
@@ -835,8 +841,8 @@ Bump map
 ~~~~~~~~
 
 The chip's bumps stand on a 50 um grid, and each site carries one rail. The block's array is
-centred on the die (511 x 285 um), which gives 10 columns from x = 30.5 um and 6 rows from
-y = 17.6 um. One row falls in the middle of the band and five over the slices, and no pad
+centred on the die (511 x 294 um), which gives 10 columns from x = 30.5 um and 6 rows from
+y = 21.9 um. One row falls in the middle of the band and five over the slices, and no pad
 crosses the edge between the band, the slices and the strip. Two columns fall on the channels
 between slices 0 and 1 and between slices 2 and 3.
 
@@ -1026,6 +1032,16 @@ count from the mean clock arrival at the port registers and whose request flops 
 slices. The slice's timing views are written without the clock port's driving cell, which would
 otherwise add about 25 ps to every arc. The SRAMs' clock pins join the register tree, not a
 separate macro tree. The first clock tree gives the insertion delays.
+
+The memory-port registers in the strip under each slice are 230 um south of the band, and on
+the register tree they were clocked about 120 ps after the band's registers, too late for the
+memory inputs' hold. Each strip therefore has a branch of the trunk of its own. It leaves the
+trunk's root net at the top of the channel between slices 0 and 1 (or 2 and 3), goes down the
+channel in three LVT buffers, and ends in a tap and seven leaves in the strip. Delay buffers at
+the branch's head place the strip's mean arrival within about 12 ps before the register tree's
+at both SS and FF. LVT is used because most of the tree's registers sit behind RVT clock gates,
+and an SLVT branch drifted 24 ps later at FF than at SS. The record Clock branches for the
+memory-port strips has the steps.
 
 ``tck`` has a small tree of its own at the east end. Scan shift runs on ``clk`` through the same
 trees at 5 ns.
