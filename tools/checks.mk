@@ -10,9 +10,10 @@ FLAT_CORNERS := slow fast
 FLAT_CONSTRAINTS ?= constraints/$(TOP)
 FLAT_TOP_NETLIST ?= $(BUILD_TOP)/final.v
 FLAT_SLICE_NETLIST ?= $(BUILD_SLICE)/final.v
-# % stands for the corner
-FLAT_TOP_SPEF ?= $(BUILD_TOP)/final_%.spef
-FLAT_SLICE_SPEF ?= $(BUILD_SLICE)/final_%.spef
+# The kit has one set of extraction rules, so each level's final SPEF serves both corners.
+# A % in these names stands for the corner.
+FLAT_TOP_SPEF ?= $(BUILD_TOP)/final.spef
+FLAT_SLICE_SPEF ?= $(BUILD_SLICE)/final.spef
 FLAT_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 FLAT_TOP_SUMMARIES ?= $(foreach stage,final route cts place,$(BUILD_TOP)/reports/$(stage)_summary.txt)
 
