@@ -3,7 +3,7 @@
 .PHONY: handoff handoff-views
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVEL_VIEWS := final.gds final.v final_slow.spef final_fast.spef
+HANDOFF_LEVEL_VIEWS := final.gds final.v final.spef
 HANDOFF_SLICE_VIEWS := $(SLICE).lef $(foreach corner,slow typical fast,$(SLICE)_$(corner).lib)
 
 # Both levels through their GDS and the slice's views, then the copies
