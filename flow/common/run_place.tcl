@@ -14,6 +14,11 @@ set_dont_use $::env(DONT_USE)
 global_placement -density $place_density
 set enables [scan_stitch $scan_chains]
 scan_enable_tree $enables 24 8 BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+if {[info exists repeated_ports]} {
+  foreach port $repeated_ports {
+    port_repeaters $port BUFx4_ASAP7_75t_R $repeater_step
+  }
+}
 global_connect
 
 global_placement -timing_driven -density $place_density

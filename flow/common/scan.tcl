@@ -251,3 +251,51 @@ proc scan_enable_tree {loads fanout branch_fanout leaf_cell branch_cell} {
   set_dont_touch [get_cells scan_en_tree_*]
   puts "scan_en tree: $level levels, [llength $loads] loads on the port"
 }
+
+# Repeaters on a test port
+# A test control that is a constant in the functional constraints gets no repair, and in
+# the slice test_mode runs from its pin on the north edge to clock gates near the south
+# edge (283 ps of slew at SS). A chain of buffers along the line from the pin to the
+# loads' centre keeps each hop to the step.
+proc port_repeaters {port cell step} {
+  set block [ord::get_db_block]
+  set net [port_net $port]
+  set loads [$net getITerms]
+  if {![llength $loads]} {
+    error "port_repeaters: $port drives nothing"
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [inst_xy [$iterm getInst]] px py
+    incr x $px
+    incr y $py
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  set box [[$block findBTerm $port] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set length [expr {hypot($x - $x0, $y - $y0) / double([$block getDbUnitsPerMicron])}]
+  set hops [expr {max(1, int(ceil($length / $step)))}]
+
+  set master [[ord::get_db] findMaster $cell]
+  set input $net
+  for {set hop 0} {$hop < $hops} {incr hop} {
+    set buffer [odb::dbInst_create $block $master ${port}_repeater_$hop]
+    set output [odb::dbNet_create $block ${port}_hop_$hop]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set fraction [expr {double($hop) / $hops}]
+    $buffer setLocation [expr {round($x0 + ($x - $x0) * $fraction)}] [expr {round($y0 + ($y - $y0) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  set_dont_touch [get_nets "$port ${port}_hop_*"]
+  set_dont_touch [get_cells ${port}_repeater_*]
+  puts [format "port repeaters: %s, %d buffers over %.1f um to %d loads" $port $hops $length [llength $loads]]
+}

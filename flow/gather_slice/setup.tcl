@@ -21,4 +21,6 @@ set pin_edge_keepout 4.32
 set tap_pitch 40.0
 set scan_clock clk
 set scan_chains 8
+set repeated_ports test_mode
+set repeater_step 60.0
 set place_density 0.68
