@@ -13,7 +13,7 @@ set_dont_use $::env(DONT_USE)
 
 global_placement -density $place_density
 set enables [scan_stitch $scan_chains]
-scan_enable_tree $enables 24 8 BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+scan_enable_tree $enables 24 8 BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 80.0
 if {[info exists repeated_ports]} {
   foreach port $repeated_ports {
     port_repeaters $port BUFx4_ASAP7_75t_R $repeater_step
@@ -23,7 +23,13 @@ global_connect
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
+
+# test_mode is a constant in every mode's constraints, so repair would leave the logic that
+# it feeds alone. At the top an INVx1 from it drove 290 um to a clamp enable's gate (1.6 ns
+# of slew at sign-off), so repair runs with the constant lifted.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # Long wires across the top's band come out of repair_design with slow chains of slew

@@ -203,25 +203,131 @@ proc scan_stitch {chains} {
   return $enables
 }
 
+# Groups of at most limit loads, by halving the set across its longer side
+proc spatial_groups {loads limit} {
+  set count [llength $loads]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  if {$groups <= 1} {
+    return [list $loads]
+  }
+  set points [lmap iterm $loads {list {*}[inst_xy [$iterm getInst]] $iterm}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set cut [expr {($count * ($groups / 2) + $groups - 1) / $groups}]
+  set sorted [lmap point $points {lindex $point 2}]
+  concat [spatial_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] [spatial_groups [lrange $sorted $cut end] $limit]
+}
+
+# Path of a branch from its driver to its load, as corner points. A branch that would cross
+# a hardened block runs along the channel between blocks (or the core's edge) that is
+# nearest, since the top has no room for cells over the slices.
+proc branch_path {x0 y0 x1 y1 obstacles channels} {
+  set crossed 0
+  foreach box $obstacles {
+    lassign $box bx0 by0 bx1 by1
+    if {min($x0, $x1) < $bx1 && max($x0, $x1) > $bx0 && min($y0, $y1) < $by1 && max($y0, $y1) > $by0} {
+      set crossed 1
+    }
+  }
+  if {!$crossed || ![llength $channels]} {
+    return [list $x0 $y0 $x1 $y1]
+  }
+  set best {}
+  foreach channel $channels {
+    set length [expr {abs($x0 - $channel) + abs($x1 - $channel)}]
+    if {$best eq "" || $length < $best} {
+      set best $length
+      set x $channel
+    }
+  }
+  list $x0 $y0 $x $y0 $x $y1 $x1 $y1
+}
+
+# Point at a distance along a path of corner points
+proc path_point {points distance} {
+  foreach {xa ya} [lrange $points 0 end-2] {xb yb} [lrange $points 2 end] {
+    if {$xb eq ""} break
+    set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$distance <= $length && $length > 0} {
+      set fraction [expr {double($distance) / $length}]
+      return [list [expr {round($xa + ($xb - $xa) * $fraction)}] [expr {round($ya + ($yb - $ya) * $fraction)}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  lrange $points end-1 end
+}
+
+# Repeaters on every branch of the tree longer than the hop, along its path from the driver
+proc enable_repeaters {nets hop cell obstacles channels} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set added 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [inst_xy [$driver getInst]] x0 y0
+    } else {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [inst_xy [$load getInst]] x1 y1
+      set points [branch_path $x0 $y0 $x1 $y1 $obstacles $channels]
+      set length 0
+      foreach {xa ya} [lrange $points 0 end-2] {xb yb} [lrange $points 2 end] {
+        if {$xb ne ""} {
+          incr length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+        }
+      }
+      set hops [expr {int(ceil($length / double($dbu) / $hop))}]
+      set input $net
+      for {set step 1} {$step < $hops} {incr step} {
+        set buffer [odb::dbInst_create $block $master scan_en_tree_hop_$added]
+        set output [odb::dbNet_create $block scan_en_branch_hop_$added]
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[path_point $points [expr {$length * $step / $hops}]]
+        $buffer setPlacementStatus PLACED
+        set input $output
+        incr added
+      }
+      if {$input ne $net} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+  }
+  return $added
+}
+
 # scan_en tree
-# The enable reaches every scan flop. Neighbours along a chain lie close together, so each
-# run of loads in chain order gets a buffer at its centre, and the buffers are grouped
-# again the same way until the port drives no more than the fanout. The upper levels'
+# The enable reaches every scan flop. Its loads are grouped by place, each group with a
+# buffer at its centre, and the buffers are grouped again until the port drives no more
+# than the fanout. Groups in chain order failed at the top, where a chain runs through the
+# band and a strip (24 far loads on one leaf took 1.7 ns of slew). The upper levels'
 # buffers drive loads spread over a larger area, so they are larger and drive fewer: at
 # the leaves' size and fanout they left 220 ps of slew in the slice, and at 24 BUFx12f
-# loads still 210 ps.
-proc scan_enable_tree {loads fanout branch_fanout leaf_cell branch_cell} {
+# loads still 210 ps. A hardened block's scan_en pin gets a leaf buffer of its own beside
+# the pin (left on the port's net, the slices' pins at the top took 2.85 ns of slew), and
+# every branch longer than the hop gets repeaters.
+proc scan_enable_tree {loads fanout branch_fanout leaf_cell branch_cell hop} {
   set block [ord::get_db_block]
   set net [port_net scan_en]
+  set blocks [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+  set tree_nets {}
   set level 0
   while {[llength $loads] > [expr {$level == 0 ? $fanout : $branch_fanout}]} {
     set limit [expr {$level == 0 ? $fanout : $branch_fanout}]
     set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_cell : $branch_cell}]]
-    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-    set size [expr {([llength $loads] + $groups - 1) / $groups}]
     set next {}
-    for {set group 0} {$group < $groups} {incr group} {
-      set pins [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set group 0
+    foreach pins [spatial_groups $loads $limit] {
       set x 0
       set y 0
       foreach iterm $pins {
@@ -241,15 +347,51 @@ proc scan_enable_tree {loads fanout branch_fanout leaf_cell branch_cell} {
       $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
       $buffer setPlacementStatus PLACED
       lappend next [$buffer findITerm A]
+      lappend tree_nets $branch
+      incr group
+    }
+    if {$level == 0} {
+      set index 0
+      foreach pin $blocks {
+        set box [$pin getBBox]
+        set buffer [odb::dbInst_create $block $master scan_en_tree_pin_$index]
+        set branch [odb::dbNet_create $block scan_en_branch_pin_$index]
+        $pin disconnect
+        $pin connect $branch
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend next [$buffer findITerm A]
+        incr index
+      }
     }
     set loads $next
     incr level
   }
+  # Hardened blocks and the channels beside them, for the repeaters' paths
+  set obstacles {}
+  foreach pin $blocks {
+    set box [[$pin getInst] getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set channels {}
+  if {[llength $obstacles]} {
+    set core [$block getCoreArea]
+    set edges [lsort -integer -index 0 $obstacles]
+    lappend channels [expr {([$core xMin] + [lindex $edges 0 0]) / 2}]
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+      lappend channels [expr {([lindex $left 2] + [lindex $right 0]) / 2}]
+    }
+    lappend channels [expr {([lindex $edges end 2] + [$core xMax]) / 2}]
+  }
+  set repeaters [enable_repeaters [concat [list $net] $tree_nets] $hop $branch_cell $obstacles $channels]
+
   # Timing-driven placement rebuilds buffer trees by its own measure, and the enable is
   # a constant there; held untouched, the tree stays as built.
   set_dont_touch [get_nets {scan_en scan_en_branch_*}]
   set_dont_touch [get_cells scan_en_tree_*]
-  puts "scan_en tree: $level levels, [llength $loads] loads on the port"
+  puts "scan_en tree: $level levels, [llength $loads] loads on the port, [llength $blocks] block pins, $repeaters repeaters"
 }
 
 # Repeaters on a test port

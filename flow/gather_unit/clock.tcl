@@ -179,7 +179,8 @@ proc build_clock_trunk {slice_pins} {
 set branch_buffer BUFx16f_ASAP7_75t_L
 set branch_leaf_buffer BUFx12_ASAP7_75t_L
 set branch_delay_buffer BUFx4_ASAP7_75t_R
-set branch_leaf_fanout 40
+# Leaves drive at most the fanout limit of 32 (at 40, seven leaves drove 38 each)
+set branch_leaf_fanout 32
 set branch_step 80.0
 set branch_fast_limit 0.0
 set branch_slow_limit 25.0
