@@ -22,8 +22,9 @@ help:
 	@echo "make views-slice                 the slice's LEF and timing views for the top"
 	@echo "make cts-slice, route-slice      the slice's clock tree and routing"
 	@echo "make cts-top, route-top          the top's clock tree and routing"
+	@echo "make eco-slice, eco-top          each level's timing ECO on its routed database"
 	@echo "make gds-slice, gds-top          each level's final database and GDS"
-	@echo "make flow                        the slice to GDS, the top through detailed routing"
+	@echo "make flow                        both levels to GDS"
 	@echo "make equiv                       each level's last netlist proved equal to the RTL"
 	@echo "make floorplan-check             the placed levels held to the floorplan and scan targets"
 	@echo "make picture                     pictures of the placed levels"
@@ -77,7 +78,7 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 slack-check: flow
-	scripts/slack_check.py $(BUILD) signoff/pending gather_slice:place,route gather_unit:place,cts,route
+	scripts/slack_check.py $(BUILD) signoff/pending gather_slice:place,eco gather_unit:place,cts,eco
 
 # Tool recipes
 include $(sort $(wildcard tools/*.mk))

@@ -11,7 +11,7 @@ foreach library $::env(FAST_LIB_FILES) {
 }
 source $flow_dir/common/report.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -27,6 +27,12 @@ set sram_hold_uncertainty 28
 set route_setup_margin 5
 set route_hold_margin 3
 
+# ECO repair on extracted wires
+# Only the nets that the ECO routes again move after its repair, so its margins are smaller
+# than the route's
+set eco_setup_margin 4
+set eco_hold_margin 2
+
 # The slice's extracted setup has come out better than its repaired global route, so a
 # route 15 ps short at that point still goes to the detailed router
 set route_setup_floor -15.0

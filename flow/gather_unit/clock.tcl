@@ -13,12 +13,14 @@ set hold_margin 5
 set sram_hold_uncertainty 28
 set route_setup_margin 5
 set route_hold_margin 3
+set eco_setup_margin 4
+set eco_hold_margin 2
 
-# The top's first detailed route is taken with setup up to 50 ps short after global
-# routing, so that the sign-off checks can read a routed top. The misses there are the
-# memory ports' budgets against the mean arrival, which this session's two corners put
-# about 19 ps apart from sign-off's one-corner reference (record Top routing).
-set route_setup_floor -50.0
+# The top goes to detailed routing with setup up to 75 ps short after global routing, and
+# the ECO stage repairs it on extracted wires. The misses there are the memory ports'
+# budgets and the BIST writes into the output-buffer SRAMs, whose global-route estimate
+# read -63.9 ps where earlier builds read -10 ps after routing.
+set route_setup_floor -75.0
 
 # Clock trunk
 # The slices' clock pins stay off the register tree. After the tree, a root buffer in the

@@ -1,0 +1,476 @@
+# ECO stage: timing repair on the routed database, then an incremental route
+
+# Rounds
+# Each session loads one corner, as sign-off does, because the port budgets count from the
+# register nearest the mean clock arrival of the session's corners. With both corners loaded
+# that register was 10 ps early against sign-off's at the fast corner on the routed top (2 ps
+# late in a fast-only session), and the routed slice read setup 6.5 ps below sign-off (3.4 ps
+# in a slow-only session).
+# The fast round tries the hold changes at each end short of hold and writes their slack.
+# The slow round repairs setup and hold, chooses those ends' changes with both corners'
+# figures, routes and writes the database. The check round times it at the fast corner and
+# writes the summary.
+set round $::env(ECO_ROUND)
+set corner [dict get {fast fast slow slow check fast} $round]
+set database [dict get {fast route slow route check eco} $round]
+
+define_corners $corner
+source [file join [file dirname [info script]] setup.tcl]
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $library
+}
+source $flow_dir/common/report.tcl
+source $flow_dir/$level/clock.tcl
+
+read_db $build/$database.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $kit/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+file mkdir $reports
+
+# Slack at the session's corner
+proc corner_lines {corner} {
+  set lines {}
+  lappend lines [format "setup_wns_${corner}_ps %.1f" [worst_slack -max -corner $corner]]
+  lappend lines [format "setup_tns_${corner}_ps %.1f" [total_negative_slack -max -corner $corner]]
+  lappend lines [format "hold_wns_${corner}_ps %.1f" [worst_slack -min -corner $corner]]
+  lappend lines [format "hold_tns_${corner}_ps %.1f" [total_negative_slack -min -corner $corner]]
+  with_output_to_variable latency {report_clock_latency -corner $corner -digits 1}
+  regexp {(\S+)\s+(\S+) latency\n\s*(\S+) skew} $latency -> earliest latest spread
+  lappend lines "clock_latency_${corner}_ps $earliest $latest" "clock_latency_spread_${corner}_ps $spread"
+  return $lines
+}
+
+proc append_summary {stage lines} {
+  global reports
+  set file [open $reports/${stage}_summary.txt a]
+  puts $file [join $lines \n]
+  close $file
+  puts [join $lines \n]
+}
+
+proc read_summary {stage} {
+  global reports
+  set channel [open $reports/${stage}_summary.txt]
+  set values {}
+  foreach line [split [string trim [read $channel]] \n] {
+    dict set values [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  return $values
+}
+
+# Markers in a report of the router's, one for each violation
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+
+# Summary of the final database
+# The fast corner's figures are this session's and the slow corner's come from the slow
+# round, which wrote the database. The level's slack is the worse of the two corners.
+if {$round eq "check"} {
+  report_stage eco
+  set slow [read_summary eco_slow]
+  set fast [corner_lines fast]
+  set worst [dict create setup_wns_ps [worst_slack -max] setup_tns_ps [total_negative_slack -max] \
+    hold_wns_ps [worst_slack -min]]
+  foreach {key slow_key} {setup_wns_ps setup_wns_slow_ps setup_tns_ps setup_tns_slow_ps hold_wns_ps hold_wns_slow_ps} {
+    dict set worst $key [expr {min([dict get $worst $key], [dict get $slow $slow_key])}]
+  }
+  set channel [open $reports/eco_summary.txt]
+  set lines {}
+  foreach line [split [string trim [read $channel]] \n] {
+    set key [lindex $line 0]
+    if {[dict exists $worst $key]} {
+      set line [format "%s %.1f" $key [dict get $worst $key]]
+    }
+    lappend lines $line
+  }
+  close $channel
+  lappend lines "router_violations [dict get $slow router_violations]"
+  foreach key {setup_wns setup_tns hold_wns hold_tns clock_latency clock_latency_spread} {
+    lappend lines "${key}_slow_ps [dict get $slow ${key}_slow_ps]"
+  }
+  lappend lines {*}$fast
+  set file [open $reports/eco_summary.txt w]
+  puts $file [join $lines \n]
+  close $file
+  puts [join $lines \n]
+  exit
+}
+
+set stage eco_$round
+report_stage ${stage}_before
+append_summary ${stage}_before [corner_lines $corner]
+
+# SRAM clock pins, for the hold margin into the SRAMs
+if {![info exists hardened_blocks]} {
+  set hardened_blocks {}
+}
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $hardened_blocks} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend sram_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+puts "eco: [llength $sram_pins] SRAM clock pins"
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_pins
+
+# Hold changes tried at one end
+# An end short of hold gets a buffer in front of its pin, or a new size of the buffer that
+# drives it if that drives the pin alone. Each is tried in place, timed and taken out again
+# by hand. The slack of an end with no path is taken as large.
+set hold_cells {}
+foreach size {x2 x3 x4} {
+  foreach vt {SL L R} {
+    lappend hold_cells BUF${size}_ASAP7_75t_$vt
+  }
+}
+
+proc end_slack {pin side} {
+  set path [lindex [find_timing_paths -path_delay $side -to $pin] 0]
+  expr {$path eq "" ? 1e6 : [get_property $path slack]}
+}
+
+proc end_driver {load} {
+  set net [$load getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return $inst
+}
+
+proc apply_change {kind cell pin load} {
+  global dbu
+  if {$kind eq "size"} {
+    set driver [end_driver $load]
+    $driver swapMaster [[ord::get_db] findMaster $cell]
+    return $driver
+  }
+  set box [$load getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name eco_hold -net_name eco_hold
+  return [[[$load getNet] getFirstOutput] getInst]
+}
+
+# A trial takes the router's wires off every net it touches, even one that is put back, so
+# those nets are routed again with the changed ones.
+set tried_nets {}
+proc hold_trials {pin} {
+  global block hold_cells tried_nets
+  set load [$block findITerm [get_full_name $pin]]
+  set net [$load getNet]
+  set driver [end_driver $load]
+  dict set tried_nets [$net getName] 1
+  if {$driver ne "NULL"} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set tried_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set trials [list [list none - [end_slack $pin min] [end_slack $pin max]]]
+  foreach kind {insert size} {
+    foreach cell $hold_cells {
+      if {$kind eq "size" && ($driver eq "NULL" || $cell eq [[$driver getMaster] getName])} continue
+      if {$kind eq "size"} {
+        set master [$driver getMaster]
+      }
+      set instance [apply_change $kind $cell $pin $load]
+      lappend trials [list $kind $cell [end_slack $pin min] [end_slack $pin max]]
+      if {$kind eq "size"} {
+        $instance swapMaster $master
+      } else {
+        set new_net [$load getNet]
+        $load disconnect
+        $load connect $net
+        odb::dbInst_destroy $instance
+        odb::dbNet_destroy $new_net
+      }
+    }
+  }
+  return $trials
+}
+
+# Hold changes at the fast corner
+# The ends are written with every change's hold slack, for the slow round to choose from.
+if {$round eq "fast"} {
+  set file [open $reports/eco_fast_hold_trials.txt w]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$block findITerm [get_full_name $pin]] eq "NULL"} continue
+    foreach trial [hold_trials $pin] {
+      puts $file [list [get_full_name $pin] {*}$trial]
+    }
+    incr count
+  }
+  close $file
+  puts "eco: $count ends short of hold at the fast corner, with their changes in $reports/eco_fast_hold_trials.txt"
+  exit
+}
+
+# Fast corner's hold of the changes
+set fast_trials {}
+set channel [open $reports/eco_fast_hold_trials.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} continue
+  lassign $line name kind cell hold
+  dict set fast_trials $name "$kind $cell" $hold
+}
+close $channel
+
+# Clock tree held
+# Repair may resize or bypass the cells of a clock net near a miss, which would undo the
+# balance of the trunk and the strip branches, so every clock net and its drivers are held
+# while it runs. Cells and nets held before, such as the scan-enable tree, stay held.
+set held_nets {}
+set held_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  if {![$net isDoNotTouch]} {
+    lappend held_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+      lappend held_cells [$iterm getInst]
+    }
+  }
+}
+
+# The fast round's ends held from repair as well, so that its figures still hold for them
+set end_objects {}
+foreach name [dict keys $fast_trials] {
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins $name]] 0]
+  if {$path eq ""} continue
+  foreach point [get_property $path points] {
+    set iterm [$block findITerm [get_full_name [get_property $point pin]]]
+    if {$iterm eq "NULL"} continue
+    foreach object [list [$iterm getInst] [$iterm getNet]] {
+      if {$object ne "NULL" && ![$object isDoNotTouch] && $object ni $end_objects} {
+        lappend end_objects $object
+      }
+    }
+  }
+}
+foreach object [concat $held_nets $held_cells $end_objects] {
+  $object setDoNotTouch 1
+}
+
+# Placement and connections before repair
+proc instance_records {} {
+  set records {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set records [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $records
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+set instances_before [instance_records]
+set nets_before [net_pins]
+
+# Repair
+global_route -start_incremental
+repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+foreach object $end_objects {
+  $object setDoNotTouch 0
+}
+
+# Hold ends that repair leaves, and those of the fast round
+# The memory-ready inputs into the slices have a window of a few ps between setup at the
+# slow corner and hold at both, and repair's own steps overshoot it. Each end short of hold
+# here or in the fast round takes the change that meets both margins with the most setup
+# slack left, hold taken at the worse corner. Where none does, it takes the change that
+# comes closest to both margins, and the end stays short. No change takes a met setup
+# below zero. A new buffer joins its driver's group, because the strips under the slices
+# are fences.
+set ends [dict keys $fast_trials]
+foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+  set name [get_full_name [get_property $path endpoint]]
+  if {[$block findITerm $name] ne "NULL" && $name ni $ends} {
+    lappend ends $name
+  }
+}
+foreach name $ends {
+  set pin [get_pins $name]
+  set load [$block findITerm $name]
+  set choice {}
+  foreach trial [hold_trials $pin] {
+    lassign $trial kind cell hold setup
+    if {[dict exists $fast_trials $name]} {
+      if {![dict exists $fast_trials $name "$kind $cell"]} continue
+      set hold [expr {min($hold, [dict get $fast_trials $name "$kind $cell"])}]
+    }
+    if {$kind eq "none"} {
+      set setup_floor [expr {min($setup, 0.0)}]
+      set start [list $hold $setup]
+    }
+    if {$setup < $setup_floor} continue
+    set score [expr {min($hold - $eco_hold_margin, $setup - $eco_setup_margin)}]
+    set candidate [list $kind $cell $hold $setup $score]
+    if {$choice eq ""} {
+      set choice $candidate
+      continue
+    }
+    lassign $choice - - - best_setup best_score
+    if {$score >= 0 ? ($best_score < 0 || $setup > $best_setup) : $score > $best_score} {
+      set choice $candidate
+    }
+  }
+  lassign $choice kind cell hold setup
+  puts [format "eco: %s, hold %.1f to %.1f ps at the worse corner, setup %.1f to %.1f ps, change %s %s" \
+    $name [lindex $start 0] $hold [lindex $start 1] $setup $kind $cell]
+  if {$kind eq "none"} continue
+  set driver [end_driver $load]
+  set instance [apply_change $kind $cell $pin $load]
+  if {$kind eq "insert" && $driver ne "NULL" && [$driver getGroup] ne "NULL"} {
+    [$driver getGroup] addInst $instance
+  }
+}
+unset_clock_uncertainty -hold $sram_pins
+
+# Only new, resized and moved cells are legalized, so that the rest keep their wires
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $instances_before $name]} continue
+  if {[dict get $instances_before $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach object [concat $held_nets $held_cells] {
+  $object setDoNotTouch 0
+}
+
+# Changed cells and the nets to route again
+set instances_after [instance_records]
+set changed {}
+dict for {name record} $instances_after {
+  if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $record} {
+    lappend changed $name
+  }
+}
+set removed [llength [lmap name [dict keys $instances_before] {
+  expr {[dict exists $instances_after $name] ? [continue] : $name}
+}]]
+set touched {}
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+set touched [dict merge $touched $tried_nets]
+set clock_changes [llength [lmap inst $held_cells {
+  expr {[$inst getName] in $changed ? $inst : [continue]}
+}]]
+puts [format "eco: %d cells new, resized or moved, %d removed, %d nets to route again, %d clock tree cells changed" \
+  [llength $changed] $removed [dict size $touched] $clock_changes]
+
+# Routing
+# The wires of every touched net go, so that the router takes it from its new guides.
+# A routed block can stop the router with DRT-1231 (a pin without an access point) on a net
+# next to a patch that was not touched; that net's wires go too and the route runs again.
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+set violations $reports/${stage}_drc.rpt
+if {[dict size $touched]} {
+  puts "eco: wires of [destroy_wires [dict keys $touched]] nets taken out"
+  global_route -end_incremental
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $violations -verbose 1} message]} break
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+      error "eco: detailed route failed: $message"
+    }
+    set stuck {}
+    foreach word [regexp -all -inline {[^\s,;'\"]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL"} {
+        lappend stuck [$net getName]
+      }
+    }
+    if {![llength $stuck]} {
+      error "eco: detailed route stopped with DRT-1231 and names no net: $message"
+    }
+    puts "eco: DRT-1231, wires of [destroy_wires $stuck] more nets taken out"
+  }
+  set drc [count_markers $violations]
+} else {
+  global_route -end_incremental
+  puts "eco: repair changed nothing, the database is written as read"
+  set drc [dict get [read_summary route] router_violations]
+}
+
+# Database
+# The database is written before extraction, because extraction drops the router's patches.
+write_db $build/eco.odb
+write_def $build/eco.def
+
+# Timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+report_stage $stage
+append_summary $stage [list "router_violations $drc" {*}[corner_lines $corner] \
+  "eco_cells_changed [llength $changed]" "eco_cells_removed $removed" "eco_nets_routed [dict size $touched]"]
