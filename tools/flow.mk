@@ -115,10 +115,9 @@ $(BUILD_TOP)/place.odb: $(BUILD_TOP)/place.sha256
 	@$(call LAYOUT_ENV,$(TOP)) SDC=$(TOP_SDC) LIB_FILES="$(TOP_LAYOUT_LIBS)" \
 	$(LAYOUT) -threads $(THREADS) -exit flow/common/run_place.tcl > $(BUILD_TOP)/place.log 2>&1 || { tail -30 $(BUILD_TOP)/place.log; exit 1; }
 
-# The slice to GDS and the top through detailed routing; the top's final stage and GDS
-# (make gds-top) stay out of CI for its time.
+# Both levels through their ECO stage to GDS
 
-flow: route-top gds-slice
+flow: gds-top
 
 # Pictures of the placed levels
 
@@ -150,8 +149,8 @@ floorplan-check: place-top
 # the routed slice and the routed top
 
 equiv: flow
-	@THREADS=$(THREADS) tools/equiv.sh $(BUILD_SLICE) $(SLICE) clk "" "$(SLOW_LIBS) $(MACRO_LIBS)" "synth/synth.v route.odb" $(SLICE_RTL)
-	@THREADS=$(THREADS) tools/equiv.sh $(BUILD_TOP) $(TOP) "clk tck" $(SLICE) "$(SLOW_LIBS) $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_slow.lib" "synth/synth.v route.odb" $(TOP_RTL)
+	@THREADS=$(THREADS) tools/equiv.sh $(BUILD_SLICE) $(SLICE) clk "" "$(SLOW_LIBS) $(MACRO_LIBS)" "synth/synth.v eco.odb" $(SLICE_RTL)
+	@THREADS=$(THREADS) tools/equiv.sh $(BUILD_TOP) $(TOP) "clk tck" $(SLICE) "$(SLOW_LIBS) $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_slow.lib" "synth/synth.v eco.odb" $(TOP_RTL)
 
 # Drop estimate of every rail with guessed powers (not sign-off): the final slice first,
 # whose power the top's estimate takes for each slice, then the placed top
@@ -249,20 +248,59 @@ $(BUILD_TOP)/route.odb: $(BUILD_TOP)/route.sha256
 	cat $(BUILD_TOP)/reports/route_run.txt; \
 	if [ $$status -ne 0 ]; then tail -30 $(BUILD_TOP)/route.log; exit 1; fi
 
+# ECO stage of each level on its routed database, in three laypnr sessions of one corner
+# each: the fast corner's hold ends, repair and an incremental route at the slow corner,
+# then the fast corner again for the summary
+
+.PHONY: eco-slice eco-top
+ECO_ROUNDS := fast slow check
+eco-slice: $(BUILD_SLICE)/eco.odb
+eco-top:
+	@$(MAKE) --no-print-directory route-top
+	@$(MAKE) --no-print-directory $(BUILD_TOP)/eco.odb
+
+$(BUILD_SLICE)/eco.sha256: $(BUILD_SLICE)/route.odb flow/common/run_eco.tcl flow/common/setup.tcl flow/common/report.tcl $(FLOW_SLICE) $(SLICE_SDC_FILES) FORCE
+	$(call stamp,$(DONT_USE))
+
+$(BUILD_SLICE)/eco.odb: $(BUILD_SLICE)/eco.sha256
+	@echo "$(LAYOUT): $@"
+	@mkdir -p $(BUILD_SLICE)/reports
+	@rm -f $(BUILD_SLICE)/eco.log $(BUILD_SLICE)/reports/eco_run.txt
+	@for round in $(ECO_ROUNDS); do \
+	  $(call LAYOUT_ENV,$(SLICE)) SDC=$(SLICE_SDC) $(SLICE_CORNER_LIBS) ECO_ROUND=$$round \
+	  /usr/bin/time -a -f "eco $$round wall %e s, peak %M kB" -o $(BUILD_SLICE)/reports/eco_run.txt \
+	  $(LAYOUT) -threads $(THREADS) -exit flow/common/run_eco.tcl >> $(BUILD_SLICE)/eco.log 2>&1 || { tail -30 $(BUILD_SLICE)/eco.log; exit 1; }; \
+	done
+	@cat $(BUILD_SLICE)/reports/eco_run.txt
+
+$(BUILD_TOP)/eco.sha256: $(BUILD_TOP)/route.odb flow/common/run_eco.tcl flow/common/setup.tcl flow/common/report.tcl $(FLOW_TOP) $(TOP_SDC_FILES) FORCE
+	$(call stamp,$(DONT_USE))
+
+$(BUILD_TOP)/eco.odb: $(BUILD_TOP)/eco.sha256
+	@echo "$(LAYOUT): $@"
+	@mkdir -p $(BUILD_TOP)/reports
+	@rm -f $(BUILD_TOP)/eco.log $(BUILD_TOP)/reports/eco_run.txt
+	@for round in $(ECO_ROUNDS); do \
+	  $(call LAYOUT_ENV,$(TOP)) SDC=$(TOP_SDC) $(TOP_CORNER_LIBS) ECO_ROUND=$$round \
+	  /usr/bin/time -a -f "eco $$round wall %e s, peak %M kB" -o $(BUILD_TOP)/reports/eco_run.txt \
+	  $(LAYOUT) -threads $(THREADS) -exit flow/common/run_eco.tcl >> $(BUILD_TOP)/eco.log 2>&1 || { tail -30 $(BUILD_TOP)/eco.log; exit 1; }; \
+	done
+	@cat $(BUILD_TOP)/reports/eco_run.txt
+
 # Final stage of each level: fill, the final database, DEF, netlist and parasitics, then the
 # GDS merged by klayout from the kit's cell layouts and, at the top, the slice's own GDS
 
 .PHONY: final-slice final-top gds-slice gds-top
 final-slice: $(BUILD_SLICE)/final.odb
 final-top:
-	@$(MAKE) --no-print-directory route-top
+	@$(MAKE) --no-print-directory eco-top
 	@$(MAKE) --no-print-directory $(BUILD_TOP)/final.odb
 gds-slice: $(BUILD_SLICE)/final.gds
 gds-top:
 	@$(MAKE) --no-print-directory final-top
 	@$(MAKE) --no-print-directory $(BUILD_TOP)/final.gds
 
-$(BUILD)/%/final.sha256: $(BUILD)/%/route.odb flow/common/run_final.tcl flow/common/setup.tcl flow/common/report.tcl FORCE
+$(BUILD)/%/final.sha256: $(BUILD)/%/eco.odb flow/common/run_final.tcl flow/common/setup.tcl flow/common/report.tcl FORCE
 	$(call stamp,$(DONT_USE))
 
 $(BUILD_SLICE)/final.odb: $(BUILD_SLICE)/final.sha256
