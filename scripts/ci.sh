@@ -56,6 +56,8 @@ done
 run_step floorplan make floorplan-check
 run_step slack make slack-check
 run_step equiv make equiv THREADS="$threads"
+run_step netlist make netlist-checks
+run_step slvt make slvt-check
 
 echo
 if ((failed)); then
