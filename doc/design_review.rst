@@ -170,7 +170,7 @@ from the model check record, and the layout results from the run records, at pla
 Changes found by layout
 -----------------------
 
-The layouts of the whole unit found three cases that changed the plan. They have not been
+The layouts of the whole unit found five cases that changed the plan. They have not been
 through an independent review.
 
 .. list-table::
@@ -211,3 +211,21 @@ through an independent review.
      - The band is 55.1 um high (die 511.1 x 293.8 um), and the top's global route has no
        overflow.
      - Layout: the run record Top routing
+   * - LR-4
+     - The test controls are constants in every mode's constraints, so the flow never repaired
+       their nets. Sign-off read 283 ps of slew on the slice's ``test_mode`` and up to 2.85 ns
+       on the top's ``scan_en``.
+     - medium
+     - The slice's ``test_mode`` has repeaters, and the ``scan_en`` tree is grouped by place
+       with repeaters on long branches. The slice passes. At the top 858 scan-enable pins in
+       the strips stay over the limit (the open items); shift runs at 5 ns and the enable is
+       constant in functional operation.
+     - Layout: the run record Scan enable, test_mode and the ECO stage
+   * - LR-5
+     - ``memN_req_ready`` needs about 30 ps of delay at FF for hold into the slice, where SS
+       setup leaves about 14 ps. LR-1 left it open; the ECO's trials of every buffer confirm
+       that no delay meets both.
+     - high
+     - None yet. It needs the slices' clock earlier against the top's registers at FF, or a
+       register for ready in the strip, which changes the request handshake. Open.
+     - Layout: the run record Scan enable, test_mode and the ECO stage

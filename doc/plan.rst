@@ -25,6 +25,10 @@ top stays on VDD and holds every slice output at its idle value while the slices
 What is seen at the ports and registers is given in the interface specification. This plan
 explains how the design meets it, and derives the sizes, budgets and floorplan.
 
+The RTL is frozen at commit 66e07d4, the RTL that the first full sign-off runs of both levels
+read (run 35). From there on, every change to the RTL names its reason from a report, a review
+or a failing test in its commit message.
+
 Levels, names and sizes
 -----------------------
 

@@ -221,3 +221,28 @@ Not run
 The final stage of either level, the top's routing and the top's sign-off report did not exist,
 so the figures rest on an estimate of the top's wires and are estimates. The top's own figures
 cover ``func`` only. Nothing was timed at the typical corner.
+
+Run 35 on the final netlists
+----------------------------
+
+The check ran again on run 35 (commit 1e5441c), with each level's ``final.v`` and its
+extracted ``final.spef``, by ``make flat-timing THREADS=4``. The top's own figures are those of
+its final stage, which times both corners in one session. Each session took 11 to 14 s and at
+most 1.96 GB.
+
+.. code-block:: text
+
+   mode        corner  setup_wns  setup_tns  hold_wns  hold_tns  crossing_setup  crossing_hold  own_setup  own_hold
+   func        slow        -15.1    -1225.1      -5.0     -81.8           -15.1           -3.6      -22.6       7.2
+   func        fast         83.7        0.0     -11.9   -1020.5            83.7          -11.9       79.1      -5.7
+   slices_off  slow         -5.6     -137.6      -5.6    -120.8            -5.2           -4.2          -         -
+   slices_off  fast         87.3        0.0     -11.9   -1026.1            89.1          -11.9          -         -
+   shift       slow        337.5        0.0      -5.0     -81.8          2473.1           -3.6          -         -
+   shift       fast        510.3        0.0     -11.9   -1020.5          2649.6          -11.9          -         -
+
+The check fails. The worst setup paths are the request outputs of slices 0 and 1 to their
+memory ports (``mem1_req_addr``), and the worst hold paths the memory ready inputs into the
+slices' request registers, both across a slice's boundary. Sign-off on the slices' views reads
+the ready inputs as the worst ends too (record Scan enable, test_mode and the ECO stage), and
+flat hold at FF reads 11.9 ps short against its 14.1 ps, so the views no longer hide hold as
+the earlier ones did. Nothing was timed at the typical corner.

@@ -9,55 +9,65 @@ spreads the indices over the slices and drains a 1,024-slot output buffer in ord
 is ASAP7 at 1.4 GHz (714 ps) at SS, 0.63 V, 100 C. The slices are hardened partitions on a
 switched supply (VDD_SW), clamped in the always-on top.
 
-![The top placed in run 24: four slices on the south edge, the memory-port strips under them, and the top's band with its eight output-buffer SRAMs across the north](runs/gather_unit_place.png)
+![The top placed in run 35: four slices on the south edge, the memory-port strips under them, and the top's band with its eight output-buffer SRAMs across the north](runs/gather_unit_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size and the
-testbench passes on the RTL. The slice is routed with no router violations, filled and
-streamed to GDS, and its timing views come from that final database. The top has its clock
-tree, but it is not routed: its global route stops at the gate before detailed routing, and
-the memory inputs miss hold at FF by 57 ps (signoff/pending). The sign-off command has not
-run in full at either level.
+The design is **not signed off**. Both levels reach GDS from a clean checkout, each with a
+timing ECO on its routed database, and the sign-off command has run in full at both levels on
+run 35 (commit 1e5441c). The slice passes every check but the RTL comparison, whose reader
+ran out of memory. The top fails its slack, electrical, IR drop and gate-level simulation
+checks, and its mutant check ran out of memory. The memory ready inputs into the slices miss
+setup at SS and hold at FF by about 15 ps, the scan-enable tree leaves 858 pins over the slew
+limit, VDD and VSS drop 2.5% and 2.3% against 2.0%, and the power test fails on the final
+netlist in the sign-off simulation though it passes in the project's own. The open items are in
+[signoff/pending](signoff/pending), the sign-off excerpts in
+[Slice sign-off](runs/slice_signoff.rst) and [Top sign-off](runs/top_signoff.rst).
+
+RTL freeze is declared at commit 66e07d4, the RTL that both full sign-off runs read. From there
+on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
+commit message.
 
 ## Targets and results
 
-Figures come from the runs named beside them. Run 24 is the flow on commit 9836a19 (the
-slice from synthesis to GDS, the top to its clock tree); its slice is run 23's.
+Figures come from the runs named beside them. Run 35 is the flow on commit 1e5441c, and the
+full sign-off runs read it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Index rate, sustained workload | at least 4.0 a cycle | 4.00 | sign-off bench check, `+test=workload`, on the RTL of commit 01dee4c |
+| Index rate, sustained workload | at least 4.0 a cycle | 4.00 | sign-off bench check at the slice, run 35 |
 | Element rate, sustained workload | at least 4.0 a cycle | 4.00 | the same run |
-| Index to line request, uncontended | at most 12 cycles | 7 | the same bench check, `+test=latency` |
-| Slice cells (WAYS = 4) | about 69,000 (estimate) | 74,307 after synthesis | run 23 |
-| Top cells | about 35,000 (estimate) | 41,194 after synthesis, with the four response registers | run 24 |
-| Setup and hold at 714 ps, slice | no negative slack at SS and FF | placed +26.8 / -9.4 ps (ideal clocks); routed and extracted -2.3 / +4.5 ps, 0 router violations | run 23 |
-| Setup and hold at 714 ps, top | no negative slack at SS and FF | placed +21.5 / -6.9 ps (ideal clocks); clock tree -6.2 / -56.8 ps (memory inputs into the strip's response registers) | run 24 |
-| Slice utilization | 62% | 62% at the floorplan, 114.5 x 229.0 um | run 23 |
-| SLVT share | at most 25% of cells | slice 7.8%, top 11.3%, unit 8.3% | flat timing record, on the routed slice and the top's tree of the day |
-| Static IR drop at 1.25 times power | 3% per rail (2.0% top, 0.4% slice) | not measured by sign-off; a grid-only estimate of the top's VDD read about 6% | `make drop-estimate` |
-| Coverage of the RTL by the bench | 90% of lines and branches | passes at both levels | sign-off coverage check, commit 01dee4c |
-| Mutants caught | 85% of 30, 70% of 20 in control | see the landing checks record; the top is not run, the check's proof step outgrew the machine's memory | sign-off mutant check at the slice |
-| Constraints, exceptions and taps before routing | every mode | pass at both levels in the landing checks | `signoff run --early` on each placed level |
-| Flat timing across the hierarchy | no negative slack | func SS +7.5 ps, FF hold -0.1 ps, on the routed slice and an earlier top tree | flat timing record |
-| Sign-off at both levels in every mode | SIGNOFF PASS | not run in full | |
-| Memory BIST of all 28 SRAMs through the test access port | passes on the netlist | passes on the RTL and on a netlist written from the top's tree of an earlier run; a later tree clocked two output-buffer SRAMs behind gates, fixed in the clock tree script | netlist checks record |
-| Every slice output through a clamp | on the final netlist | fails on the earlier trees (repair buffers and merged clamps); the clamp nets are now kept, not yet rechecked | netlist checks record |
+| Index to line request, uncontended | at most 12 cycles | 7 | the same run |
+| Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,633 after synthesis, 83,045 routed | run 35 |
+| Top cells | about 35,000 (estimate) | 41,350 after synthesis, 61,934 routed | run 35 |
+| Slice outline and utilization | 62% | 114.5 x 229.0 um; 62% at the floorplan, 64.9% routed | run 35 |
+| Die | | 511.1 x 293.8 um | run 35 |
+| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | worst setup +2.8 ps (func SS), worst hold +2.6 ps (func and shift FF); TNS 0 | slice sign-off, run 35 |
+| Setup and hold at 714 ps, top | no negative slack in any mode and corner | worst setup -14.7 ps (func SS, TNS -48.9 ps), worst hold -14.1 ps (func FF, TNS -1,489 ps), both at the memory ready inputs; the strips' response registers miss hold by up to 11.8 ps at SS and TT; shift meets setup | top sign-off, run 35 |
+| Flat timing across the hierarchy | no negative slack | func SS -15.1 / -5.0 ps, FF hold -11.9 ps (TNS -1,020 ps); the misses are the memory ready inputs and the response registers in the strips | `make flat-timing`, run 35 |
+| Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32% (VDD), 0.31% (VSS); top VDD 2.48%, VSS 2.26% (fails; SRAM powers are estimates, and VDD_SW carries no slice current in the top's analysis) | sign-off ir check, run 35 |
+| SLVT share | at most 25% of cells | slice 10.1%, top 12.4%, unit 10.5% | `make slvt-check`, run 35 |
+| Coverage of the RTL by the bench | 90% of lines and branches | passes at both levels | sign-off coverage check, run 35 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice passes with two survivors; the top's run was killed for lack of memory | sign-off mutant check |
+| Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps, pass | `make clamp-check`, run 35 |
+| Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,049 shift cycles, no error | `make scan-check`, run 35 |
+| No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 35 |
+| Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off | `make netlist-sim`, run 35 |
+| Sign-off at both levels in every mode | SIGNOFF PASS | slice FAIL (rtl: out of memory); top FAIL (slack, electrical, ir, gatesim; mutants out of memory) | full sign-off runs, run 35 |
 
-The run records are in [runs/](runs/README.rst), and the open items in
-[signoff/pending](signoff/pending).
+The run records are in [runs/](runs/README.rst).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. It runs the
 sign-off command's lock, design, bench and coverage checks at both levels and its mutant check
-at the slice, the flow at full size (the slice to GDS, the top through its clock tree), the
-early sign-off checks on each placed level, the floorplan and scan check, the check of slack
-and router violations against the open items, and the equivalence with the RTL of each
-synthesized netlist, the routed slice and the top after its clock tree. `make final-top`
-routes the top and is kept out of CI until it passes its gate. `make netlist-checks`,
-`make flat-timing`, `make slvt-check` and `make handoff` run the project's own checks and
-collect the hand-off views. Other targets are
-listed by `make help`. `make model` runs the protocol model checks and is kept out of CI.
+at the slice, the flow at full size (both levels through their timing ECO to GDS), the early
+sign-off checks on each placed level, the floorplan and scan check, the check of slack and
+router violations against the open items, the equivalence with the RTL of each synthesized
+netlist and each ECO database, the netlist checks (clamps, scan chains and shift, unknowns
+after reset, BIST and power sequence) and the SLVT check. `make signoff` builds every level
+from a clean build folder to GDS, runs the full sign-off command at each level, one at a time,
+and then the netlist, SLVT and flat timing checks; it is kept out of CI for its time (about 50
+minutes a level). `make handoff` collects the hand-off views. Other targets are listed by
+`make help`. `make model` runs the protocol model checks and is kept out of CI.
 
 The project needs the machine's sign-off command `signoff`, which judges every level, and four
 design tools for simulation, synthesis, layout and equivalence. Their names, versions and the
@@ -79,5 +89,5 @@ the constraints in `constraints/` use OpenROAD's commands.
 | `upf/` | the power intent |
 | `signoff/`, `designs/` | the sign-off configuration of each level and its open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
-| `mk/` | make rules of the project's own checks and the hand-off |
+| `mk/` | make rules of the project's own checks, the hand-off and the full sign-off |
 | `tools/` | everything that names the design tools |
