@@ -1,0 +1,114 @@
+Top sign-off
+============
+
+The sign-off command ran in full on the top of run 35 (commit 1e5441c), with
+``signoff run signoff/gather_unit.toml -j 3 --record``, beside the slice's own run for its
+first 35 minutes. The top reads the slices through their LEF, their timing views of each
+corner and their GDS.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  crossings    11 of 11 items passed, 173 s
+   PASS  rtl          6 of 6 items passed, 802 s
+   PASS  bench        14 of 14 items passed, 855 s
+   PASS  lvs          7 of 7 items passed, 1346 s
+   PASS  coverage     3 of 3 items passed, 2341 s
+   FAIL  electrical   19 of 28 items passed, 2471 s
+           fail slew/func/SS: 935 pins over; worst u_release_collect.g_slice[3].g_bank[2].u_queue.g_entry[2].stored[22]$_DFF_P_/SE 0.8881 ns (at most 0.2)
+   FAIL  slack        52 of 63 items passed, 2475 s
+           fail setup/func/SS: -0.014685 ns (at least 0), mem0_req_ready to u_slice0/mem_req_ready; 5 of 30440 endpoints miss, by 0.04886 ns in all
+           fail hold/func/SS: -0.011622 ns (at least 0), mem3_rsp_data[122] to u_memory_port3.slice_rsp_data[122]$_DFF_P_/D; 147 of 30437 endpoints miss, by 0.5276 ns in all
+           fail hold/func/FF: -0.014099 ns (at least 0), mem2_req_ready to u_slice2/mem_req_ready; 366 of 30437 endpoints miss, by 1.489 ns in all
+   FAIL  ir           1 of 3 items passed, 2968 s
+           fail drop/VDD: 2.4801 % (at most 2), 17.4 mV at u_output_buffer.g_bank[1].g_half[0].u_ram.u_ram (190.372, 258.864)
+           fail drop/VSS: 2.2556 % (at most 2), 15.8 mV at u_output_buffer.g_bank[2].g_half[1].u_ram.u_ram (334.228, 258.48)
+   FAIL  gatesim      19 of 20 items passed, 3198 s
+           fail final/test=power: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR cycle 10504 (7499.499 ns): idx_ready is 1 with pwr_req 1 and pwr_ack high for 4 cycles
+
+.. list-table:: Slack by mode and corner (ps), with TNS where negative
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - func
+     - SS
+     - -14.7 (TNS -48.9, ``mem0_req_ready``)
+     - -11.6 (TNS -527.6, ``mem3_rsp_data`` into the strip)
+   * - func
+     - TT
+     - +51.5
+     - -11.8 (TNS -1,738, ``mem1_rsp_data`` into the strip)
+   * - func
+     - FF
+     - +86.1
+     - -14.1 (TNS -1,489, ``mem2_req_ready``)
+   * - slices_off
+     - SS
+     - -14.5 (TNS -45.5)
+     - -9.3 (TNS -268.9)
+   * - slices_off
+     - TT
+     - +49.7
+     - -11.9 (TNS -1,787)
+   * - slices_off
+     - FF
+     - +87.1
+     - -12.2 (TNS -862.7)
+   * - shift
+     - SS
+     - +446.6
+     - -11.6 (TNS -527.6)
+   * - shift
+     - TT
+     - +529.4
+     - -11.8 (TNS -1,738)
+   * - shift
+     - FF
+     - +573.4
+     - -14.1 (TNS -1,489)
+
+The output budgets met at every corner, the worst being ``mem3_req_addr`` with +45.1 ps at SS.
+The causes of the slack and slew misses are in the record Scan enable, test_mode and the ECO
+stage. The hold misses of the response registers in the strips come at SS and TT as well as
+FF, while the flow's ECO, which times SS and FF, reads their hold as met. The check of slew
+counts constant nets, which the flow's repair does not.
+
+The drop fails on VDD and VSS at the output-buffer SRAMs in the band, whose power is an
+estimate (3 mW each). VDD_SW read 0.00%, because the top's analysis draws no current through
+the slices. The slice's own grid read 0.32% in its own run.
+
+The power test on the final netlist fails in every start: ``idx_ready`` rises while the
+power sequence holds the slices off. The same test on the same netlist passes in the project's
+own four-state netlist simulation (``make netlist-sim``, with the slices' netlists), the bench
+passes on the RTL, and the equivalence of the netlist with the RTL passes. The cause has not
+been found; the sign-off simulation runs the top's netlist with the slices as RTL in two
+states, which is one difference left to examine.
+
+The mutant check passed, 2 of 2, after 112 minutes. Its two steps that look for
+equivalent survivors on the whole flattened top were stopped by the kernel for lack of memory
+(36 GB of the machine's 47 GB, with other checks beside it), so its survivors were not tried for
+equivalence. It names survivors the bench should catch and does not, for example a stuck bit of
+a release queue's count in ``release_collect`` and the BIST-done clamp enable of slice 2 stuck
+open; no test was added for them yet.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 6716 s
+           note: survivors were not tried for equivalence: yosys exited with -9: Mapping memory \u_slice1.u_li
+   FAIL  clocks       22 of 24 items passed, 6728 s
+           fail port_skew/func/SS/clk: 0.04023 ns (at most 0.0357), u_memory_port1.slice_rsp_data[242]$_DFF_P_/CLK at 0.5102, mean 0.47; 74 of 2325 port registers over
+   PASS  exceptions   3 of 3 items passed, 6728 s
+   PASS  constrained  26 of 26 items passed, 6728 s
+   PASS  sdc          30 of 30 items passed, 6732 s
+
+The clocks check fails on port skew at SS: the response registers of memory port 1 are clocked
+up to 40.2 ps after the port registers' mean, against 5% of the period (35.7 ps). The strip's
+branch is balanced to within 25 ps of the register tree, which leaves too little for the spread
+inside the strip.
+
+The DRC check had not reported when this record was written, 119 minutes into the run: the
+deck had finished 212 of its windows of the die. The run's verdict and its figures in
+signoff.csv therefore stand only if it ends, and the DRC of the top is not judged here.

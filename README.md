@@ -14,8 +14,8 @@ switched supply (VDD_SW), clamped in the always-on top.
 The design is **not signed off**. Both levels reach GDS from a clean checkout, each with a
 timing ECO on its routed database, and the sign-off command has run in full at both levels on
 run 35 (commit 1e5441c). The slice passes every check but the RTL comparison, whose reader
-ran out of memory. The top fails its slack, electrical, IR drop and gate-level simulation
-checks, and its mutant check ran out of memory. The memory ready inputs into the slices miss
+ran out of memory. The top fails its slack, clocks, electrical, IR drop and gate-level
+simulation checks. The memory ready inputs into the slices miss
 setup at SS and hold at FF by about 15 ps, the scan-enable tree leaves 858 pins over the slew
 limit, VDD and VSS drop 2.5% and 2.3% against 2.0%, and the power test fails on the final
 netlist in the sign-off simulation though it passes in the project's own. The open items are in
@@ -46,12 +46,12 @@ full sign-off runs read it.
 | Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32% (VDD), 0.31% (VSS); top VDD 2.48%, VSS 2.26% (fails; SRAM powers are estimates, and VDD_SW carries no slice current in the top's analysis) | sign-off ir check, run 35 |
 | SLVT share | at most 25% of cells | slice 10.1%, top 12.4%, unit 10.5% | `make slvt-check`, run 35 |
 | Coverage of the RTL by the bench | 90% of lines and branches | passes at both levels | sign-off coverage check, run 35 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice passes with two survivors; the top's run was killed for lack of memory | sign-off mutant check |
+| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass, each with survivors the bench misses; at the top the search for equivalent survivors ran out of memory | sign-off mutant check |
 | Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps, pass | `make clamp-check`, run 35 |
 | Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,049 shift cycles, no error | `make scan-check`, run 35 |
 | No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 35 |
 | Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off | `make netlist-sim`, run 35 |
-| Sign-off at both levels in every mode | SIGNOFF PASS | slice FAIL (rtl: out of memory); top FAIL (slack, electrical, ir, gatesim; mutants out of memory) | full sign-off runs, run 35 |
+| Sign-off at both levels in every mode | SIGNOFF PASS | slice FAIL (rtl: out of memory); top FAIL (slack, clocks, electrical, ir, gatesim) | full sign-off runs, run 35 |
 
 The run records are in [runs/](runs/README.rst).
 
