@@ -109,6 +109,16 @@ up to 40.2 ps after the port registers' mean, against 5% of the period (35.7 ps)
 branch is balanced to within 25 ps of the register tree, which leaves too little for the spread
 inside the strip.
 
-The DRC check had not reported when this record was written, 119 minutes into the run: the
-deck had finished 212 of its windows of the die. The run's verdict and its figures in
-signoff.csv therefore stand only if it ends, and the DRC of the top is not judged here.
+The run ended after 134 minutes with SIGNOFF FAIL: 23 checks passed, and gatesim, ir, slack,
+clocks, electrical and levels failed. DRC passed on the 312 of the die's 1,560 windows that it
+samples, with 411,731 markers in 16 rules that stock blocks break too, which it does not judge.
+The levels check failed because it looks for the slice's own sign-off report under
+``build/signoff/gather_slice``, and the slice's run had been given a folder of its own;
+``make signoff`` writes both reports where that check looks.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7995 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail gather_slice: no run of its own has judged this GDS
+   SIGNOFF FAIL gather_unit (not signed off): 23 passed; failed: gatesim, ir, slack, clocks, electrical, levels

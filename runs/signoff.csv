@@ -1,0 +1,51 @@
+name,figure,value
+gather_slice,bench_element_rate,4
+gather_slice,bench_element_rate_beat0,4
+gather_slice,bench_element_rate_beat1,4
+gather_slice,bench_element_rate_random,3.57
+gather_slice,bench_index_rate,4
+gather_slice,bench_index_rate_beat0,4
+gather_slice,bench_index_rate_beat1,4
+gather_slice,bench_index_rate_random,3.56
+gather_slice,bench_request_latency,7
+gather_slice,bench_set_conflict_stalls,148
+gather_slice,bench_workload_window_end_ns,1510.1
+gather_slice,bench_workload_window_start_ns,796.1
+gather_slice,cell_area_um2,12502.5
+gather_slice,core_area_um2,25474.2
+gather_slice,die_area_um2,26211.3
+gather_slice,excepted_endpoints,0
+gather_slice,exceptions,4
+gather_slice,hold_slack_ns,0.002575
+gather_slice,period_ns,0.714
+gather_slice,power_mw,91.2981
+gather_slice,setup_slack_ns,0.002813
+gather_slice,synth_cells,74633
+gather_slice,timed_endpoints,66660
+gather_slice,wire_length_um,427886
+gather_unit,bench_element_rate,4
+gather_unit,bench_element_rate_beat0,4
+gather_unit,bench_element_rate_beat1,4
+gather_unit,bench_element_rate_random,3.57
+gather_unit,bench_index_rate,4
+gather_unit,bench_index_rate_beat0,4
+gather_unit,bench_index_rate_beat1,4
+gather_unit,bench_index_rate_random,3.56
+gather_unit,bench_request_latency,7
+gather_unit,bench_set_conflict_stalls,148
+gather_unit,bench_workload_window_end_ns,1510.1
+gather_unit,bench_workload_window_start_ns,796.1
+gather_unit,cell_area_um2,10112.6
+gather_unit,core_area_um2,148394
+gather_unit,die_area_um2,150128
+gather_unit,excepted_endpoints,854
+gather_unit,exceptions,22
+gather_unit,hold_slack_ns,-0.014099
+gather_unit,max_delays_ns,10.714
+gather_unit,multicycles,3
+gather_unit,period_ns,0.714
+gather_unit,power_mw,122.059
+gather_unit,setup_slack_ns,-0.014685
+gather_unit,synth_cells,41350
+gather_unit,timed_endpoints,83206
+gather_unit,wire_length_um,852227

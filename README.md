@@ -51,7 +51,7 @@ full sign-off runs read it.
 | Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,049 shift cycles, no error | `make scan-check`, run 35 |
 | No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 35 |
 | Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off | `make netlist-sim`, run 35 |
-| Sign-off at both levels in every mode | SIGNOFF PASS | slice FAIL (rtl: out of memory); top FAIL (slack, clocks, electrical, ir, gatesim) | full sign-off runs, run 35 |
+| Sign-off at both levels in every mode | SIGNOFF PASS | slice FAIL (rtl: out of memory); top FAIL (slack, clocks, electrical, ir, gatesim, and levels, which did not find the slice's report) | full sign-off runs, run 35 |
 
 The run records are in [runs/](runs/README.rst).
 
