@@ -456,8 +456,8 @@ From an accepted index to its line request the limit is 12 cycles when nothing e
 flight. We split it at the slice boundary. The top has at most 4 cycles from the accept edge to
 ``req_valid`` high at the slice, and the slice has at most 6 cycles from the edge at which it
 takes the request to ``mem_req_valid`` high. The transfer into the slice takes one more edge, and
-the clamp between ``mem_req_valid`` and ``memN_req_valid`` is a gate, so the count is at most
-4 + 1 + 6 = 11 cycles, one within the limit.
+the memory-port strip registers the request once more before ``memN_req_valid``, so the count is
+at most 4 + 1 + 6 + 1 = 12 cycles, exactly the limit.
 
 .. list-table::
    :header-rows: 1
@@ -494,8 +494,11 @@ the clamp between ``mem_req_valid`` and ``memN_req_valid`` is a gate, so the cou
      - S5 request queue
      - slice
    * - 9
-     - S5 request flop at the south edge (``memN_req_valid`` high)
+     - S5 request flop at the south edge
      - slice
+   * - 10
+     - strip request register (``memN_req_valid`` high)
+     - top
 
 The planned stages use three of the top's four cycles and five of the slice's six, so each level
 keeps one spare cycle and the split still allows the request flop to load as late as edge 11.
@@ -778,23 +781,32 @@ mean clock arrival at the port registers, so 714 - 465 - 20 = 229 ps remain insi
      - 285 ps
      - 409 ps
 
-On the output side the 229 ps hold the slice's request flop, its wire to the slice edge, the
-clamp, the port buffer and the wire to the pin. The design review record (DR-10) put this path at
-about 206 ps at SS in RVT before the clock's OCV, about 17 ps short. The request flops
-therefore sit at the slice's south edge directly above their clamps, and this path may use SLVT
-(about 770 cells in the unit). The slice's output budget is the 465 ps plus the top's clamp,
-buffer and wire. On the input side ``memN_req_ready`` passes the port buffer to S5's request
-flops at the slice's south edge.
+Both directions of every memory port are registered in the top, in the strip under its slice,
+so the 229 ps hold only the port buffer, the wire to the pin and the register's own setup or
+clock-to-output. The slice's request leaves its S5 flop, passes its clamp on VDD and enters a
+two-entry skid buffer in the strip, whose output stage drives ``memN_req_valid``,
+``memN_req_addr`` and ``memN_req_tag``. The slice's ``mem_req_ready`` is the skid buffer's
+registered ready, and ``memN_req_ready`` ends in the strip. A request therefore leaves the
+slice one or more edges before it transfers at the pins, and the slice's earlier count of a
+request as sent no longer matches the pins. The strip compares each beat's tag with the two
+requests it holds, at the edge that samples the beat, and drops a beat whose request has not
+transferred yet, so it never reaches the slice. A dropped second beat raises the port's drop
+count two edges later, in the cycle in which the slice would have reported it, so the two
+sources never count in one cycle. Drain for power-down needs nothing new, because a request
+held in the strip keeps its line outstanding and its slice not idle. The strip's registers
+belong to ``rst_n``.
 
-The response beats are registered in the top, in the strip under their slice, and the slice
-registers them again at its own edge. A beat therefore reaches R1 one cycle later than at the
-pin, and the slice reports a request as sent one edge later too, so the order of beats and
-transfers at the pins decides as before. The first layout of the unit wired the beats through
-the port buffer straight to R1. Each budget counts from the mean clock arrival of the top's
-registers, and the trunk and the slice's own tree (about 350 ps at SS and 220 ps at FF to a
-slice register) both take the 5% OCV with no common path to remove it. That left the beats
-11 ps of setup at SS and missed hold at FF by up to 10 ps (the run record Memory ports of the
-top), and a hold buffer costs about twice at SS what it gives at FF, so no repair could fit both.
+The first layout of the unit took ``memN_req_ready`` through the port buffer straight to S5's
+request flops, and the response beats straight to R1. Each budget counts from the mean clock
+arrival of the top's registers, and the trunk and the slice's own tree (about 350 ps at SS and
+220 ps at FF to a slice register) both take the 5% OCV with no common path to remove it. The
+beats were therefore given a strip register first (the run record Memory ports of the top), and
+the top's full sign-off on run 35 found the ready short in the same way, with 14.7 ps of setup
+missing at SS and 14.1 ps of hold at FF (the run record Top sign-off). A hold buffer costs about
+twice at SS what it gives at FF, so no repair could fit both, and the ready was registered in the
+strip too. The response beats reach R1 one cycle after the pin, and the slice reports a request
+as sent one edge after it leaves, so a beat that arrives at the edge that hands its request to
+the strip is dropped by the slice as before.
 SLVT stays within 25% of the cells, and each placement gives the real share.
 
 Power grid and IR drop
