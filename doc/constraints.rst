@@ -324,25 +324,13 @@ Exceptions
    * - the same on ``pwr_ack``, ``pwr_req``, ``rst_n`` and ``trst_n``
      - all (top)
      - asynchronous ports (section Crossings and asynchronous ports)
-   * - ``set_multicycle_path`` 2 for setup and 1 for hold from the clamp-control flops to the
-       ``memN_req_*`` pins
-     - ``func`` (top)
-     - the clamp control changes only while its slice's request valid is low (below)
+The clamp control of a slice (``pass_q`` in the power sequencer) drives about 140 clamps. Its
+path through a memory clamp to a ``memN_req_*`` pin took 433 ps at placement in the first
+layout, against the 229 ps of a memory output, and had a two-cycle exception. The memory-port
+strip now registers every request in a skid buffer, so the clamps end at strip registers in a
+full cycle and the exception is gone.
 
-The clamp control of a slice (``pass_q`` in the power sequencer) drives about 140 clamps, and
-its path through a memory clamp and port buffer to a ``memN_req_*`` pin took 433 at placement,
-against the 229 of a memory output. The sequencer changes the control only while the slice
-holds nothing: two cycles after the slice resets are released, before the intake opens, and at
-power-down, once the drain has found the slice idle. The slice's ``mem_req_valid`` is therefore
-0 in the cycle of the change and in the cycle after, so the memory controller sees
-``memN_req_valid`` at 0 whatever the pins show while the new value travels, and the value need
-only arrive before the second edge. The assertion ``request_low_around_clamp_change`` in the top
-level checks this in every simulation. It is off during ``rst_n``, when the memory controller is
-in reset with the unit, and while ``test_mode`` is 1. In ``slices_off`` the case analysis holds
-the clamps, and in ``shift`` ``test_mode`` holds them open, so the exception matches paths in
-``func`` alone. The hold check stays at the launch edge.
-
-There is no other multicycle path and no false path inside one clock, other than the hold checks
+There is no multicycle path and no false path inside one clock, other than the hold checks
 of the asynchronous ports above.
 
 Flat timing

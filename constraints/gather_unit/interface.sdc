@@ -23,13 +23,6 @@ set_input_delay {*}$clk_outside -max 465 [get_ports -filter "direction == input"
 set_input_delay {*}$clk_outside -min 0 [get_ports -filter "direction == input" mem*]
 set_output_delay {*}$clk_outside -max 465 [get_ports -filter "direction == output" mem*]
 set_output_delay {*}$clk_outside -min 0 [get_ports -filter "direction == output" mem*]
-# The clamp control of each slice may reach that slice's memory-request pins in two cycles, because the
-# sequencer changes it only while the slice's request valid is low, in the cycle of the change and the next
-# (assertion request_low_around_clamp_change in the top level). It matches in func alone: slices_off holds
-# the clamps by case analysis and shift holds them open.
-set_multicycle_path 2 -setup -from [get_cells {u_power_seq.pass_q*}] -to [get_ports -filter "direction == output" mem*]
-# The hold check stays at the launch edge, as for any other path to the memory controller.
-set_multicycle_path 1 -hold -from [get_cells {u_power_seq.pass_q*}] -to [get_ports -filter "direction == output" mem*]
 
 # AHB-Lite
 set_input_delay {*}$clk_outside -max 355 [get_ports -filter "direction == input" ahb_*]

@@ -145,6 +145,13 @@ module gather_unit (
   logic [3:0][5:0]       mem_rsp_tag;
   logic [3:0]            mem_rsp_last;
   logic [3:0][255:0]     mem_rsp_data;
+  logic [3:0]            port_req_valid;
+  logic [3:0][39:0]      port_req_addr;
+  logic [3:0][5:0]       port_req_tag;
+  logic [3:0]            port_req_ready;
+  logic [3:0]            strip_req_ready;
+  logic [3:0]            strip_busy;
+  logic [3:0]            strip_drop;
 
   // Memory test
   logic                  bist_run_tck;
@@ -328,7 +335,7 @@ module gather_unit (
     .accepted_keep (accepted_keep),
     .group_sent    (group_sent),
     .sent_keep     (sent_keep),
-    .drop_pulse    (drop_pulse),
+    .drop_pulse    (drop_pulse | strip_drop),
     .stall_pulse   (stall_pulse)
   );
 
@@ -342,7 +349,7 @@ module gather_unit (
     .test_mode    (test_mode),
     .dispatched   (dispatched),
     .released     (released),
-    .pipe_busy    (intake_busy || t2_valid || dispatch_busy || collect_busy),
+    .pipe_busy    (intake_busy || t2_valid || dispatch_busy || collect_busy || (|strip_busy)),
     .intake_ready (idx_ready),
     .slice_idle   (slice_idle),
     .slice_rst_n  (slice_rst_n),
@@ -383,22 +390,32 @@ module gather_unit (
   );
 
   // Memory ports
-  assign mem0_req_valid = mem_req_valid[0];
-  assign mem0_req_addr = mem_req_addr[0];
-  assign mem0_req_tag = mem_req_tag[0];
-  assign mem1_req_valid = mem_req_valid[1];
-  assign mem1_req_addr = mem_req_addr[1];
-  assign mem1_req_tag = mem_req_tag[1];
-  assign mem2_req_valid = mem_req_valid[2];
-  assign mem2_req_addr = mem_req_addr[2];
-  assign mem2_req_tag = mem_req_tag[2];
-  assign mem3_req_valid = mem_req_valid[3];
-  assign mem3_req_addr = mem_req_addr[3];
-  assign mem3_req_tag = mem_req_tag[3];
+  assign mem0_req_valid = port_req_valid[0];
+  assign mem0_req_addr = port_req_addr[0];
+  assign mem0_req_tag = port_req_tag[0];
+  assign mem1_req_valid = port_req_valid[1];
+  assign mem1_req_addr = port_req_addr[1];
+  assign mem1_req_tag = port_req_tag[1];
+  assign mem2_req_valid = port_req_valid[2];
+  assign mem2_req_addr = port_req_addr[2];
+  assign mem2_req_tag = port_req_tag[2];
+  assign mem3_req_valid = port_req_valid[3];
+  assign mem3_req_addr = port_req_addr[3];
+  assign mem3_req_tag = port_req_tag[3];
+
+  assign port_req_ready[0] = mem0_req_ready;
 
   memory_port u_memory_port0 (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .slice_req_valid (mem_req_valid[0]),
+    .slice_req_ready (strip_req_ready[0]),
+    .slice_req_addr  (mem_req_addr[0]),
+    .slice_req_tag   (mem_req_tag[0]),
+    .req_valid       (port_req_valid[0]),
+    .req_ready       (port_req_ready[0]),
+    .req_addr        (port_req_addr[0]),
+    .req_tag         (port_req_tag[0]),
     .rsp_valid       (mem0_rsp_valid),
     .rsp_tag         (mem0_rsp_tag),
     .rsp_last        (mem0_rsp_last),
@@ -406,12 +423,24 @@ module gather_unit (
     .slice_rsp_valid (mem_rsp_valid[0]),
     .slice_rsp_tag   (mem_rsp_tag[0]),
     .slice_rsp_last  (mem_rsp_last[0]),
-    .slice_rsp_data  (mem_rsp_data[0])
+    .slice_rsp_data  (mem_rsp_data[0]),
+    .busy            (strip_busy[0]),
+    .drop_pulse      (strip_drop[0])
   );
+
+  assign port_req_ready[1] = mem1_req_ready;
 
   memory_port u_memory_port1 (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .slice_req_valid (mem_req_valid[1]),
+    .slice_req_ready (strip_req_ready[1]),
+    .slice_req_addr  (mem_req_addr[1]),
+    .slice_req_tag   (mem_req_tag[1]),
+    .req_valid       (port_req_valid[1]),
+    .req_ready       (port_req_ready[1]),
+    .req_addr        (port_req_addr[1]),
+    .req_tag         (port_req_tag[1]),
     .rsp_valid       (mem1_rsp_valid),
     .rsp_tag         (mem1_rsp_tag),
     .rsp_last        (mem1_rsp_last),
@@ -419,12 +448,24 @@ module gather_unit (
     .slice_rsp_valid (mem_rsp_valid[1]),
     .slice_rsp_tag   (mem_rsp_tag[1]),
     .slice_rsp_last  (mem_rsp_last[1]),
-    .slice_rsp_data  (mem_rsp_data[1])
+    .slice_rsp_data  (mem_rsp_data[1]),
+    .busy            (strip_busy[1]),
+    .drop_pulse      (strip_drop[1])
   );
+
+  assign port_req_ready[2] = mem2_req_ready;
 
   memory_port u_memory_port2 (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .slice_req_valid (mem_req_valid[2]),
+    .slice_req_ready (strip_req_ready[2]),
+    .slice_req_addr  (mem_req_addr[2]),
+    .slice_req_tag   (mem_req_tag[2]),
+    .req_valid       (port_req_valid[2]),
+    .req_ready       (port_req_ready[2]),
+    .req_addr        (port_req_addr[2]),
+    .req_tag         (port_req_tag[2]),
     .rsp_valid       (mem2_rsp_valid),
     .rsp_tag         (mem2_rsp_tag),
     .rsp_last        (mem2_rsp_last),
@@ -432,12 +473,24 @@ module gather_unit (
     .slice_rsp_valid (mem_rsp_valid[2]),
     .slice_rsp_tag   (mem_rsp_tag[2]),
     .slice_rsp_last  (mem_rsp_last[2]),
-    .slice_rsp_data  (mem_rsp_data[2])
+    .slice_rsp_data  (mem_rsp_data[2]),
+    .busy            (strip_busy[2]),
+    .drop_pulse      (strip_drop[2])
   );
+
+  assign port_req_ready[3] = mem3_req_ready;
 
   memory_port u_memory_port3 (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .slice_req_valid (mem_req_valid[3]),
+    .slice_req_ready (strip_req_ready[3]),
+    .slice_req_addr  (mem_req_addr[3]),
+    .slice_req_tag   (mem_req_tag[3]),
+    .req_valid       (port_req_valid[3]),
+    .req_ready       (port_req_ready[3]),
+    .req_addr        (port_req_addr[3]),
+    .req_tag         (port_req_tag[3]),
     .rsp_valid       (mem3_rsp_valid),
     .rsp_tag         (mem3_rsp_tag),
     .rsp_last        (mem3_rsp_last),
@@ -445,7 +498,9 @@ module gather_unit (
     .slice_rsp_valid (mem_rsp_valid[3]),
     .slice_rsp_tag   (mem_rsp_tag[3]),
     .slice_rsp_last  (mem_rsp_last[3]),
-    .slice_rsp_data  (mem_rsp_data[3])
+    .slice_rsp_data  (mem_rsp_data[3]),
+    .busy            (strip_busy[3]),
+    .drop_pulse      (strip_drop[3])
   );
 
   // Slices
@@ -463,7 +518,7 @@ module gather_unit (
     .rel_slot      (slice_rel_slot[0]),
     .rel_data      (slice_rel_data[0]),
     .mem_req_valid (slice_mem_req_valid[0]),
-    .mem_req_ready (mem0_req_ready),
+    .mem_req_ready (strip_req_ready[0]),
     .mem_req_addr  (slice_mem_req_addr[0]),
     .mem_req_tag   (slice_mem_req_tag[0]),
     .mem_rsp_valid (mem_rsp_valid[0]),
@@ -496,7 +551,7 @@ module gather_unit (
     .rel_slot      (slice_rel_slot[1]),
     .rel_data      (slice_rel_data[1]),
     .mem_req_valid (slice_mem_req_valid[1]),
-    .mem_req_ready (mem1_req_ready),
+    .mem_req_ready (strip_req_ready[1]),
     .mem_req_addr  (slice_mem_req_addr[1]),
     .mem_req_tag   (slice_mem_req_tag[1]),
     .mem_rsp_valid (mem_rsp_valid[1]),
@@ -529,7 +584,7 @@ module gather_unit (
     .rel_slot      (slice_rel_slot[2]),
     .rel_data      (slice_rel_data[2]),
     .mem_req_valid (slice_mem_req_valid[2]),
-    .mem_req_ready (mem2_req_ready),
+    .mem_req_ready (strip_req_ready[2]),
     .mem_req_addr  (slice_mem_req_addr[2]),
     .mem_req_tag   (slice_mem_req_tag[2]),
     .mem_rsp_valid (mem_rsp_valid[2]),
@@ -562,7 +617,7 @@ module gather_unit (
     .rel_slot      (slice_rel_slot[3]),
     .rel_data      (slice_rel_data[3]),
     .mem_req_valid (slice_mem_req_valid[3]),
-    .mem_req_ready (mem3_req_ready),
+    .mem_req_ready (strip_req_ready[3]),
     .mem_req_addr  (slice_mem_req_addr[3]),
     .mem_req_tag   (slice_mem_req_tag[3]),
     .mem_rsp_valid (mem_rsp_valid[3]),
@@ -624,9 +679,8 @@ module gather_unit (
       .scan_out_clamped      (slice_scan_out[slice])
     );
 
-    // The clamp control may take two cycles to reach the memory-request pins (a multicycle path
-    // in the constraints), because the slice's request valid is low in the cycle in which the
-    // sequencer's flip-flop changes and in the cycle after. Scan test holds the clamps open.
+    // A clamp change never cuts a request that the strip is taking. Scan test holds the clamps
+    // open.
     request_low_around_clamp_change: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen || test_mode)
       $changed(u_power_seq.pass_q[slice]) || $changed($past(u_power_seq.pass_q[slice])) |-> !slice_mem_req_valid[slice]);
   end

@@ -1,9 +1,21 @@
-// Response beats of one memory port, registered once in the top's strip under their slice.
-// The slice registers them again at its own edge, so no path from a memory pin ends inside a
-// slice, and the slice counts a request as sent one edge later to match.
+// One memory port, registered in the top's strip under its slice in both directions. Requests
+// pass a two-entry skid buffer, so the pins and the slice each see only flops. The slice counts
+// a request as sent when the strip takes it, so a beat whose request still waits here is dropped
+// in the strip, and a dropped second beat is reported two edges later, where the slice would have
+// reported it.
 module memory_port (
   input  logic         clk,
   input  logic         rst_n,
+
+  input  logic         slice_req_valid,
+  output logic         slice_req_ready,
+  input  logic [39:0]  slice_req_addr,
+  input  logic [5:0]   slice_req_tag,
+
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic [39:0]  req_addr,
+  output logic [5:0]   req_tag,
 
   input  logic         rsp_valid,
   input  logic [5:0]   rsp_tag,
@@ -13,14 +25,83 @@ module memory_port (
   output logic         slice_rsp_valid,
   output logic [5:0]   slice_rsp_tag,
   output logic         slice_rsp_last,
-  output logic [255:0] slice_rsp_data
+  output logic [255:0] slice_rsp_data,
+
+  output logic         busy,
+  output logic         drop_pulse
 );
+
+  logic         spare_valid;
+  logic         spare_next;
+  logic [39:0]  spare_addr;
+  logic [5:0]   spare_tag;
+  logic         in_take;
+  logic         out_open;
+  logic         held_match;
+  logic [1:0]   drop_delay;
+
+  assign in_take = slice_req_valid && slice_req_ready;
+  assign out_open = !req_valid || req_ready;
+
+  // Output stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else if (out_open) begin
+      req_valid <= spare_valid || in_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_open) begin
+      req_addr <= spare_valid ? spare_addr : slice_req_addr;
+      req_tag <= spare_valid ? spare_tag : slice_req_tag;
+    end
+  end
+
+  // Spare stage, filled when the pins stall
+  always_comb begin
+    spare_next = spare_valid;
+    if (!out_open && in_take) begin
+      spare_next = 1'b1;
+    end else if (out_open) begin
+      spare_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      slice_req_ready <= 1'b0;
+    end else begin
+      spare_valid <= spare_next;
+      slice_req_ready <= !spare_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_take && !out_open) begin
+      spare_addr <= slice_req_addr;
+      spare_tag <= slice_req_tag;
+    end
+  end
+
+  assign busy = req_valid || spare_valid;
+
+  // Response beats
+  // A beat at the edge that transfers its request still finds it held here, and is dropped as
+  // the interface requires.
+  assign held_match = (req_valid && req_tag == rsp_tag) || (spare_valid && spare_tag == rsp_tag);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_rsp_valid <= 1'b0;
+      drop_delay <= 2'b00;
+      drop_pulse <= 1'b0;
     end else begin
-      slice_rsp_valid <= rsp_valid;
+      slice_rsp_valid <= rsp_valid && !held_match;
+      drop_delay <= {drop_delay[0], rsp_valid && held_match && rsp_last};
+      drop_pulse <= drop_delay[1];
     end
   end
 
