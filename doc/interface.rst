@@ -30,9 +30,7 @@ Top-level ports
 
 All stream and memory ports are sampled and driven on the rising edge of ``clk``. An input is
 taken into a flip-flop at the boundary and an output leaves a flip-flop at the boundary. A
-``ready`` input only enables the boundary flip-flops of its stream. A memory request output
-passes one clamp gate and the port's output buffer between its slice's flip-flop and the pin
-(section Power).
+``ready`` input only enables the boundary flip-flops of its stream.
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +479,9 @@ Resets
        slices are not on.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, so the
-top's logic leaves reset on the second rising edge of ``clk`` after ``rst_n`` rises. During reset
-``idx_ready``, ``elem_valid`` and every ``memN_req_valid`` are 0. The sources and sinks of the
+top's logic leaves reset on the second rising edge of ``clk`` after ``rst_n`` rises. From the
+first rising edge of ``clk`` after ``rst_n`` falls to the end of reset, ``idx_ready``,
+``elem_valid`` and every ``memN_req_valid`` are 0. The sources and sinks of the
 index, element and memory streams are reset with ``rst_n``. ``rst_n`` must also reset the power
 controller's handshake, which returns ``pwr_ack`` to 0 and switches ``VDD_SW`` off, and the
 minimum length covers that return.

@@ -422,25 +422,25 @@ stage counts give to within a few cycles.
      - Size
      - Largest ``M``
    * - line-buffer slots
-     - allocation to commit, about ``M + 8``
+     - allocation to commit, about ``M + 9``
      - 1 in 4 cycles a slice
      - 64
-     - 4 x 64 - 8 = 248
+     - 4 x 64 - 9 = 247
    * - waiter records
-     - S3 to release, about ``M + 14``
+     - S3 to release, about ``M + 15``
      - 1 a cycle a slice
      - 256
-     - 256 - 14 = 242
+     - 256 - 15 = 241
    * - output slots
-     - T1 to the drain, about ``M + 29``
+     - T1 to the drain, about ``M + 30``
      - 4 a cycle
      - 1,024
-     - 1,024 / 4 - 29 = 227
+     - 1,024 / 4 - 30 = 226
    * - miss-table entries, lines spread evenly over the 32 sets
-     - allocation to commit, about ``M + 8``
+     - allocation to commit, about ``M + 9``
      - 1 in 4 cycles a slice
      - ``WAYS`` a set
-     - 128 x ``WAYS`` - 8 (248 at two ways)
+     - 128 x ``WAYS`` - 9 (247 at two ways)
 
 The output slots bind first, at about 227 cycles. We rate the unit for full speed up to a memory
 latency of about 200 cycles, which leaves some 25 cycles for queueing in the dispatch and
@@ -566,8 +566,8 @@ flops of the power sequencer.
      - OR
      - 1
 
-That is 140 clamps a slice, 560 in the unit. The memory-request clamps drive the ``memN_req_*``
-ports through their port buffers, with nothing else on the path.
+That is 140 clamps a slice, 560 in the unit. The memory-request clamps feed the skid buffer of
+their memory port in the strip, which drives the ``memN_req_*`` ports from its flip-flops.
 
 The power sequencer in the top runs the slices through five states (off, powering up, on,
 draining, powering down), given in the interface specification, section Power. Normal operation
@@ -677,7 +677,7 @@ The top places the four slices in a row along the south edge, with 12 um channel
 and a band across the north for the top's logic and its eight SRAMs. The band must take the
 33.6 um height of an output-buffer SRAM with rows above and below it, so it is about 40 um high.
 A margin of 5 um runs round the die, and the south margin holds the memory-request clamps and
-the memory ports' buffers.
+the memory-port strip registers.
 
 .. list-table::
    :header-rows: 1
@@ -791,8 +791,14 @@ slice one or more edges before it transfers at the pins, and the slice's earlier
 request as sent no longer matches the pins. The strip compares each beat's tag with the two
 requests it holds, at the edge that samples the beat, and drops a beat whose request has not
 transferred yet, so it never reaches the slice. A dropped second beat raises the port's drop
-count two edges later, in the cycle in which the slice would have reported it, so the two
-sources never count in one cycle. Drain for power-down needs nothing new, because a request
+count two edges after the edge that samples it. The slice reports its own drops with the same
+latency (strip register, R1, then its drop flag), so for one port the two sources never count
+in one cycle. The skid buffer loads its output stage straight from the clamp when it is empty,
+so an uncontended request spends one edge in the strip, and the output stage reloads from the
+clamp whenever it holds nothing, which keeps ``memN_req_addr`` and ``memN_req_tag`` known after
+reset. The ready pin enables about 95 flip-flops of its port's skid buffer, and the beat's tag
+is compared with the two held tags between the pin and the strip's valid flop. Both paths are
+timed against the 229 ps left inside the unit. Drain for power-down needs nothing new, because a request
 held in the strip keeps its line outstanding and its slice not idle. The strip's registers
 belong to ``rst_n``.
 
@@ -1044,8 +1050,8 @@ Each slice's internal tree is built first, and its insertion delay is read from 
 timing view. The top's tree is then built so that the top's registers that talk to the slices
 are clocked at the slices' internal latency, and the paths across each partition edge, which
 run from flop to flop, see little skew. This also matters for the memory ports, whose budgets
-count from the mean clock arrival at the port registers and whose request flops sit inside the
-slices. The slice's timing views are written without the clock port's driving cell, which would
+count from the mean clock arrival at the port registers, all of which sit in the strips under
+the slices. The slice's timing views are written without the clock port's driving cell, which would
 otherwise add about 25 ps to every arc. The SRAMs' clock pins join the register tree, not a
 separate macro tree. The first clock tree gives the insertion delays.
 

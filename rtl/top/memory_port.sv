@@ -1,8 +1,8 @@
 // One memory port, registered in the top's strip under its slice in both directions. Requests
-// pass a two-entry skid buffer, so the pins and the slice each see only flops. The slice counts
-// a request as sent when the strip takes it, so a beat whose request still waits here is dropped
-// in the strip, and a dropped second beat is reported two edges later, where the slice would have
-// reported it.
+// pass a two-entry skid buffer, so the pins see only flops and the slice a registered ready. The
+// slice counts a request as sent when the strip takes it, so a beat whose request still waits
+// here is dropped in the strip, and a dropped second beat is reported two edges after the beat,
+// where the slice would have reported it.
 module memory_port (
   input  logic         clk,
   input  logic         rst_n,
@@ -37,8 +37,11 @@ module memory_port (
   logic [5:0]   spare_tag;
   logic         in_take;
   logic         out_open;
+  logic         beat_valid;
+  logic [1:0]   held_valid;
+  logic [5:0]   held_tag [2];
   logic         held_match;
-  logic [1:0]   drop_delay;
+  logic         drop_delay;
 
   assign in_take = slice_req_valid && slice_req_ready;
   assign out_open = !req_valid || req_ready;
@@ -89,26 +92,32 @@ module memory_port (
   assign busy = req_valid || spare_valid;
 
   // Response beats
-  // A beat at the edge that transfers its request still finds it held here, and is dropped as
-  // the interface requires.
-  assign held_match = (req_valid && req_tag == rsp_tag) || (spare_valid && spare_tag == rsp_tag);
-
+  // The held requests are copied at the edge that samples a beat and compared on the way to
+  // the slice, which keeps the compare out of the pin's input budget. A beat at the edge that
+  // transfers its request still finds it in the copy, and is dropped as the interface requires.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_rsp_valid <= 1'b0;
-      drop_delay <= 2'b00;
+      beat_valid <= 1'b0;
+      held_valid <= 2'b00;
+      drop_delay <= 1'b0;
       drop_pulse <= 1'b0;
     end else begin
-      slice_rsp_valid <= rsp_valid && !held_match;
-      drop_delay <= {drop_delay[0], rsp_valid && held_match && rsp_last};
-      drop_pulse <= drop_delay[1];
+      beat_valid <= rsp_valid;
+      held_valid <= {spare_valid, req_valid};
+      drop_delay <= beat_valid && held_match && slice_rsp_last;
+      drop_pulse <= drop_delay;
     end
   end
 
   always_ff @(posedge clk) begin
+    held_tag[0] <= req_tag;
+    held_tag[1] <= spare_tag;
     slice_rsp_tag <= rsp_tag;
     slice_rsp_last <= rsp_last;
     slice_rsp_data <= rsp_data;
   end
+
+  assign held_match = (held_valid[0] && held_tag[0] == slice_rsp_tag) || (held_valid[1] && held_tag[1] == slice_rsp_tag);
+  assign slice_rsp_valid = beat_valid && !held_match;
 
 endmodule
