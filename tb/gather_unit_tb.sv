@@ -742,7 +742,7 @@ module gather_unit_tb;
           fail($sformatf("pwr_req fell while pwr_ack had been 1 for only %0d cycles", ack_high_edges));
         end
       end
-      if (idx_ready === 1'b1 && (pwr_req !== 1'b1 || ack_high_edges < 20)) begin
+      if (idx_ready === 1'b1 && !scan_shifted && (pwr_req !== 1'b1 || ack_high_edges < 20)) begin
         fail($sformatf("idx_ready is 1 with pwr_req %b and pwr_ack high for %0d cycles", pwr_req, ack_high_edges));
       end
       if (!test_mode) begin
@@ -775,7 +775,7 @@ module gather_unit_tb;
         end
       end
     end
-    if (checks_on) begin
+    if (checks_on && !scan_shifted) begin
       if ($isunknown({idx_ready, elem_valid, pwr_req, ahb_hreadyout, ahb_hresp})) begin
         fail("a control output is unknown");
       end
@@ -3162,6 +3162,8 @@ module gather_unit_tb;
       @(negedge clk);
     end
     check(pwr_ack === 1'b1, "the power controller saw no pwr_req with test_mode 1");
+    read_status(state, intake_open, empty, idle);
+    check(state == STATE_OFF, $sformatf("power state %0d with test_mode 1 after a write of SLICES_ON 0", state));
 
     // A netlist's slices shift their chains into the open clamps, so the functional checks and the
     // design's own assertions wait for the reset after the procedure.
@@ -3174,8 +3176,6 @@ module gather_unit_tb;
       check(!$isunknown(scan_out), "scan_out is unknown with test_mode 1");
     end
     scan_en = 1'b0;
-    read_status(state, intake_open, empty, idle);
-    check(state == STATE_OFF, $sformatf("power state %0d with test_mode 1 after a write of SLICES_ON 0", state));
     test_mode = 1'b0;
     reset_unit();
     scan_shifted = 1'b0;
