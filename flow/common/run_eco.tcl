@@ -6,13 +6,15 @@
 # that register was 10 ps early against sign-off's at the fast corner on the routed top (2 ps
 # late in a fast-only session), and the routed slice read setup 6.5 ps below sign-off (3.4 ps
 # in a slow-only session).
-# The fast round tries the hold changes at each end short of hold and writes their slack.
-# The slow round repairs setup and hold, chooses those ends' changes with both corners'
-# figures, routes and writes the database. The check round times it at the fast corner and
-# writes the summary.
+# The fast and typical rounds try the hold changes at each end short of hold and write
+# their slack. The slow round repairs setup and hold, chooses those ends' changes with every
+# corner's figures, routes and writes the database. The check rounds time it at the fast
+# and typical corners and write the summary. Hold is timed at TT too, because sign-off read
+# the strips' response registers short of hold at TT on run 35 where the flow, timing SS
+# and FF alone, read them as met.
 set round $::env(ECO_ROUND)
-set corner [dict get {fast fast slow slow check fast} $round]
-set database [dict get {fast route slow route check eco} $round]
+set corner [dict get {fast fast typical typical slow slow check fast check_typical typical} $round]
+set database [dict get {fast route typical route slow route check eco check_typical eco} $round]
 
 define_corners $corner
 source [file join [file dirname [info script]] setup.tcl]
@@ -77,11 +79,30 @@ proc count_markers {file} {
   return $count
 }
 
+set_cut_resistance
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 
 # Summary of the final database
 # The fast corner's figures are this session's and the slow corner's come from the slow
 # round, which wrote the database. The level's slack is the worse of the two corners.
+if {$round eq "check_typical"} {
+  set lines {}
+  set typical [corner_lines typical]
+  set channel [open $reports/eco_summary.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[lindex $line 0] eq "hold_wns_ps"} {
+      set line [format "hold_wns_ps %.1f" [expr {min([lindex $line 1], [worst_slack -min -corner typical])}]]
+    }
+    lappend lines $line
+  }
+  close $channel
+  lappend lines {*}$typical
+  set file [open $reports/eco_summary.txt w]
+  puts $file [join $lines \n]
+  close $file
+  puts [join $lines \n]
+  exit
+}
 if {$round eq "check"} {
   report_stage eco
   set slow [read_summary eco_slow]
@@ -214,10 +235,10 @@ proc hold_trials {pin} {
   return $trials
 }
 
-# Hold changes at the fast corner
+# Hold changes at the fast and typical corners
 # The ends are written with every change's hold slack, for the slow round to choose from.
-if {$round eq "fast"} {
-  set file [open $reports/eco_fast_hold_trials.txt w]
+if {$round in {fast typical}} {
+  set file [open $reports/eco_${corner}_hold_trials.txt w]
   set count 0
   foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
@@ -228,19 +249,25 @@ if {$round eq "fast"} {
     incr count
   }
   close $file
-  puts "eco: $count ends short of hold at the fast corner, with their changes in $reports/eco_fast_hold_trials.txt"
+  puts "eco: $count ends short of hold at the $corner corner, with their changes in $reports/eco_${corner}_hold_trials.txt"
   exit
 }
 
-# Fast corner's hold of the changes
+# Hold of the changes at the fast and typical corners, the worse of the two where an end
+# was tried at both
 set fast_trials {}
-set channel [open $reports/eco_fast_hold_trials.txt]
-foreach line [split [string trim [read $channel]] \n] {
-  if {$line eq ""} continue
-  lassign $line name kind cell hold
-  dict set fast_trials $name "$kind $cell" $hold
+foreach trial_corner {fast typical} {
+  set channel [open $reports/eco_${trial_corner}_hold_trials.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lassign $line name kind cell hold
+    if {[dict exists $fast_trials $name "$kind $cell"]} {
+      set hold [expr {min($hold, [dict get $fast_trials $name "$kind $cell"])}]
+    }
+    dict set fast_trials $name "$kind $cell" $hold
+  }
+  close $channel
 }
-close $channel
 
 # Clock tree held
 # Repair may resize or bypass the cells of a clock net near a miss, which would undo the
@@ -470,6 +497,7 @@ write_db $build/eco.odb
 write_def $build/eco.def
 
 # Timing on extracted wires
+set_cut_resistance
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 report_stage $stage
 append_summary $stage [list "router_violations $drc" {*}[corner_lines $corner] \

@@ -37,6 +37,7 @@ write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R {*}$fillers] $build/final.
 
 # Parasitics and slack
 # The kit has one set of extraction rules, so one SPEF serves both corners.
+set_cut_resistance
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/final.spef
 report_stage final

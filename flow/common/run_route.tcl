@@ -138,6 +138,7 @@ write_def $build/route.def
 
 # Timing on extracted wires
 # The database is written first, because extraction drops the router's patches.
+set_cut_resistance
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 report_stage route
 report_corners route [list "router_violations $drc"]

@@ -21,6 +21,7 @@ source $kit/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$database in {route final}} {
   set_propagated_clock [all_clocks]
+  set_cut_resistance
   extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 } else {
   estimate_parasitics -placement

@@ -176,19 +176,78 @@ proc build_clock_trunk {slice_pins} {
 # of the slice's height and turns to a tap in the strip, which drives leaves at the
 # centres of runs of registers taken in x order. Delay buffers at the head of each branch
 # then bring its registers' mean arrival close to the register tree's.
-# The branches are LVT. Most of the tree's registers sit behind RVT clock gates, and an
-# SLVT branch balanced at the slow corner came out 24 ps late at the fast one.
-set branch_buffer BUFx16f_ASAP7_75t_L
-set branch_leaf_buffer BUFx12_ASAP7_75t_L
-set branch_delay_buffer BUFx4_ASAP7_75t_R
+# The branches use the register tree's SLVT buffers, so that their delay scales with the
+# tree's from corner to corner. In run 35 they were LVT with RVT delay buffers, balanced to
+# the tree at the slow corner, and sign-off read the strips 27 ps after the registers' mean
+# at SS and 2 ps before it at FF (port skew 40.2 ps against 35.7 ps). The delay buffers now
+# go in while the worse of the two corners' offsets from the mean over every register falls.
+set branch_buffer BUFx16f_ASAP7_75t_SL
+set branch_leaf_buffer BUFx12_ASAP7_75t_SL
+set branch_delay_buffer BUFx4_ASAP7_75t_SL
 # Leaves drive at most the fanout limit of 32 (at 40, seven leaves drove 38 each)
 set branch_leaf_fanout 32
 set branch_step 80.0
-set branch_fast_limit 0.0
-set branch_slow_limit 25.0
+set branch_target 0.0
+
+# Every fifth register clock pin, macros and branch registers included. Sign-off measures
+# the port registers' skew from the mean over every register, and the port budgets count
+# from the same mean.
+proc sink_pins {} {
+  set pins {}
+  set count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[incr count] % 5 == 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Delay buffers at a branch's head
+# They go in while the worse of the branch's offsets from the mean over every register, at
+# the slow and fast corners, keeps falling; the call returns the count and the offsets.
+proc balance_strip_branch {branch head delay_cell target} {
+  set sample {}
+  set count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[regexp $::branch_registers [get_full_name [$pin instance]] -> owner] && $owner eq $branch
+        && [incr count] % 4 == 0} {
+      lappend sample $pin
+    }
+  }
+  if {[llength $sample] == 0} {
+    error "clock branch $branch: no registers"
+  }
+  set offsets [branch_offsets $sample [sink_pins] slow fast]
+  set added 0
+  while {$added < 20} {
+    set input [[$head findITerm A] getNet]
+    set box [$head getBBox]
+    set delay [clock_buffer $delay_cell [$head getName]_delay_[incr added] $input "" [$box xMin] [$box yMin]]
+    [$head findITerm A] connect [[$delay findITerm Y] getNet]
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $offsets
+    set offsets [branch_offsets $sample [sink_pins] slow fast]
+    set before [tcl::mathfunc::max {*}[lmap offset $previous {expr {abs($offset - $target)}}]]
+    set after [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset - $target)}}]]
+    if {$after >= $before} {
+      set output [[$delay findITerm Y] getNet]
+      [$head findITerm A] connect [[$delay findITerm A] getNet]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      incr added -1
+      detailed_placement
+      estimate_parasitics -placement
+      set offsets $previous
+      break
+    }
+  }
+  list $added {*}$offsets
+}
 
 proc build_register_branches {branch_pins} {
-  global branch_buffer branch_leaf_buffer branch_delay_buffer branch_leaf_fanout branch_step branch_fast_limit branch_slow_limit core_margin
+  global branch_buffer branch_leaf_buffer branch_delay_buffer branch_leaf_fanout branch_step branch_target core_margin
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set trunk_net [[[$block findInst trunk_root] findITerm Y] getNet]
@@ -239,13 +298,12 @@ proc build_register_branches {branch_pins} {
   detailed_placement
   estimate_parasitics -placement
 
-  # Balance each branch against the register tree
-  # The memory inputs into the strip registers have a narrow window. Hold at the fast
-  # corner wants the strip clocked no later than the tree, setup at the slow corner
-  # leaves room for the hold buffers only if the strip is not early there.
+  # Balance each branch against the mean over every register
+  # The memory inputs into the strip registers count their budgets from that mean, and
+  # sign-off holds every port register within 5% of the period of it at each corner.
   dict for {branch pins} $branch_pins {
-    set added [balance_branch $branch [dict get $heads $branch] $branch_delay_buffer $branch_slow_limit $branch_fast_limit]
-    puts [format "clock branch %s: %d delay buffers, branch minus tree %.1f ps at the slow corner and %.1f ps at the fast corner" \
+    set added [balance_strip_branch $branch [dict get $heads $branch] $branch_delay_buffer $branch_target]
+    puts [format "clock branch %s: %d delay buffers, branch minus every register %.1f ps at the slow corner and %.1f ps at the fast corner" \
       $branch {*}$added]
   }
 }
