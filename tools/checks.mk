@@ -46,3 +46,48 @@ flat-timing:
 	  --signoff-report $(FLAT_SIGNOFF_REPORT) --summaries $(FLAT_TOP_SUMMARIES) --table $(FLAT_TIMING)/flat_timing.txt \
 	  || failed="$$failed table"; \
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+
+# Clock arrival at the top's port registers by group, one corner a session
+# (flow/checks/port_arrivals.tcl); PORT_DB and PORT_SPEF pick another build's database.
+.PHONY: port-arrivals
+PORT_ARRIVALS := $(BUILD)/port_arrivals
+PORT_DB ?= $(BUILD_TOP)/final.odb
+PORT_SPEF ?= $(BUILD_TOP)/final.spef
+PORT_CORNERS := SS TT FF
+port-arrivals:
+	@mkdir -p $(PORT_ARRIVALS)
+	@for corner in $(PORT_CORNERS); do \
+	  case $$corner in \
+	    SS) view=slow; libs="$(SLOW_LIBS)";; TT) view=typical; libs="$(TYPICAL_LIBS)";; FF) view=fast; libs="$(FAST_LIBS)";; \
+	  esac; \
+	  CORNER=$$corner THREADS=$(THREADS) DATABASE=$(PORT_DB) SPEF=$(PORT_SPEF) SDC=$(TOP_SDC) \
+	  LIB_FILES="$$libs $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_$$view.lib" \
+	  OUT=$(PORT_ARRIVALS)/$$corner.txt \
+	  $(LAYOUT) -threads $(THREADS) -exit flow/checks/port_arrivals.tcl > $(PORT_ARRIVALS)/$$corner.log 2>&1 \
+	  || { tail -5 $(PORT_ARRIVALS)/$$corner.log; exit 1; }; \
+	  cat $(PORT_ARRIVALS)/$$corner.txt; \
+	done
+
+# Setup and hold of a level's final database in every mode and corner, one a session
+# (flow/checks/level_timing.tcl), for the comparison with sign-off's slack
+.PHONY: level-timing
+LEVEL_TIMING = $(BUILD)/level_timing/$(LEVEL_NAME)
+LEVEL_NAME ?= $(TOP)
+level-timing:
+	@mkdir -p $(LEVEL_TIMING)
+	@for corner in SS TT FF; do \
+	  case $$corner in \
+	    SS) view=slow; libs="$(SLOW_LIBS)";; TT) view=typical; libs="$(TYPICAL_LIBS)";; FF) view=fast; libs="$(FAST_LIBS)";; \
+	  esac; \
+	  if [ $(LEVEL_NAME) = $(TOP) ]; then libs="$$libs $(BUILD_SLICE)/views/$(SLICE)_$$view.lib"; fi; \
+	  for sdc in constraints/$(LEVEL_NAME)/func.sdc constraints/$(LEVEL_NAME)/slices_off.sdc constraints/$(LEVEL_NAME)/shift.sdc; do \
+	    [ -f $$sdc ] || continue; \
+	    mode=$$(basename $$sdc .sdc); \
+	    MODE=$$mode CORNER=$$corner THREADS=$(THREADS) DATABASE=$(BUILD)/$(LEVEL_NAME)/final.odb \
+	    SPEF=$(BUILD)/$(LEVEL_NAME)/final.spef SDC=$$sdc LIB_FILES="$$libs $(MACRO_LIBS)" \
+	    OUT=$(LEVEL_TIMING)/$${mode}_$$corner.txt \
+	    $(LAYOUT) -threads $(THREADS) -exit flow/checks/level_timing.tcl > $(LEVEL_TIMING)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(LEVEL_TIMING)/$${mode}_$$corner.log; exit 1; }; \
+	    cat $(LEVEL_TIMING)/$${mode}_$$corner.txt; \
+	  done; \
+	done

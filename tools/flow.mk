@@ -167,7 +167,8 @@ drop-estimate: place-top
 # libraries go by corner and LIB_FILES stays empty.
 
 .PHONY: cts-slice route-slice
-SLICE_CORNER_LIBS := SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_LIBS)" LIB_FILES=
+SLICE_CORNER_LIBS := SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_LIBS)" \
+	TYPICAL_LIB_FILES="$(TYPICAL_LIBS) $(MACRO_LIBS)" LIB_FILES=
 cts-slice: $(BUILD_SLICE)/cts.odb
 route-slice: $(BUILD_SLICE)/route.odb
 
@@ -208,7 +209,8 @@ $(BUILD_SLICE)/route.odb: $(BUILD_SLICE)/route.sha256
 
 .PHONY: cts-top
 TOP_CORNER_LIBS = SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_slow.lib" \
-	FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_fast.lib" LIB_FILES=
+	FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_fast.lib" \
+	TYPICAL_LIB_FILES="$(TYPICAL_LIBS) $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_typical.lib" LIB_FILES=
 cts-top:
 	@$(MAKE) --no-print-directory route-slice
 	@$(MAKE) --no-print-directory place-top
@@ -253,7 +255,7 @@ $(BUILD_TOP)/route.odb: $(BUILD_TOP)/route.sha256
 # then the fast corner again for the summary
 
 .PHONY: eco-slice eco-top
-ECO_ROUNDS := fast slow check
+ECO_ROUNDS := fast typical slow check check_typical
 eco-slice: $(BUILD_SLICE)/eco.odb
 eco-top:
 	@$(MAKE) --no-print-directory route-top
