@@ -226,6 +226,106 @@ through an independent review.
        setup leaves about 14 ps. LR-1 left it open; the ECO's trials of every buffer confirm
        that no delay meets both.
      - high
-     - None yet. It needs the slices' clock earlier against the top's registers at FF, or a
-       register for ready in the strip, which changes the request handshake. Open.
-     - Layout: the run record Scan enable, test_mode and the ECO stage
+     - The request side of each memory port is registered in the strip behind a two-entry
+       skid buffer, so ``memN_req_ready`` ends at strip registers and the slice sees a
+       registered ready (section Memory-port strip below).
+     - Placement of the new RTL: setup +1.6 ps, TNS 0, at ideal clocks. Routed figures are in
+       the run records.
+
+Memory-port strip
+-----------------
+
+The registered request side of the memory ports (LR-5) changes the memory-port
+microarchitecture after RTL freeze. A reviewer with only the requirements, the plan and the
+interface specification worked the cases below through it. In the table, H is the edge at
+which the slice hands a request to the strip, P its transfer edge at the pins (at least H+1)
+and E the edge that samples a beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Status
+   * - MP-1
+     - A request held in the strip across a drain for power-down.
+     - none
+     - A held request keeps its line outstanding, so its slice is not idle and the drain
+       waits. The drain also waits for the strips to empty.
+     - Test pending (request held with ready low, then ``SLICES_ON`` written 0)
+   * - MP-2
+     - ``memN_req_ready`` toggling every cycle. The ready pin enables about 95 flip-flops of
+       its skid buffer, beyond the plan's first claim of a port buffer and a wire.
+     - medium (timing)
+     - The plan now budgets that fan-out against the 229 ps. Function: addr and tag stay
+       stable while valid is 1 and ready is 0.
+     - Placement: setup +1.6 ps; test pending (ready 1010...)
+   * - MP-3
+     - Requests at one per four cycles hold each resource one edge longer.
+     - low
+     - The plan's latency table is one cycle longer; the largest memory latencies stay above
+       200 cycles (247, 241, 226).
+     - Sustained workload: rates 4.00 and 4.00 in ``+test=workload``
+   * - MP-4
+     - ``rst_n`` in mid-transfer: ``memN_req_valid`` can stay 1 until the first edge after
+       ``rst_n`` falls.
+     - low
+     - The interface now states that the outputs are 0 from the first rising edge after
+       ``rst_n`` falls, as the other stream outputs already were.
+     - Test pending
+   * - MP-5
+     - A clamp change beside a held request.
+     - none
+     - By MP-1 the strip is empty whenever the clamps close, and at power-up the strip and
+       slice are both reset. The assertion ``request_low_around_clamp_change`` stays.
+     - Power cycles in ``+test=power``
+   * - MP-6
+     - A beat whose request is still held in the strip. The interface takes a beat only if
+       its request's transfer edge came before the beat's edge. The first RTL compared the
+       tag between the pin and the strip's valid flop.
+     - medium (timing)
+     - E <= H: the slice drops it; H < E <= P: the strip drops it; E > P: taken. The compare
+       moved behind the strip's registers, on the way to the slice (placement had read
+       -26.2 ps on the pin path).
+     - Test pending (first beat at H-1, H, H+1, P and P+1 with ready held low)
+   * - MP-7
+     - The drop count when the strip and the slice drop beats near each other.
+     - medium
+     - Both report a dropped second beat two edges after the beat's edge (strip register,
+       R1 and the drop flag in the slice; two flops in the strip), so for one port they
+       never count in one cycle.
+     - Test pending (last beats at E and E+1 to E+3, one held in the strip)
+   * - MP-8
+     - Index to line request: the split now allows exactly 12 cycles.
+     - low
+     - An empty skid buffer loads its output stage straight from the clamp, so a lone
+       request spends one edge in the strip.
+     - ``+test=latency``: 8 cycles (7 before)
+   * - MP-9
+     - ``memN_req_addr`` and ``memN_req_tag`` unknown after reset.
+     - medium
+     - The output stage reloads from the clamp whenever it holds nothing, and the clamps hold
+       0 while the slices are off, so both are known within two edges of reset.
+     - Netlist X check pending on the new netlist
+   * - MP-10
+     - A beat while the slices are off: the strip drops it but the slice's clamped drop
+       pulse does not count it.
+     - low
+     - None. This is the behaviour before the change, and the memory controller sends no
+       beat while the slices are off (interface, Memory ports).
+     - Not tested
+   * - MP-11
+     - About 100 more flops in each strip on its clock branch, and on the top's chains.
+     - low
+     - The strip branches are rebuilt with more leaves (12 a strip) and balanced again; scan
+       stitching takes the new flops.
+     - Scan shift check on the new netlist pending
+   * - MP-12
+     - Text in the interface and the plan still had the clamps driving the pins.
+     - medium
+     - Corrected in both documents.
+     - Done
+
