@@ -441,3 +441,404 @@ proc port_repeaters {port cell step} {
   set_dont_touch [get_cells ${port}_repeater_*]
   puts [format "port repeaters: %s, %d buffers over %.1f um to %d loads" $port $hops $length [llength $loads]]
 }
+
+# Memory-port strips, each as {port group box slice}, the slice being the hardened block
+# whose south edge is the strip's north edge
+proc port_strips {} {
+  set block [ord::get_db_block]
+  set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  set strips {}
+  foreach group [$block getGroups] {
+    if {![regexp {^mem([0-9]+)_strip$} [$group getName] -> port]} continue
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set slice NULL
+    foreach inst $blocks {
+      set slice_box [$inst getBBox]
+      if {[$slice_box yMin] == [$box yMax] && [$slice_box xMin] < [$box xMax] && [$slice_box xMax] > [$box xMin]} {
+        set slice $inst
+      }
+    }
+    if {$slice eq "NULL"} {
+      error "strip [$group getName] has no block above it"
+    }
+    lappend strips [list $port $group $box $slice]
+  }
+  lsort -integer -index 0 $strips
+}
+
+# Cells between a strip and its slice join the strip's group
+# A cell outside the group may not stand in the strip, so an inverter or a repair buffer
+# between a strip register and the slice pin above it went to the nearest channel, up to
+# 60 um away, and both its wires broke the slew limit. A cell whose every net reaches only
+# one strip's cells, its slice or its memory port's pins joins that strip.
+proc strip_attach {strips} {
+  set block [ord::get_db_block]
+  set owner {}
+  foreach strip $strips {
+    lassign $strip port group box slice
+    foreach inst [$group getInsts] {
+      dict set owner [$inst getName] $port
+    }
+    dict set owner [$slice getName] $port
+  }
+  set joined 0
+  set frontier [lmap strip $strips {lindex $strip 3}]
+  foreach strip $strips {
+    lappend frontier {*}[[lindex $strip 1] getInsts]
+  }
+  while {[llength $frontier]} {
+    set candidates {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {![dict exists $owner [$cell getName]] && [$cell getGroup] eq "NULL"
+              && [$cell getPlacementStatus] eq "PLACED" && ![[$cell getMaster] isBlock]} {
+            dict set candidates [$cell getName] $cell
+          }
+        }
+      }
+    }
+    set frontier {}
+    dict for {name cell} $candidates {
+      set port ""
+      set ok 1
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if {$other_name eq $name} continue
+          if {![dict exists $owner $other_name] || ($port ne "" && [dict get $owner $other_name] ne $port)} {
+            set ok 0
+            break
+          }
+          set port [dict get $owner $other_name]
+        }
+        foreach bterm [$net getBTerms] {
+          if {![regexp {^mem([0-9]+)_} [$bterm getName] -> pin_port] || ($port ne "" && $pin_port ne $port)} {
+            set ok 0
+            break
+          }
+          set port $pin_port
+        }
+        if {!$ok} break
+      }
+      if {!$ok || $port eq ""} continue
+      foreach strip $strips {
+        if {[lindex $strip 0] == $port} {
+          [lindex $strip 1] addInst $cell
+        }
+      }
+      dict set owner $name $port
+      lappend frontier $cell
+      incr joined
+    }
+  }
+  puts "strip attach: $joined cells joined their strip"
+  return $joined
+}
+
+# One buffer of the enable tree and the net that it drives, named apart because the
+# netlist declares both in one scope
+proc tree_buffer {cell name input x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set buffer [odb::dbInst_create $block $master scan_en_tree_$name]
+  set output [odb::dbNet_create $block scan_en_branch_$name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc mean_xy {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [inst_xy [$iterm getInst]] px py
+    incr x $px
+    incr y $py
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+# scan_en tree of a level with hardened blocks and memory-port strips
+# Each strip is fed by a spine of repeaters at fixed steps down the channel east of its
+# slice, which ends in a head buffer in the middle of the strip and leaves in the strip,
+# each with leaf_load loads in order along it. With the head at the strip's end, the far
+# leaves' inputs read 240 ps. The band gets leaves by place, each slice pin a
+# buffer of its own, and the leaves, pin buffers and spine tops are grouped by place up to
+# the port as before. Every cell is legalized and FIXED here, before timing-driven
+# placement, which had pulled the repeaters and leaves of the earlier tree off their paths.
+proc scan_enable_plan {loads strips leaf_load branch_fanout leaf_cell branch_cell hop} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set net [port_net scan_en]
+  set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+
+  # Loads by strip
+  set band_loads {}
+  set strip_loads {}
+  foreach iterm $loads {
+    set group [[$iterm getInst] getGroup]
+    if {$group ne "NULL" && [regexp {^mem([0-9]+)_strip$} [$group getName] -> port]} {
+      dict lappend strip_loads $port $iterm
+    } else {
+      lappend band_loads $iterm
+    }
+  }
+
+  # Strips: leaves along the strip, the head, and the spine up the channel
+  set upper {}
+  foreach strip $strips {
+    lassign $strip port group box slice
+    set slice_box [$slice getBBox]
+    set channel_east [$core xMax]
+    foreach other $blocks {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] >= [$slice_box xMax] && [$other_box yMin] < [$slice_box yMax]
+          && [$other_box yMax] > [$slice_box yMin]} {
+        set channel_east [expr {min($channel_east, [$other_box xMin])}]
+      }
+    }
+    set channel_x [expr {([$slice_box xMax] + $channel_east) / 2}]
+    set strip_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set top_y [expr {[$slice_box yMax] + $dbu}]
+
+    set spine_top [tree_buffer $branch_cell strip${port}_top $net $channel_x $top_y]
+    [$spine_top findITerm A] disconnect
+    lappend upper [$spine_top findITerm A]
+    set input [[$spine_top findITerm Y] getNet]
+    set length [expr {$top_y - $strip_y}]
+    set steps [expr {max(1, int(ceil($length / double($dbu) / $hop)))}]
+    for {set step 1} {$step < $steps} {incr step} {
+      set repeater [tree_buffer $branch_cell strip${port}_spine_$step $input $channel_x [expr {$top_y - $length * $step / $steps}]]
+      set input [[$repeater findITerm Y] getNet]
+    }
+    set head [tree_buffer $branch_cell strip${port}_head $input [expr {([$box xMin] + [$box xMax]) / 2}] $strip_y]
+    $group addInst $head
+    set head_net [[$head findITerm Y] getNet]
+
+    set members [lsort -integer -index 0 [lmap iterm [expr {[dict exists $strip_loads $port] ? [dict get $strip_loads $port] : {}}] {list [lindex [inst_xy [$iterm getInst]] 0] $iterm}]]
+    set count [llength $members]
+    set leaves [expr {max(1, ($count + $leaf_load - 1) / $leaf_load)}]
+    for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+      set pins [lmap pair [lrange $members [expr {$leaf * $count / $leaves}] [expr {($leaf + 1) * $count / $leaves - 1}]] {lindex $pair 1}]
+      if {![llength $pins]} continue
+      set buffer [tree_buffer $leaf_cell strip${port}_leaf_$leaf $head_net [lindex [mean_xy $pins] 0] $strip_y]
+      $group addInst $buffer
+      set branch [[$buffer findITerm Y] getNet]
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+    puts [format "scan_en strip %s: %d loads on %d leaves, spine of %d buffers at x %.1f um" $port $count $leaves [expr {$steps + 1}] [expr {$channel_x / double($dbu)}]]
+  }
+
+  # Band leaves and the slices' pins
+  set leaf 0
+  foreach pins [spatial_groups $band_loads $leaf_load] {
+    lassign [mean_xy $pins] x y
+    set buffer [tree_buffer $leaf_cell leaf_$leaf $net $x $y]
+    [$buffer findITerm A] disconnect
+    set branch [[$buffer findITerm Y] getNet]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lappend upper [$buffer findITerm A]
+    incr leaf
+  }
+  set index 0
+  foreach pin [$net getITerms] {
+    if {![[[$pin getInst] getMaster] isBlock]} continue
+    set box [$pin getBBox]
+    set buffer [tree_buffer $leaf_cell pin_$index $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    [$buffer findITerm A] disconnect
+    $pin disconnect
+    $pin connect [[$buffer findITerm Y] getNet]
+    lappend upper [$buffer findITerm A]
+    incr index
+  }
+
+  # Upper levels by place
+  set level 1
+  set tree_nets {}
+  while {[llength $upper] > $branch_fanout} {
+    set next {}
+    set group 0
+    foreach pins [spatial_groups $upper $branch_fanout] {
+      lassign [mean_xy $pins] x y
+      set buffer [tree_buffer $branch_cell ${level}_$group $net $x $y]
+      [$buffer findITerm A] disconnect
+      set branch [[$buffer findITerm Y] getNet]
+      foreach iterm $pins {
+        $iterm connect $branch
+      }
+      lappend next [$buffer findITerm A]
+      lappend tree_nets $branch
+      incr group
+    }
+    set upper $next
+    incr level
+  }
+  foreach iterm $upper {
+    $iterm connect $net
+  }
+  set obstacles [lmap inst $blocks {set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  set repeaters [enable_repeaters [concat [list $net] $tree_nets] $hop $branch_cell $obstacles {}]
+  puts "scan_en tree: [expr {$level + 1}] levels above the band leaves, [llength $upper] loads on the port, $index block pins, $repeaters repeaters"
+}
+
+# Loads back to the nearest leaf
+# Timing-driven placement moves the registers after the leaves are fixed, by up to 100 um
+# in the band. Each load then goes to the nearest leaf of its own strip, or of the band,
+# that has room, nearest pairs first. Loads still farther than reach from their leaf get
+# new leaves among them, fed from the nearest spine or branch buffer.
+proc scan_enable_reassign {capacity leaf_load reach leaf_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set bin [expr {20 * $dbu}]
+  set feeds {}
+  set classes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match scan_en_tree_* $name]} continue
+    if {[regexp {^scan_en_tree_(strip[0-9]+_)?leaf_[0-9]+$} $name -> class]} {
+      dict lappend classes $class $inst
+    } elseif {![string match scan_en_tree_pin_* $name]} {
+      lappend feeds $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_en_branch_* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+
+  set moved 0
+  set far {}
+  dict for {class leaves} $classes {
+    # Leaves in bins, and every load with its leaf
+    set bins {}
+    set spare {}
+    set leaf_xy {}
+    set loads {}
+    foreach leaf $leaves {
+      lassign [inst_xy $leaf] x y
+      dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $leaf
+      dict set leaf_xy $leaf [list $x $y]
+      dict set spare $leaf $capacity
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+    }
+
+    # Candidate pairs from the bins around each load
+    set pairs {}
+    foreach iterm $loads {
+      lassign [inst_xy [$iterm getInst]] x y
+      set bx [expr {$x / $bin}]
+      set by [expr {$y / $bin}]
+      set found {}
+      for {set ring 0} {[llength $found] < 6 && $ring < 30} {incr ring} {
+        for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+          for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+            if {max(abs($i - $bx), abs($j - $by)) != $ring || ![dict exists $bins "$i $j"]} continue
+            lappend found {*}[dict get $bins "$i $j"]
+          }
+        }
+      }
+      foreach leaf $found {
+        lassign [dict get $leaf_xy $leaf] lx ly
+        lappend pairs [list [expr {abs($lx - $x) + abs($ly - $y)}] $iterm $leaf]
+      }
+    }
+    set chosen {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance iterm leaf
+      if {[dict exists $chosen $iterm] || [dict get $spare $leaf] == 0} continue
+      dict set chosen $iterm [list $leaf $distance]
+      dict incr spare $leaf -1
+    }
+    foreach iterm $loads {
+      if {[dict exists $chosen $iterm]} continue
+      lassign [inst_xy [$iterm getInst]] x y
+      set best {}
+      dict for {leaf room} $spare {
+        if {$room == 0} continue
+        lassign [dict get $leaf_xy $leaf] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $leaf $distance]
+        }
+      }
+      dict set chosen $iterm $best
+      dict incr spare [lindex $best 0] -1
+    }
+
+    dict for {iterm choice} $chosen {
+      lassign $choice leaf distance
+      if {$distance > $reach} {
+        dict lappend far $class $iterm
+        continue
+      }
+      set branch [[$leaf findITerm Y] getNet]
+      if {[$iterm getNet] ne $branch} {
+        $iterm disconnect
+        $iterm connect $branch
+        incr moved
+      }
+    }
+  }
+
+  # New leaves among the far loads, in the strip's group for a strip's loads
+  set added 0
+  set far_count 0
+  dict for {class pins_far} $far {
+    incr far_count [llength $pins_far]
+    foreach pins [spatial_groups $pins_far $leaf_load] {
+      lassign [mean_xy $pins] x y
+      set best {}
+      foreach feed $feeds {
+        lassign [inst_xy $feed] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $feed $distance]
+        }
+      }
+      set buffer [tree_buffer $leaf_cell extra_$added [[[lindex $best 0] findITerm Y] getNet] $x $y]
+      set group [[[lindex $pins 0] getInst] getGroup]
+      if {$class ne "" && $group ne "NULL"} {
+        $group addInst $buffer
+      }
+      set branch [[$buffer findITerm Y] getNet]
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      incr added
+    }
+  }
+  puts "scan_en reassign: $moved loads moved to a nearer leaf, $far_count beyond reach on $added new leaves"
+}
+
+# Tree cells fixed in place, and cells and nets kept from repair
+proc hold_enable_tree {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_en_tree_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  set_dont_touch [get_nets {scan_en scan_en_branch_*}]
+  set_dont_touch [get_cells scan_en_tree_*]
+}
