@@ -66,12 +66,14 @@ module bloom_filter #(
 
   // Counter banks
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank
-    logic [3:0]      count [SIZE];
-    logic [SIZE-1:0] up_select;
-    logic [SIZE-1:0] down_select;
-    logic [7:0]      delete_low;
-    logic [3:0]      low_value [SIZE/8];
-    logic [3:0]      middle_value [SIZE/64];
+    // The counters are a packed array, because an unpacked one reads as a memory with a write
+    // port for every counter, and its generic gate model then grows with the square of SIZE
+    logic [SIZE-1:0][3:0] count;
+    logic [SIZE-1:0]      up_select;
+    logic [SIZE-1:0]      down_select;
+    logic [7:0]           delete_low;
+    logic [3:0]           low_value [SIZE/8];
+    logic [3:0]           middle_value [SIZE/64];
 
     assign delete_low = delete_valid ? delete_select[bank][0] : 8'd0;
 

@@ -105,8 +105,10 @@ module miss_table #(
     return result;
   endfunction
 
-  logic [34:0]     tag_q [SETS][WAYS];
-  logic [WAYS-1:0] valid_q [SETS];
+  // Packed, so that the tags and valid bits read as flops and not as a memory with a write
+  // port for every way
+  logic [SETS-1:0][WAYS-1:0][34:0] tag_q;
+  logic [SETS-1:0][WAYS-1:0]       valid_q;
 
   lookup_t         fresh;
   lookup_t         fresh_next;

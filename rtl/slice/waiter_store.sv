@@ -52,7 +52,8 @@ module waiter_store #(
   output logic [2:0]                test_mismatch
 );
 
-  logic [7:0]                head_q [128];
+  // Packed, so that the heads read as flops and not as a memory with a write port per entry
+  logic [127:0][7:0]         head_q;
   logic [7:0]                link_next;
   logic [7:0]                set_head [WAYS];
   logic                      write_allocate;
