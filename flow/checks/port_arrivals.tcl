@@ -65,10 +65,20 @@ dict for {name inst} $registers {
 }
 
 close $sinks
+# Reference: the mean over every register clock pin, from which the port budgets count
+set sinks_total 0.0
+set sink_count 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    set sinks_total [expr {$sinks_total + ($early + $late) / 2}]
+    incr sink_count
+  }
+}
+set mean [expr {$sinks_total / $sink_count}]
 set all [concat {*}[dict values $groups]]
-set mean [expr {[tcl::mathop::+ {*}[lmap item $all {lindex $item 0}]] / [llength $all]}]
 set report [open $out w]
-puts $report [format "corner %s, %d port registers, mean arrival %.1f ps" $corner [llength $all] $mean]
+puts $report [format "corner %s, %d port registers, mean arrival over %d registers %.1f ps" $corner [llength $all] $sink_count $mean]
 puts $report [format "%-7s %6s %8s %8s %8s %11s %11s" group count min mean max "min-mean" "max-mean"]
 foreach group [lsort [dict keys $groups]] {
   set values [lmap item [dict get $groups $group] {lindex $item 0}]

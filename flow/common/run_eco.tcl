@@ -135,6 +135,10 @@ if {$round eq "check"} {
 }
 
 set stage eco_$round
+# Ends short of hold taken into the trials and the repair, a level may ask for more
+if {![info exists eco_hold_ends]} {
+  set eco_hold_ends 200
+}
 report_stage ${stage}_before
 append_summary ${stage}_before [corner_lines $corner]
 
@@ -240,7 +244,7 @@ proc hold_trials {pin} {
 if {$round in {fast typical}} {
   set file [open $reports/eco_${corner}_hold_trials.txt w]
   set count 0
-  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count $eco_hold_ends -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[$block findITerm [get_full_name $pin]] eq "NULL"} continue
     foreach trial [hold_trials $pin] {
@@ -345,7 +349,7 @@ foreach object $end_objects {
 # below zero. A new buffer joins its driver's group, because the strips under the slices
 # are fences.
 set ends [dict keys $fast_trials]
-foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count $eco_hold_ends -endpoint_path_count 1] {
   set name [get_full_name [get_property $path endpoint]]
   if {[$block findITerm $name] ne "NULL" && $name ni $ends} {
     lappend ends $name

@@ -15,6 +15,9 @@ set route_setup_margin 5
 set route_hold_margin 3
 set eco_setup_margin 4
 set eco_hold_margin 2
+# Every response register of the strips can be short of hold at FF (1,024 data bits), and
+# at 200 the ECO of the first build on the registered ready left 415 ps of hold TNS there.
+set eco_hold_ends 2000
 
 # The top goes to detailed routing with setup up to 75 ps short after global routing, and
 # the ECO stage repairs it on extracted wires. The misses there are the memory ports'
