@@ -59,8 +59,9 @@ from the model check record, and the layout results from the run records, at pla
        second index sees the first one's way and insert, and merges.
      - Passes in ``+test=races`` (full set) and ``+test=protocol`` (same line behind a stall),
        one request per line, with the assertion that no two valid ways of a set hold one tag.
-       In ``+test=protocol`` every counter of every bank meets returns committing beside
-       allocations on the same counters, with no second request for an outstanding line.
+       In ``+test=protocol`` every counter of every bank, in every slice, meets returns
+       committing beside allocations on the same counters, with no second request for an
+       outstanding line.
        The pipeline model checks the plan's S2 compare, not the S3 decision
    * - DR-5
      - A group accepted just before the intake closes is still in the dispatch queues, or entering
@@ -89,7 +90,9 @@ from the model check record, and the layout results from the run records, at pla
      - Passes in ``+test=resets``, ``rst_n`` in each of the 50 cycles from accept to delivery,
        then a stale response dropped and counted on every port, and 32 rounds of 64 held lines a
        slice on counter families, each family on both sides of an ``rst_n``, with every line
-       requested. The filter's assertion against a decrement at zero holds
+       requested. In ``+test=ports`` ``rst_n`` falls in each of 8 cycles after a transfer, with
+       requests held at the pins and beats in flight, and nothing from before is taken. The
+       filter's assertion against a decrement at zero holds
    * - DR-8
      - The 12 um channels and the edge margins cut about 759 rows into pieces under 14 um, which
        get no taps, and the tap rule fails almost every row.
@@ -194,7 +197,9 @@ through an independent review.
        pins. Returns take one cycle more. The hold of ``memN_req_ready`` into the slice is
        still open (the open items).
      - Layout: the run record Memory ports of the top. Bench: the stray-beat cases of
-       ``+test=protocol`` and ``+test=races`` check the order at the pins
+       ``+test=protocol`` and ``+test=races`` check the order at the pins, and ``+test=ports``
+       puts beats at, one before and one and two after a held request's transfer edge, with
+       two drops in adjacent cycles
    * - LR-2
      - On the register tree, whose root is in the band, the response registers in the strips are
        clocked about 120 ps after the band's registers at FF, and every memory input needs that

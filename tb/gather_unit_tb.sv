@@ -257,6 +257,82 @@ module gather_unit_tb;
     checks_on = reset_seen && !in_reset && !random_inputs;
   endtask
 
+  // Each slice where it stands
+  bit slices_forced = 1'b0;
+  wire slice_checks_on = checks_on && !scan_shifted && !slices_forced;
+
+`define SLICE_MONITOR(number, instance) \
+  slice_boundary_monitor #(.SLICE(number)) u_slice``number``_monitor ( \
+    .clk          (clk), \
+    .rst_n        (instance.rst_n), \
+    .req_valid    (instance.req_valid), \
+    .req_ready    (instance.req_ready), \
+    .rel_valid    (instance.rel_valid), \
+    .rel_ready    (instance.rel_ready), \
+    .mem_req_valid(instance.mem_req_valid), \
+    .idle         (instance.idle), \
+    .enabled      (slice_checks_on) \
+  );
+
+  `SLICE_MONITOR(0, dut.u_slice0)
+  `SLICE_MONITOR(1, dut.u_slice1)
+  `SLICE_MONITOR(2, dut.u_slice2)
+  `SLICE_MONITOR(3, dut.u_slice3)
+
+  // Slice outputs forced while the slices are off, busy-looking or unknown
+`define FORCE_SLICE(instance, value, idle_value) \
+    force instance.req_ready = value; \
+    force instance.rel_valid = value; \
+    force instance.rel_slot = {10{value}}; \
+    force instance.rel_data = {64{value}}; \
+    force instance.mem_req_valid = value; \
+    force instance.mem_req_addr = {40{value}}; \
+    force instance.mem_req_tag = {6{value}}; \
+    force instance.idle = idle_value; \
+    force instance.stall_pulse = value; \
+    force instance.drop_pulse = value; \
+    force instance.bist_done = value; \
+    force instance.bist_fail = {5{value}}; \
+    force instance.scan_out = {8{value}};
+
+`define RELEASE_SLICE(instance) \
+    release instance.req_ready; \
+    release instance.rel_valid; \
+    release instance.rel_slot; \
+    release instance.rel_data; \
+    release instance.mem_req_valid; \
+    release instance.mem_req_addr; \
+    release instance.mem_req_tag; \
+    release instance.idle; \
+    release instance.stall_pulse; \
+    release instance.drop_pulse; \
+    release instance.bist_done; \
+    release instance.bist_fail; \
+    release instance.scan_out;
+
+  task automatic force_slice_outputs(bit unknown);
+    slices_forced = 1'b1;
+    if (unknown) begin
+      `FORCE_SLICE(dut.u_slice0, 1'bx, 1'bx)
+      `FORCE_SLICE(dut.u_slice1, 1'bx, 1'bx)
+      `FORCE_SLICE(dut.u_slice2, 1'bx, 1'bx)
+      `FORCE_SLICE(dut.u_slice3, 1'bx, 1'bx)
+    end else begin
+      `FORCE_SLICE(dut.u_slice0, 1'b1, 1'b0)
+      `FORCE_SLICE(dut.u_slice1, 1'b1, 1'b0)
+      `FORCE_SLICE(dut.u_slice2, 1'b1, 1'b0)
+      `FORCE_SLICE(dut.u_slice3, 1'b1, 1'b0)
+    end
+  endtask
+
+  task automatic release_slice_outputs();
+    `RELEASE_SLICE(dut.u_slice0)
+    `RELEASE_SLICE(dut.u_slice1)
+    `RELEASE_SLICE(dut.u_slice2)
+    `RELEASE_SLICE(dut.u_slice3)
+    slices_forced = 1'b0;
+  endtask
+
   // Shadow of the address registers, for address formation in the scoreboard
   address_t shadow_base = '0;
   bit shadow_wide = 1'b0;
@@ -340,6 +416,12 @@ module gather_unit_tb;
   line_t release_line [4];
   bit released [4][64];
   int inject_step [4] = '{4{0}};
+  longint unsigned script_edge [4][4];
+  logic [5:0] script_tag [4][4];
+  bit script_last [4][4];
+  longint unsigned ready_pulse_edge [4] = '{4{64'd0}};
+  int ready_period = 0;
+  int ready_low_cycles = 0;
   logic [5:0] inject_tag [4] = '{4{6'h0}};
   longint unsigned injected_lines [4] = '{4{64'd0}};
 
@@ -353,6 +435,9 @@ module gather_unit_tb;
         beat_sent[p][t][0] = 1'b0;
         beat_sent[p][t][1] = 1'b0;
         released[p][t] = 1'b0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        script_edge[p][i] = 0;
       end
     end
   end
@@ -468,6 +553,7 @@ module gather_unit_tb;
     bit slices_off;
     bit allowed;
     logic [5:0] free_tag;
+    int scripted;
 
     if (!rst_n || random_inputs) begin
       drop_outstanding(p);
@@ -565,7 +651,17 @@ module gather_unit_tb;
     if (inject_wait[p] > 0) begin
       inject_wait[p]--;
     end
-    if (edge_beat_cycle[p] == cycle + 1) begin
+    scripted = -1;
+    for (int i = 0; i < 4; i++) begin
+      if (script_edge[p][i] == cycle + 1) begin
+        scripted = i;
+      end
+    end
+    if (scripted >= 0) begin
+      chosen_tag = script_tag[p][scripted];
+      chosen_beat = script_last[p][scripted];
+      script_edge[p][scripted] = 0;
+    end else if (edge_beat_cycle[p] == cycle + 1) begin
       inject_tag[p] = edge_beat_tag[p];
       chosen_tag = edge_beat_tag[p];
       chosen_beat = 0;
@@ -595,7 +691,15 @@ module gather_unit_tb;
       end
     end
 
-    if (chosen_tag >= 0 && (inject_step[p] != 0 || edge_beat_cycle[p] == cycle + 1)) begin
+    if (scripted >= 0) begin
+      mem_rsp_valid[p] <= 1'b1;
+      mem_rsp_tag[p] <= 6'(chosen_tag);
+      mem_rsp_last[p] <= 1'(chosen_beat);
+      mem_rsp_data[p] <= {8{$urandom}};
+      driven_kind[p] = 2;
+      driven_tag[p] = 6'(chosen_tag);
+      driven_last[p] = 1'(chosen_beat);
+    end else if (chosen_tag >= 0 && (inject_step[p] != 0 || edge_beat_cycle[p] == cycle + 1)) begin
       mem_rsp_valid[p] <= 1'b1;
       mem_rsp_tag[p] <= inject_tag[p];
       mem_rsp_last[p] <= 1'(chosen_beat);
@@ -643,9 +747,14 @@ module gather_unit_tb;
       inject_pending[p]--;
     end
 
-    // Request ready, at most one request every fourth cycle unless a test asks for more
-    if (inject_step[p] != 0 || hold_ready[p] || slices_off || (driven_kind[p] == 2 && edge_beat_cycle[p] != cycle + 1)) begin
+    // Request ready, at most one request every fourth cycle unless a test asks for more. A ready
+    // pulse puts a request's transfer at a chosen edge, and a ready pattern repeats.
+    if (ready_pulse_edge[p] != 0) begin
+      mem_req_ready[p] <= cycle + 1 == ready_pulse_edge[p];
+    end else if (inject_step[p] != 0 || hold_ready[p] || slices_off || (driven_kind[p] == 2 && edge_beat_cycle[p] != cycle + 1)) begin
       mem_req_ready[p] <= 1'b0;
+    end else if (ready_period > 0) begin
+      mem_req_ready[p] <= (cycle + 1) % longint'(ready_period) >= longint'(ready_low_cycles);
     end else begin
       mem_req_ready[p] <= (cycle + 1 >= last_request_accept[p] + longint'(request_spacing)) && ($urandom_range(99) < ready_percent);
     end
@@ -1224,6 +1333,7 @@ module gather_unit_tb;
     $assertoff(0, dut);
     to_negedge();
     random_inputs = 1'b1;
+    reset_seen = 1'b0;
     repeat (cycles) begin
       @(negedge clk);
       tms = 1'($urandom);
@@ -1513,6 +1623,7 @@ module gather_unit_tb;
     logic [31:0] stalls_before [4];
     logic [31:0] stalls_after [4];
     longint unsigned stalls;
+    longint unsigned read_cycle;
     string names [3] = '{"", "_beat0", "_beat1"};
 
     watchdog_cycle = 20000;
@@ -1527,13 +1638,18 @@ module gather_unit_tb;
                        index_rate, element_rate, WINDOW_CYCLES));
     end
 
-    // Random line addresses: rates and set-conflict stalls are reported, not judged
+    // Random line addresses: rates and set-conflict stalls are reported, not judged, but no slice
+    // can stall in more cycles than have passed
     read_counts(REG_STALL_COUNT, stalls_before);
+    read_cycle = cycle;
     run_workload(3, "_random", 300, index_rate, element_rate);
     read_counts(REG_STALL_COUNT, stalls_after);
     stalls = 0;
     for (int p = 0; p < 4; p++) begin
       stalls += longint'(stalls_after[p] - stalls_before[p]);
+      check(longint'(stalls_after[p] - stalls_before[p]) <= cycle - read_cycle,
+            $sformatf("STALL_COUNT %0d moved by %0d in %0d cycles", p, stalls_after[p] - stalls_before[p],
+                      cycle - read_cycle));
     end
     $display("FIGURE set_conflict_stalls %0d", stalls);
     report($sformatf("workload_random: index rate %0.4f, element rate %0.4f, %0d set-conflict stall cycles",
@@ -1842,19 +1958,21 @@ module gather_unit_tb;
                      merged, renewed));
   endtask
 
-  // A full set with two same-line indices waiting
+  // A full set with two same-line indices waiting, in each slice in turn. STALL_COUNT of that slice
+  // moves by at least one and by no more than the cycles between the reads, the others not at all.
   task automatic races_full_set();
     line_t lines [6];
     line_t first;
     logic [31:0] stalls_before [4];
     logic [31:0] stalls_after [4];
-    int slice;
+    longint unsigned read_cycle;
+    longint unsigned added;
 
     to_negedge();
     memory_latency = 150;
-    read_counts(REG_STALL_COUNT, stalls_before);
-    for (int round = 0; round < 2; round++) begin
-      slice = 2 * round;
+    for (int slice = 0; slice < 4; slice++) begin
+      read_counts(REG_STALL_COUNT, stalls_before);
+      read_cycle = cycle;
       first = fresh_line();
       first = {first[39:5], 5'b10110};
       for (int m = 0; m < 6; m++) begin
@@ -1873,14 +1991,19 @@ module gather_unit_tb;
       for (int m = 0; m < 6; m++) begin
         expect_requests(slice, lines[m], 1, 1, "same-line indices waiting on a full set");
       end
+      read_counts(REG_STALL_COUNT, stalls_after);
+      for (int p = 0; p < 4; p++) begin
+        added = longint'(stalls_after[p] - stalls_before[p]);
+        if (p == slice) begin
+          check(added >= 1 && added <= cycle - read_cycle,
+                $sformatf("STALL_COUNT %0d moved by %0d over %0d cycles with a full set", p, added, cycle - read_cycle));
+        end else begin
+          check(added == 0, $sformatf("STALL_COUNT %0d moved by %0d without a full set in slice %0d", p, added, p));
+        end
+      end
+      report($sformatf("races: full set in slice %0d with waiting same-line indices, one request per line, %0d stall cycles",
+                       slice, stalls_after[slice] - stalls_before[slice]));
     end
-    read_counts(REG_STALL_COUNT, stalls_after);
-    check(stalls_after[0] != stalls_before[0] && stalls_after[2] != stalls_before[2],
-          "STALL_COUNT of slices 0 and 2 did not count the full-set stalls");
-    check(stalls_after[1] == stalls_before[1] && stalls_after[3] == stalls_before[3],
-          "STALL_COUNT of slices 1 and 3 changed without a full set");
-    report($sformatf("races: full set with waiting same-line indices, one request per line, stall counts %0d and %0d",
-                     stalls_after[0] - stalls_before[0], stalls_after[2] - stalls_before[2]));
   endtask
 
   // Response lines with tags that are not outstanding
@@ -1956,6 +2079,50 @@ module gather_unit_tb;
     report("races: four slices releasing into one output bank at once, order and data kept");
   endtask
 
+  // Runs of releases from one line into one output bank, from every slice at once. A slice
+  // releases one element a cycle, and the two SRAMs of a bank take one write a cycle each, so
+  // each slice's queue for the bank fills, and then empties through every count as the runs end.
+  task automatic races_bank_pileup();
+    line_t lines [4];
+    logic [127:0] data;
+    int slice;
+
+    to_negedge();
+    memory_latency = 10;
+    for (int variant = 0; variant < 6; variant++) begin
+      for (int s = 0; s < 4; s++) begin
+        lines[s] = fresh_line();
+      end
+      hold_responses = 1'b1;
+      for (int g = 0; g < 64; g++) begin
+        if (variant < 4) begin
+          // One lane, so every waiter of a slice lies in one bank and in one half of it
+          data = '0;
+          slice = (g + g / 8) % 4;
+          data[32*variant +: 32] = index_to(slice, lines[slice], g % 16);
+          push_group(data, 4'(1 << variant));
+        end else begin
+          // Every lane of a group on one slice's line, or each lane on its own slice
+          for (int k = 0; k < 4; k++) begin
+            slice = variant == 4 ? g % 4 : (k + g / 16) % 4;
+            data[32*k +: 32] = index_to(slice, lines[slice], (g + 5 * k) % 16);
+          end
+          push_group(data, 4'hF);
+        end
+      end
+      while (index_queue.size() != 0 || idx_valid || outstanding_total() < 4) begin
+        @(negedge clk);
+      end
+      wait_cycles(20);
+      hold_responses = 1'b0;
+      wait_drained();
+      for (int s = 0; s < 4; s++) begin
+        expect_requests(s, lines[s], 1, 1, $sformatf("release runs into one bank, variant %0d", variant));
+      end
+    end
+    report("races: four slices releasing runs of up to 64 elements of one line into one output bank at once, order and data kept");
+  endtask
+
   // 300 indices on one line with a 400-cycle memory: waiter records run out before the line returns
   task automatic races_waiter_records();
     line_t line;
@@ -1988,6 +2155,7 @@ module gather_unit_tb;
     races_full_set();
     races_waiter_records();
     races_output_banks();
+    races_bank_pileup();
     races_dropped_tags();
   endtask
 
@@ -2536,21 +2704,25 @@ module gather_unit_tb;
   endtask
 
   // Every counter of every filter bank with returns committing beside new lines on the same
-  // counters. Each slice works through 128 counter families in turn, 16 lines each, opening a line
-  // every fourth cycle and visiting it again 10 and 15 cycles later, while it is outstanding. The
+  // counters. Each slice works through all 512 counter families in turn, 4 lines each and starting
+  // a quarter of the way round from the slice before, so that a counter held at zero in any slice
+  // is met. It opens a line every fourth cycle and visits it again 10 and 15 cycles later, while
+  // it is outstanding. The
   // memory answers after 10 to 19 cycles and interleaves the beats of its lines, so returns commit
   // at every phase of the allocations. A counter that lost a count would read zero while lines on
   // it are outstanding, and a later visit would request one of them again. One group in four is
   // empty, to keep the release path below its full rate. A saturated release path, or beats sent
   // in order as soon as the beat rate allows, lock the commits to one phase and they never meet
   // an allocation.
-  localparam int FAMILY_LINES = 16;
+  localparam int FAMILY_LINES = 4;
+  localparam int FAMILIES = 512;
 
   task automatic protocol_filter_families();
     int groups;
     int line_number;
     int visit;
     int slice;
+    int family;
     logic [3:0] keep;
     logic [127:0] data;
     longint unsigned start;
@@ -2561,18 +2733,19 @@ module gather_unit_tb;
     latency_steps = 4;
     latency_spread = 6;
     interleave = 1'b1;
-    groups = 4 * 128 * FAMILY_LINES + 32;
+    groups = 4 * FAMILIES * FAMILY_LINES + 32;
     for (int g = 0; g < groups; g++) begin
       visit = g % 4;
       line_number = g / 4 - visit;
       keep = visit == 1 ? 4'h0 : 4'hF;
-      if (line_number < 0 || line_number >= 128 * FAMILY_LINES) begin
+      if (line_number < 0 || line_number >= FAMILIES * FAMILY_LINES) begin
         line_number = 0;
         keep = 4'h0;
       end
       for (int k = 0; k < 4; k++) begin
         slice = (k + g) % 4;
-        data[32*k +: 32] = index_to(slice, family_line(4 * (line_number / FAMILY_LINES) + slice, line_number % FAMILY_LINES),
+        family = (line_number / FAMILY_LINES + FAMILIES / 4 * slice) % FAMILIES;
+        data[32*k +: 32] = index_to(slice, family_line(family, line_number % FAMILY_LINES),
                                     (5 * line_number + 3 * visit + slice) % 16);
       end
       push_group(data, keep);
@@ -2580,7 +2753,7 @@ module gather_unit_tb;
     start = cycle;
     wait_drained(groups + 2000);
     default_traffic_settings();
-    report($sformatf("protocol: %0d lines on each of the 512 counter families, every counter of every bank, returns beside allocations on the same counters, %0d cycles",
+    report($sformatf("protocol: %0d lines on each of the 512 counter families in every slice, every counter of every bank, returns beside allocations on the same counters, %0d cycles",
                      FAMILY_LINES, cycle - start));
   endtask
 
@@ -2778,6 +2951,8 @@ module gather_unit_tb;
 
   task automatic test_resets();
     logic [63:0] shifted;
+    bit done;
+    logic [27:0] failed;
     logic [31:0] drops [4];
     line_t lines [4];
     logic [127:0] data;
@@ -2795,6 +2970,46 @@ module gather_unit_tb;
     push_random_groups(60, 50);
     wait_drained();
     report("resets: rst_n and trst_n together at minimum length from a random start, traffic after");
+
+    // rst_n alone at its minimum length from a random start. The test access port is taken to
+    // Test-Logic-Reset by tms and RUN is written 0, since trst_n stays high.
+    random_start(20);
+    reset_unit();
+    $asserton(0, dut);
+    tap_reset_by_tms();
+    write_run(1'b0);
+    wait_powered_on();
+    push_random_groups(60, 50);
+    wait_drained();
+    check_counters("after rst_n alone from a random start");
+    report("resets: rst_n alone at minimum length from a random start, traffic after");
+
+    // trst_n alone at its minimum length from a random start, with tms and tdi moving while it is
+    // low, then rst_n for the clk domain
+    random_start(20);
+    fork
+      reset_tap();
+      begin
+        wait (trst_n === 1'b0);
+        repeat (4) begin
+          #(tck_period_ns * 0.25);
+          tdi = 1'($urandom);
+          tms = 1'($urandom);
+        end
+        tms = 1'b1;
+      end
+    join
+    check_idcode("after trst_n alone from a random start");
+    tap_instruction(IR_BIST_STATUS);
+    read_bist_status(done, failed);
+    check(!done, "DONE is 1 after trst_n alone from a random start");
+    reset_unit();
+    $asserton(0, dut);
+    wait_powered_on();
+    push_random_groups(60, 50);
+    wait_drained();
+    check_counters("after trst_n alone from a random start and rst_n");
+    report("resets: trst_n alone at minimum length from a random start, IDCODE selected and RUN cleared");
 
     // Writes and response beats during reset are ignored; index group and register access in the
     // first cycle after
@@ -2994,9 +3209,9 @@ module gather_unit_tb;
     default_traffic_settings();
     memory_latency = 20;
 
-    // rst_n and trst_n in each clk cycle of the run bit's crossing
+    // rst_n and trst_n in each clk cycle of the run bit's rise, from its update to the engines
     for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = 0; offset < 4; offset++) begin
+      for (int offset = 0; offset < 6; offset++) begin
         fork
           write_run(1'b1);
           begin
@@ -3018,6 +3233,37 @@ module gather_unit_tb;
           tap_reset_by_tms();
         end
         check_traffic_after($sformatf("%s %0d cycles after RUN", reset_names[kind], offset));
+      end
+    end
+
+    // rst_n and trst_n in each clk cycle of the run bit's fall in mid-test
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        write_run(1'b1);
+        wait_cycles(300);
+        fork
+          write_run(1'b0);
+          begin
+            @(update_event);
+            wait_cycles(offset);
+            if (kind == 0) begin
+              assert_rst_n();
+              release_rst_n();
+            end else begin
+              pulse_trst_n();
+            end
+          end
+        join
+        if (kind == 0) begin
+          wait_out_of_reset();
+          wait_powered_on();
+        end else begin
+          tap_reset_by_tms();
+        end
+        tap_instruction(IR_BIST_STATUS);
+        read_done(done);
+        check(!done, $sformatf("DONE is 1 after %s %0d cycles after RUN 0", reset_names[kind], offset));
+        check_traffic_after($sformatf("%s %0d cycles after RUN 0 in mid-test", reset_names[kind], offset));
       end
     end
 
@@ -3149,6 +3395,7 @@ module gather_unit_tb;
 
     power_down_sweep();
     power_up_sweep();
+    power_forced_outputs();
 
     // Scan procedure with the slices off: test_mode holds pwr_req at 1, rst_n follows the test
     ahb_write(REG_CTRL, 32'h0);
@@ -3185,6 +3432,91 @@ module gather_unit_tb;
     push_random_groups(40, 50);
     wait_drained();
     report("power: test_mode 1 holds pwr_req at 1 with the slices off, rst_n after the test powers them up again");
+  endtask
+
+  // Slice outputs forced busy, then unknown, while the slices are off reach no top output, no
+  // register and no memory-test result. The element data counts only with elem_valid, because the
+  // memory test reads the output-buffer SRAMs.
+  function automatic logic [511:0] top_outputs();
+    logic [511:0] value;
+    value = '0;
+    value[0] = idx_ready;
+    value[1] = elem_valid;
+    if (elem_valid !== 1'b0) begin
+      value[257:2] = elem_data;
+      value[261:258] = elem_keep;
+    end
+    for (int p = 0; p < 4; p++) begin
+      value[262 + 47 * p +: 47] = {mem_req_valid[p], mem_req_addr[p], mem_req_tag[p]};
+    end
+    value[450] = ahb_hreadyout;
+    value[451] = ahb_hresp;
+    value[452] = pwr_req;
+    value[488:453] = scan_out;
+    return value;
+  endfunction
+
+  task automatic power_forced_outputs();
+    logic [31:0] drops_before [4];
+    logic [31:0] stalls_before [4];
+    logic [31:0] drops_after [4];
+    logic [31:0] stalls_after [4];
+    logic [511:0] quiet_outputs;
+    int state;
+    bit intake_open;
+    bit empty;
+    bit done;
+    logic [3:0] idle;
+    bit comparing;
+    string patterns [2] = '{"busy", "unknown"};
+
+    ahb_write(REG_CTRL, 32'h0);
+    last_polled_state = -1;
+    follow_power_state(STATE_OFF);
+    read_counts(REG_DROP_COUNT, drops_before);
+    read_counts(REG_STALL_COUNT, stalls_before);
+    wait_cycles(4);
+    quiet_outputs = top_outputs();
+    for (int unknown = 0; unknown < 2; unknown++) begin
+      to_negedge();
+      force_slice_outputs(unknown[0]);
+      comparing = 1'b1;
+      fork
+        while (comparing) begin
+          @(negedge clk);
+          if (top_outputs() !== quiet_outputs) begin
+            fail($sformatf("slices off, outputs forced %s: top outputs went from %h to %h", patterns[unknown],
+                           quiet_outputs, top_outputs()));
+          end
+        end
+        begin
+          write_run(1'b1);
+          tap_instruction(IR_BIST_STATUS);
+          wait_cycles(2100);
+          read_done(done);
+          check(!done, $sformatf("slices off, outputs forced %s: DONE is 1", patterns[unknown]));
+          write_run(1'b0);
+          read_status(state, intake_open, empty, idle);
+          check(state == STATE_OFF && idle == 4'hF && !intake_open,
+                $sformatf("slices off, outputs forced %s: POWER_STATE %0d, SLICE_IDLE %b, INTAKE_OPEN %b",
+                          patterns[unknown], state, idle, intake_open));
+          comparing = 1'b0;
+        end
+      join
+      release_slice_outputs();
+    end
+    read_counts(REG_DROP_COUNT, drops_after);
+    read_counts(REG_STALL_COUNT, stalls_after);
+    for (int p = 0; p < 4; p++) begin
+      check(drops_after[p] == drops_before[p] && stalls_after[p] == stalls_before[p],
+            $sformatf("slices off, outputs forced: DROP_COUNT %0d went from %0d to %0d, STALL_COUNT from %0d to %0d", p,
+                      drops_before[p], drops_after[p], stalls_before[p], stalls_after[p]));
+    end
+    ahb_write(REG_CTRL, 32'h1);
+    follow_power_state(STATE_ON);
+    push_random_groups(40, 50);
+    wait_drained();
+    report("power: slice outputs forced busy and unknown with the slices off leave every top output, register and DONE as they were");
   endtask
 
   // Power-down requested in each cycle after the last group
@@ -3302,6 +3634,77 @@ module gather_unit_tb;
     report("power sweep: SLICES_ON written 1 while draining passes through off");
     power_fall_min = 2;
     power_fall_max = 40;
+  endtask
+
+  // Every slice stalled on a full set. Between two reads in the stall each STALL_COUNT moves by
+  // exactly the cycles between them. A stall past 0xFFFF would take about 16 s of the simulator.
+  localparam int LONG_STALL_CYCLES = 3000;
+
+  task automatic registers_stall_carry();
+    line_t lines [4][5];
+    line_t first;
+    logic [127:0] data;
+    logic [31:0] first_count [4];
+    logic [31:0] last_count [4];
+    longint unsigned before_cycle [4];
+    longint unsigned after_cycle [4];
+    longint unsigned start;
+
+    default_traffic_settings();
+    memory_latency = 20;
+    for (int p = 0; p < 4; p++) begin
+      hold_port[p] = 1'b1;
+      release_budget[p] = 0;
+      first = fresh_line();
+      first = {first[39:5], 5'b01101};
+      for (int m = 0; m < 5; m++) begin
+        lines[p][m] = first + line_t'(32 * (m + 64));
+      end
+    end
+    for (int m = 0; m < 5; m++) begin
+      for (int k = 0; k < 4; k++) begin
+        data[32*k +: 32] = index_to(k, lines[k][m], m);
+      end
+      push_group(data, 4'hF);
+    end
+    start = cycle;
+    while (outstanding_count[0] < 4 || outstanding_count[1] < 4 || outstanding_count[2] < 4 || outstanding_count[3] < 4) begin
+      @(negedge clk);
+      if (cycle > start + 200) begin
+        fail("four lines of one set not outstanding on every port within 200 cycles");
+        end_run();
+      end
+    end
+    wait_cycles(20);
+    for (int p = 0; p < 4; p++) begin
+      ahb_read(REG_STALL_COUNT + 12'(4 * p), first_count[p]);
+      before_cycle[p] = cycle;
+      to_negedge();
+    end
+    wait_until_cycle(before_cycle[0] + longint'(LONG_STALL_CYCLES));
+    for (int p = 0; p < 4; p++) begin
+      ahb_read(REG_STALL_COUNT + 12'(4 * p), last_count[p]);
+      after_cycle[p] = cycle;
+      to_negedge();
+    end
+    for (int p = 0; p < 4; p++) begin
+      check(last_count[p] - first_count[p] == 32'(after_cycle[p] - before_cycle[p]),
+            $sformatf("STALL_COUNT %0d went from %h to %h over %0d cycles of a full-set stall", p, first_count[p], last_count[p],
+                      after_cycle[p] - before_cycle[p]));
+      release_budget[p] = 1;
+    end
+    wait_cycles(60);
+    for (int p = 0; p < 4; p++) begin
+      hold_port[p] = 1'b0;
+    end
+    wait_drained();
+    for (int p = 0; p < 4; p++) begin
+      for (int m = 0; m < 5; m++) begin
+        expect_requests(p, lines[p][m], 1, 1, "a long full-set stall");
+      end
+    end
+    report($sformatf("registers: every slice stalled on a full set for %0d cycles, each STALL_COUNT moved by exactly that",
+                     LONG_STALL_CYCLES));
   endtask
 
   // Registers
@@ -3430,6 +3833,8 @@ module gather_unit_tb;
     ahb_read(REG_STATUS, value);
     check(value == 32'h0000_0F1A, $sformatf("STATUS after traffic reads %h, expected 00000f1a", value));
     report("registers: INDEX_COUNT and ELEMENT_COUNT, address formation with a base near the top of the range");
+    write_address_registers('0, 1'b0);
+    registers_stall_carry();
   endtask
 
   // Memory test through the test access port
@@ -3539,6 +3944,213 @@ module gather_unit_tb;
     report("bist: DONE stays 0 with the slices off");
   endtask
 
+  // Memory ports at the pins
+
+  // Traffic under ready patterns: toggling every cycle, long stretches low, and requests back to
+  // back at one every fourth cycle and at one a cycle
+  task automatic ports_ready_patterns();
+    logic [31:0] drops_before [4];
+    logic [31:0] drops_after [4];
+    int periods [4] = '{2, 400, 0, 0};
+    int lows [4] = '{1, 300, 0, 0};
+    int spacings [4] = '{1, 1, 4, 1};
+    string names [4] = '{"ready toggling every cycle", "ready low 300 cycles in 400", "a request every fourth cycle",
+                         "a request every cycle"};
+
+    read_counts(REG_DROP_COUNT, drops_before);
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      default_traffic_settings();
+      memory_latency = 40;
+      ready_period = periods[pattern];
+      ready_low_cycles = lows[pattern];
+      request_spacing = spacings[pattern];
+      push_random_groups(pattern == 1 ? 250 : 150, 30);
+      wait_drained(8000);
+      check_counters(names[pattern]);
+      report($sformatf("ports: %s, every request held stable until taken and taken once", names[pattern]));
+    end
+    ready_period = 0;
+    ready_low_cycles = 0;
+    default_traffic_settings();
+    read_counts(REG_DROP_COUNT, drops_after);
+    for (int p = 0; p < 4; p++) begin
+      check(drops_after[p] == drops_before[p], $sformatf("DROP_COUNT %0d moved by %0d under ready patterns", p,
+                                                         drops_after[p] - drops_before[p]));
+    end
+  endtask
+
+  // A request held at the pins transfers at edge E, chosen by one cycle of ready. Up to two stray
+  // beats come at edges E + offset, with the held request's tag or with a tag that no request
+  // holds, and the real beats follow after the given latency.
+  localparam int NO_BEAT = 99;
+
+  task automatic ports_edge_case(int p, int first_offset, bit first_last, bit first_foreign, int second_offset,
+                                 bit second_last, bit second_foreign, int latency, int drops, string what);
+    logic [31:0] counts [4];
+    line_t line;
+    logic [5:0] tag;
+    logic [5:0] foreign;
+    longint unsigned transfer_edge;
+
+    read_counts(REG_DROP_COUNT, counts);
+    to_negedge();
+    memory_latency = latency;
+    line = fresh_line();
+    hold_ready[p] = 1'b1;
+    one_index(p, line, 5);
+    wait_request_offered(p);
+    wait_cycles(3);
+    tag = mem_req_tag[p];
+    foreign = tag + 6'd1;
+    while (outstanding[p][foreign] || foreign == tag) begin
+      foreign++;
+    end
+    // The next edge is cycle + 1, and a beat is driven in the cycle before the edge that samples it
+    transfer_edge = cycle + 6;
+    if (first_offset != NO_BEAT) begin
+      script_edge[p][0] = transfer_edge + longint'(first_offset);
+      script_tag[p][0] = first_foreign ? foreign : tag;
+      script_last[p][0] = first_last;
+    end
+    if (second_offset != NO_BEAT) begin
+      script_edge[p][1] = transfer_edge + longint'(second_offset);
+      script_tag[p][1] = second_foreign ? foreign : tag;
+      script_last[p][1] = second_last;
+    end
+    ready_pulse_edge[p] = transfer_edge;
+    wait_until_cycle(transfer_edge + 3);
+    check(script_edge[p][0] == 0 && script_edge[p][1] == 0, $sformatf("port %0d, %s: a stray beat was not sent", p, what));
+    ready_pulse_edge[p] = 0;
+    hold_ready[p] = 1'b0;
+    wait_drained();
+    check(line_request_cycle[key_of(p, line)] == transfer_edge,
+          $sformatf("port %0d, %s: the request transferred at cycle %0d, not at the ready pulse %0d", p, what,
+                    line_request_cycle[key_of(p, line)], transfer_edge));
+    check_drops(counts, p, drops, $sformatf("port %0d, %s", p, what));
+    expect_requests(p, line, 1, 1, what);
+  endtask
+
+  task automatic ports_edge_beats();
+    for (int p = 0; p < 4; p++) begin
+      ports_edge_case(p, 0, 1'b0, 1'b0, NO_BEAT, 1'b0, 1'b0, 8, 0, "first beat at the transfer edge");
+      ports_edge_case(p, 0, 1'b1, 1'b0, NO_BEAT, 1'b0, 1'b0, 8, 1, "second beat at the transfer edge");
+      ports_edge_case(p, -1, 1'b0, 1'b0, 0, 1'b1, 1'b0, 8, 1, "beats one edge before and at the transfer edge");
+      ports_edge_case(p, 0, 1'b0, 1'b0, 1, 1'b1, 1'b0, 8, 1, "beats at the transfer edge and one after");
+      ports_edge_case(p, 1, 1'b1, 1'b0, NO_BEAT, 1'b0, 1'b0, 8, 1, "second beat alone one edge after the transfer");
+      ports_edge_case(p, 2, 1'b1, 1'b0, NO_BEAT, 1'b0, 1'b0, 8, 1, "second beat alone two edges after the transfer");
+      ports_edge_case(p, NO_BEAT, 1'b0, 1'b0, NO_BEAT, 1'b0, 1'b0, 1, 0, "real beats one and two edges after the transfer");
+      ports_edge_case(p, NO_BEAT, 1'b0, 1'b0, NO_BEAT, 1'b0, 1'b0, 2, 0, "real beats two and three edges after the transfer");
+
+      // Two drops as near as the beat rate allows, each order of the held tag and a foreign tag
+      ports_edge_case(p, -3, 1'b1, 1'b0, -2, 1'b1, 1'b0, 8, 2, "two second beats of the held request, adjacent");
+      ports_edge_case(p, -3, 1'b1, 1'b0, -2, 1'b1, 1'b1, 8, 2, "second beats of the held request and of a foreign tag, adjacent");
+      ports_edge_case(p, -3, 1'b1, 1'b1, -2, 1'b1, 1'b0, 8, 2, "second beats of a foreign tag and of the held request, adjacent");
+      ports_edge_case(p, -1, 1'b1, 1'b1, 0, 1'b1, 1'b0, 8, 2, "second beats of a foreign tag and of the held request at its transfer edge");
+    end
+    memory_latency = 30;
+    report("ports: beats at, before and after a held request's transfer edge, dropped and counted as the specification says, on every port");
+  endtask
+
+  // rst_n in each of eight cycles after a transfer, with requests held at the pins by a ready that
+  // is low two cycles in three and beats in flight
+  task automatic ports_reset_in_transfer();
+    logic [31:0] drops [4];
+    longint unsigned transfer_edge;
+    longint unsigned start;
+
+    for (int offset = 0; offset < 8; offset++) begin
+      default_traffic_settings();
+      memory_latency = 5;
+      ready_period = 3;
+      ready_low_cycles = 2;
+      request_spacing = 1;
+      push_random_groups(60, 20);
+      start = cycle;
+      wait_cycles(60);
+      while (last_request_accept[0] <= start + 60) begin
+        @(negedge clk);
+        if (cycle > start + 1000) begin
+          fail("ports: no request transferred on port 0");
+          end_run();
+        end
+      end
+      transfer_edge = last_request_accept[0];
+      wait_until_cycle(transfer_edge + longint'(offset));
+      assert_rst_n();
+      release_rst_n();
+      wait_out_of_reset();
+      index_queue.delete();
+      wait_powered_on();
+      push_random_groups(20, 20);
+      wait_drained();
+      read_counts(REG_DROP_COUNT, drops);
+      for (int p = 0; p < 4; p++) begin
+        check(drops[p] == 0, $sformatf("ports: DROP_COUNT %0d reads %0d after rst_n %0d cycles after a transfer", p, drops[p],
+                                       offset));
+      end
+      check_counters($sformatf("rst_n %0d cycles after a transfer", offset));
+    end
+    ready_period = 0;
+    ready_low_cycles = 0;
+    default_traffic_settings();
+    report("ports: rst_n in each of 8 cycles after a transfer, requests held and beats in flight, nothing taken from before");
+  endtask
+
+  // Power-down with requests held at the pins and beats in flight, and power-up into held requests
+  task automatic ports_power_around_requests();
+    int state;
+    logic [127:0] data;
+
+    default_traffic_settings();
+    memory_latency = 60;
+    for (int p = 0; p < 4; p++) begin
+      hold_ready[p] = 1'b1;
+    end
+    push_random_groups(40, 30);
+    wait_cycles(60);
+    ahb_write(REG_CTRL, 32'h0);
+    wait_cycles(100);
+    last_polled_state = -1;
+    poll_power_state(state);
+    check(state == STATE_DRAINING, $sformatf("ports: POWER_STATE %0d with requests held at the pins, expected draining", state));
+    for (int p = 0; p < 4; p++) begin
+      hold_ready[p] = 1'b0;
+    end
+    follow_power_state(STATE_OFF);
+
+    // Power-up with requests held again as soon as the intake opens, and responses in flight
+    ahb_write(REG_CTRL, 32'h1);
+    for (int p = 0; p < 4; p++) begin
+      hold_ready[p] = 1'b1;
+    end
+    push_random_groups(40, 30);
+    follow_power_state(STATE_ON);
+    wait_cycles(40);
+    for (int p = 0; p < 4; p++) begin
+      hold_ready[p] = 1'b0;
+    end
+
+    // Power-down while those lines return
+    wait_cycles(30);
+    ahb_write(REG_CTRL, 32'h0);
+    follow_power_state(STATE_OFF);
+    ahb_write(REG_CTRL, 32'h1);
+    follow_power_state(STATE_ON);
+    wait_drained();
+    check_counters("power cycles around held requests");
+    report("ports: power-down waits for requests held at the pins, power-up into held requests, power-down with lines returning");
+  endtask
+
+  task automatic test_ports();
+    watchdog_cycle = 60000;
+    start_unit();
+    default_traffic_settings();
+    ports_edge_beats();
+    ports_ready_patterns();
+    ports_power_around_requests();
+    ports_reset_in_transfer();
+  endtask
+
   // Run
   function automatic void read_settings();
     void'($value$plusargs("test=%s", test_name));
@@ -3576,12 +4188,121 @@ module gather_unit_tb;
       "resets": test_resets();
       "reset_crossing": test_reset_crossing();
       "power": test_power();
-            "registers": test_registers();
+      "registers": test_registers();
       "bist": test_bist();
+      "ports": test_ports();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);
     end_run();
+  end
+
+endmodule
+
+// Every clock gate is open while test_mode is 1, so scan capture and shift clock every flop
+module clock_gate_monitor (
+  input logic clk,
+  input logic test_enable,
+  input logic gated_clk
+);
+
+  bit open_expected = 1'b0;
+  bit gated_rose = 1'b0;
+
+  always @(posedge gated_clk) begin
+    gated_rose = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    open_expected = test_enable === 1'b1;
+    if (test_enable !== gather_unit_tb.test_mode) begin
+      gather_unit_tb.fail($sformatf("%m: clock gate test enable is %b with test_mode %b", test_enable,
+                                    gather_unit_tb.test_mode));
+    end
+  end
+
+  always @(negedge clk) begin
+    if (open_expected && !gated_rose) begin
+      gather_unit_tb.fail($sformatf("%m: clock gate stayed closed in a cycle with test_mode 1"));
+    end
+    gated_rose = 1'b0;
+  end
+
+endmodule
+
+// A netlist has no clock_gate module, and the bind then finds no target
+bind clock_gate clock_gate_monitor u_test_mode_check (
+  .clk         (clk),
+  .test_enable (test_enable),
+  .gated_clk   (gated_clk)
+);
+
+// A slice seen at its own boundary. Its idle output is registered, so it shows the slice as it
+// was before the previous edge, and it may be 1 only if every index the slice had taken by then
+// has left it as a released element.
+module slice_boundary_monitor #(
+  parameter int SLICE = 0
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic req_valid,
+  input logic req_ready,
+  input logic rel_valid,
+  input logic rel_ready,
+  input logic mem_req_valid,
+  input logic idle,
+  input logic enabled
+);
+
+  int held = 0;
+  int held_before = 0;
+  int quiet = 4;
+  int reset_edges = 0;
+  int low_edges = 0;
+  bit full_pulse_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      held = 0;
+      held_before = 0;
+      quiet = 4;
+      low_edges++;
+
+      // The slice registers its reset, so its ports are idle from the second edge of the reset
+      if (enabled && low_edges >= 3 && (req_ready !== 1'b0 || rel_valid !== 1'b0 || mem_req_valid !== 1'b0)) begin
+        gather_unit_tb.fail($sformatf("slice %0d: req_ready %b, rel_valid %b, mem_req_valid %b during the slice reset",
+                                      SLICE, req_ready, rel_valid, mem_req_valid));
+      end
+    end else begin
+      if (low_edges > 0) begin
+        if (enabled && full_pulse_seen && low_edges < 16) begin
+          gather_unit_tb.fail($sformatf("slice %0d: slice reset lasted %0d cycles, less than 16", SLICE, low_edges));
+        end
+        full_pulse_seen = enabled;
+      end
+      low_edges = 0;
+      if (!enabled) begin
+        quiet = 4;
+      end
+      if (quiet == 0 && idle === 1'b1 && held_before != 0) begin
+        gather_unit_tb.fail($sformatf("slice %0d: idle is 1 while it holds %0d indices not yet released", SLICE,
+                                      held_before));
+      end
+      if (quiet > 0) begin
+        quiet--;
+      end
+      held_before = held;
+      if (req_valid === 1'b1 && req_ready === 1'b1) begin
+        held++;
+      end
+      if (rel_valid === 1'b1 && rel_ready === 1'b1) begin
+        held--;
+        if (held < 0 && enabled) begin
+          gather_unit_tb.fail($sformatf("slice %0d: released an element for no index it had taken", SLICE));
+          held = 0;
+        end
+      end
+    end
   end
 
 endmodule
