@@ -137,7 +137,9 @@ from the model check record, and the layout results from the run records, at pla
      - The request leaves from the allocation in S3 in parallel with the waiter link, and T3 and
        T4 share a stage when the queue is empty. The split allows 4 cycles in the top and 6 in
        the slice, 11 in all.
-     - Passes in ``+test=latency``, 7 cycles against the limit of 12
+     - Passes in ``+test=latency``, 8 cycles against the limit of 12, one more than before the
+       memory-port strip registered the requests (the simulator's run of the bench, not yet the
+       sign-off command's)
    * - SR-1
      - Scan shift loads the power sequencer's flops with arbitrary data, which drops ``pwr_req`` or
        activates the clamps, so VDD_SW switches off under the slices' chains or their scan
