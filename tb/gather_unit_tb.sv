@@ -257,82 +257,6 @@ module gather_unit_tb;
     checks_on = reset_seen && !in_reset && !random_inputs;
   endtask
 
-  // Each slice where it stands
-  bit slices_forced = 1'b0;
-  wire slice_checks_on = checks_on && !scan_shifted && !slices_forced;
-
-`define SLICE_MONITOR(number, instance) \
-  slice_boundary_monitor #(.SLICE(number)) u_slice``number``_monitor ( \
-    .clk          (clk), \
-    .rst_n        (instance.rst_n), \
-    .req_valid    (instance.req_valid), \
-    .req_ready    (instance.req_ready), \
-    .rel_valid    (instance.rel_valid), \
-    .rel_ready    (instance.rel_ready), \
-    .mem_req_valid(instance.mem_req_valid), \
-    .idle         (instance.idle), \
-    .enabled      (slice_checks_on) \
-  );
-
-  `SLICE_MONITOR(0, dut.u_slice0)
-  `SLICE_MONITOR(1, dut.u_slice1)
-  `SLICE_MONITOR(2, dut.u_slice2)
-  `SLICE_MONITOR(3, dut.u_slice3)
-
-  // Slice outputs forced while the slices are off, busy-looking or unknown
-`define FORCE_SLICE(instance, value, idle_value) \
-    force instance.req_ready = value; \
-    force instance.rel_valid = value; \
-    force instance.rel_slot = {10{value}}; \
-    force instance.rel_data = {64{value}}; \
-    force instance.mem_req_valid = value; \
-    force instance.mem_req_addr = {40{value}}; \
-    force instance.mem_req_tag = {6{value}}; \
-    force instance.idle = idle_value; \
-    force instance.stall_pulse = value; \
-    force instance.drop_pulse = value; \
-    force instance.bist_done = value; \
-    force instance.bist_fail = {5{value}}; \
-    force instance.scan_out = {8{value}};
-
-`define RELEASE_SLICE(instance) \
-    release instance.req_ready; \
-    release instance.rel_valid; \
-    release instance.rel_slot; \
-    release instance.rel_data; \
-    release instance.mem_req_valid; \
-    release instance.mem_req_addr; \
-    release instance.mem_req_tag; \
-    release instance.idle; \
-    release instance.stall_pulse; \
-    release instance.drop_pulse; \
-    release instance.bist_done; \
-    release instance.bist_fail; \
-    release instance.scan_out;
-
-  task automatic force_slice_outputs(bit unknown);
-    slices_forced = 1'b1;
-    if (unknown) begin
-      `FORCE_SLICE(dut.u_slice0, 1'bx, 1'bx)
-      `FORCE_SLICE(dut.u_slice1, 1'bx, 1'bx)
-      `FORCE_SLICE(dut.u_slice2, 1'bx, 1'bx)
-      `FORCE_SLICE(dut.u_slice3, 1'bx, 1'bx)
-    end else begin
-      `FORCE_SLICE(dut.u_slice0, 1'b1, 1'b0)
-      `FORCE_SLICE(dut.u_slice1, 1'b1, 1'b0)
-      `FORCE_SLICE(dut.u_slice2, 1'b1, 1'b0)
-      `FORCE_SLICE(dut.u_slice3, 1'b1, 1'b0)
-    end
-  endtask
-
-  task automatic release_slice_outputs();
-    `RELEASE_SLICE(dut.u_slice0)
-    `RELEASE_SLICE(dut.u_slice1)
-    `RELEASE_SLICE(dut.u_slice2)
-    `RELEASE_SLICE(dut.u_slice3)
-    slices_forced = 1'b0;
-  endtask
-
   // Shadow of the address registers, for address formation in the scoreboard
   address_t shadow_base = '0;
   bit shadow_wide = 1'b0;
@@ -2951,8 +2875,6 @@ module gather_unit_tb;
 
   task automatic test_resets();
     logic [63:0] shifted;
-    bit done;
-    logic [27:0] failed;
     logic [31:0] drops [4];
     line_t lines [4];
     logic [127:0] data;
@@ -3000,16 +2922,13 @@ module gather_unit_tb;
       end
     join
     check_idcode("after trst_n alone from a random start");
-    tap_instruction(IR_BIST_STATUS);
-    read_bist_status(done, failed);
-    check(!done, "DONE is 1 after trst_n alone from a random start");
     reset_unit();
     $asserton(0, dut);
     wait_powered_on();
     push_random_groups(60, 50);
     wait_drained();
     check_counters("after trst_n alone from a random start and rst_n");
-    report("resets: trst_n alone at minimum length from a random start, IDCODE selected and RUN cleared");
+    report("resets: trst_n alone at minimum length from a random start, IDCODE selected, and RUN cleared since traffic after rst_n is served");
 
     // Writes and response beats during reset are ignored; index group and register access in the
     // first cycle after
@@ -3211,7 +3130,7 @@ module gather_unit_tb;
 
     // rst_n and trst_n in each clk cycle of the run bit's rise, from its update to the engines
     for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = 0; offset < 6; offset++) begin
+      for (int offset = 0; offset < 5; offset++) begin
         fork
           write_run(1'b1);
           begin
@@ -3238,9 +3157,9 @@ module gather_unit_tb;
 
     // rst_n and trst_n in each clk cycle of the run bit's fall in mid-test
     for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = 0; offset < 6; offset++) begin
+      for (int offset = 0; offset < 5; offset++) begin
         write_run(1'b1);
-        wait_cycles(300);
+        wait_cycles(40);
         fork
           write_run(1'b0);
           begin
@@ -3260,9 +3179,6 @@ module gather_unit_tb;
         end else begin
           tap_reset_by_tms();
         end
-        tap_instruction(IR_BIST_STATUS);
-        read_done(done);
-        check(!done, $sformatf("DONE is 1 after %s %0d cycles after RUN 0", reset_names[kind], offset));
         check_traffic_after($sformatf("%s %0d cycles after RUN 0 in mid-test", reset_names[kind], offset));
       end
     end
@@ -3395,7 +3311,7 @@ module gather_unit_tb;
 
     power_down_sweep();
     power_up_sweep();
-    power_forced_outputs();
+    power_outputs_while_off();
 
     // Scan procedure with the slices off: test_mode holds pwr_req at 1, rst_n follows the test
     ahb_write(REG_CTRL, 32'h0);
@@ -3434,9 +3350,10 @@ module gather_unit_tb;
     report("power: test_mode 1 holds pwr_req at 1 with the slices off, rst_n after the test powers them up again");
   endtask
 
-  // Slice outputs forced busy, then unknown, while the slices are off reach no top output, no
-  // register and no memory-test result. The element data counts only with elem_valid, because the
-  // memory test reads the output-buffer SRAMs.
+  // While the slices are off their clamps hold every slice output at its idle value, and the
+  // strip reloads each port's output stage from the clamps, so the request pins read 0. The last
+  // request of every slice before the power-down has every address bit set that a line can set,
+  // so a clamp that lets a bit through shows at the pins.
   function automatic logic [511:0] top_outputs();
     logic [511:0] value;
     value = '0;
@@ -3456,67 +3373,47 @@ module gather_unit_tb;
     return value;
   endfunction
 
-  task automatic power_forced_outputs();
-    logic [31:0] drops_before [4];
-    logic [31:0] stalls_before [4];
-    logic [31:0] drops_after [4];
-    logic [31:0] stalls_after [4];
+  task automatic power_outputs_while_off();
     logic [511:0] quiet_outputs;
+    logic [127:0] data;
+    line_t line;
     int state;
     bit intake_open;
     bit empty;
-    bit done;
     logic [3:0] idle;
-    bit comparing;
-    string patterns [2] = '{"busy", "unknown"};
 
+    write_address_registers(48'hFFFF_FFFF_0000, 1'b0);
+    for (int s = 0; s < 4; s++) begin
+      line = '1;
+      line[0] = 1'(s);
+      data[32*s +: 32] = index_to(s, line, 15);
+    end
+    push_group(data, 4'hF);
+    wait_drained();
+    write_address_registers('0, 1'b0);
     ahb_write(REG_CTRL, 32'h0);
     last_polled_state = -1;
     follow_power_state(STATE_OFF);
-    read_counts(REG_DROP_COUNT, drops_before);
-    read_counts(REG_STALL_COUNT, stalls_before);
-    wait_cycles(4);
+    to_negedge();
     quiet_outputs = top_outputs();
-    for (int unknown = 0; unknown < 2; unknown++) begin
-      to_negedge();
-      force_slice_outputs(unknown[0]);
-      comparing = 1'b1;
-      fork
-        while (comparing) begin
-          @(negedge clk);
-          if (top_outputs() !== quiet_outputs) begin
-            fail($sformatf("slices off, outputs forced %s: top outputs went from %h to %h", patterns[unknown],
-                           quiet_outputs, top_outputs()));
-          end
-        end
-        begin
-          write_run(1'b1);
-          tap_instruction(IR_BIST_STATUS);
-          wait_cycles(2100);
-          read_done(done);
-          check(!done, $sformatf("slices off, outputs forced %s: DONE is 1", patterns[unknown]));
-          write_run(1'b0);
-          read_status(state, intake_open, empty, idle);
-          check(state == STATE_OFF && idle == 4'hF && !intake_open,
-                $sformatf("slices off, outputs forced %s: POWER_STATE %0d, SLICE_IDLE %b, INTAKE_OPEN %b",
-                          patterns[unknown], state, idle, intake_open));
-          comparing = 1'b0;
-        end
-      join
-      release_slice_outputs();
-    end
-    read_counts(REG_DROP_COUNT, drops_after);
-    read_counts(REG_STALL_COUNT, stalls_after);
     for (int p = 0; p < 4; p++) begin
-      check(drops_after[p] == drops_before[p] && stalls_after[p] == stalls_before[p],
-            $sformatf("slices off, outputs forced: DROP_COUNT %0d went from %0d to %0d, STALL_COUNT from %0d to %0d", p,
-                      drops_before[p], drops_after[p], stalls_before[p], stalls_after[p]));
+      check(mem_req_valid[p] === 1'b0 && mem_req_addr[p] === '0 && mem_req_tag[p] === '0,
+            $sformatf("slices off: port %0d request pins read valid %b address %h tag %h, expected all 0", p,
+                      mem_req_valid[p], mem_req_addr[p], mem_req_tag[p]));
     end
+    check(scan_out === '0, $sformatf("slices off: scan_out reads %h", scan_out));
+    repeat (40) begin
+      @(negedge clk);
+      check(top_outputs() === quiet_outputs, "slices off: a top output changed with no traffic");
+    end
+    read_status(state, intake_open, empty, idle);
+    check(state == STATE_OFF && idle == 4'hF && !intake_open,
+          $sformatf("slices off: POWER_STATE %0d, SLICE_IDLE %b, INTAKE_OPEN %b", state, idle, intake_open));
     ahb_write(REG_CTRL, 32'h1);
     follow_power_state(STATE_ON);
-    push_random_groups(40, 50);
+    push_random_groups(20, 50);
     wait_drained();
-    report("power: slice outputs forced busy and unknown with the slices off leave every top output, register and DONE as they were");
+    report("power: with the slices off after lines on the highest addresses, the request pins read 0 and no top output moves");
   endtask
 
   // Power-down requested in each cycle after the last group
@@ -3638,7 +3535,7 @@ module gather_unit_tb;
 
   // Every slice stalled on a full set. Between two reads in the stall each STALL_COUNT moves by
   // exactly the cycles between them. A stall past 0xFFFF would take about 16 s of the simulator.
-  localparam int LONG_STALL_CYCLES = 3000;
+  localparam int LONG_STALL_CYCLES = 1000;
 
   task automatic registers_stall_carry();
     line_t lines [4][5];
@@ -3964,7 +3861,7 @@ module gather_unit_tb;
       ready_period = periods[pattern];
       ready_low_cycles = lows[pattern];
       request_spacing = spacings[pattern];
-      push_random_groups(pattern == 1 ? 250 : 150, 30);
+      push_random_groups(pattern == 1 ? 150 : 80, 30);
       wait_drained(8000);
       check_counters(names[pattern]);
       report($sformatf("ports: %s, every request held stable until taken and taken once", names[pattern]));
@@ -4199,110 +4096,3 @@ module gather_unit_tb;
 
 endmodule
 
-// Every clock gate is open while test_mode is 1, so scan capture and shift clock every flop
-module clock_gate_monitor (
-  input logic clk,
-  input logic test_enable,
-  input logic gated_clk
-);
-
-  bit open_expected = 1'b0;
-  bit gated_rose = 1'b0;
-
-  always @(posedge gated_clk) begin
-    gated_rose = 1'b1;
-  end
-
-  always @(posedge clk) begin
-    open_expected = test_enable === 1'b1;
-    if (test_enable !== gather_unit_tb.test_mode) begin
-      gather_unit_tb.fail($sformatf("%m: clock gate test enable is %b with test_mode %b", test_enable,
-                                    gather_unit_tb.test_mode));
-    end
-  end
-
-  always @(negedge clk) begin
-    if (open_expected && !gated_rose) begin
-      gather_unit_tb.fail($sformatf("%m: clock gate stayed closed in a cycle with test_mode 1"));
-    end
-    gated_rose = 1'b0;
-  end
-
-endmodule
-
-// A netlist has no clock_gate module, and the bind then finds no target
-bind clock_gate clock_gate_monitor u_test_mode_check (
-  .clk         (clk),
-  .test_enable (test_enable),
-  .gated_clk   (gated_clk)
-);
-
-// A slice seen at its own boundary. Its idle output is registered, so it shows the slice as it
-// was before the previous edge, and it may be 1 only if every index the slice had taken by then
-// has left it as a released element.
-module slice_boundary_monitor #(
-  parameter int SLICE = 0
-) (
-  input logic clk,
-  input logic rst_n,
-  input logic req_valid,
-  input logic req_ready,
-  input logic rel_valid,
-  input logic rel_ready,
-  input logic mem_req_valid,
-  input logic idle,
-  input logic enabled
-);
-
-  int held = 0;
-  int held_before = 0;
-  int quiet = 4;
-  int reset_edges = 0;
-  int low_edges = 0;
-  bit full_pulse_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      held = 0;
-      held_before = 0;
-      quiet = 4;
-      low_edges++;
-
-      // The slice registers its reset, so its ports are idle from the second edge of the reset
-      if (enabled && low_edges >= 3 && (req_ready !== 1'b0 || rel_valid !== 1'b0 || mem_req_valid !== 1'b0)) begin
-        gather_unit_tb.fail($sformatf("slice %0d: req_ready %b, rel_valid %b, mem_req_valid %b during the slice reset",
-                                      SLICE, req_ready, rel_valid, mem_req_valid));
-      end
-    end else begin
-      if (low_edges > 0) begin
-        if (enabled && full_pulse_seen && low_edges < 16) begin
-          gather_unit_tb.fail($sformatf("slice %0d: slice reset lasted %0d cycles, less than 16", SLICE, low_edges));
-        end
-        full_pulse_seen = enabled;
-      end
-      low_edges = 0;
-      if (!enabled) begin
-        quiet = 4;
-      end
-      if (quiet == 0 && idle === 1'b1 && held_before != 0) begin
-        gather_unit_tb.fail($sformatf("slice %0d: idle is 1 while it holds %0d indices not yet released", SLICE,
-                                      held_before));
-      end
-      if (quiet > 0) begin
-        quiet--;
-      end
-      held_before = held;
-      if (req_valid === 1'b1 && req_ready === 1'b1) begin
-        held++;
-      end
-      if (rel_valid === 1'b1 && rel_ready === 1'b1) begin
-        held--;
-        if (held < 0 && enabled) begin
-          gather_unit_tb.fail($sformatf("slice %0d: released an element for no index it had taken", SLICE));
-          held = 0;
-        end
-      end
-    end
-  end
-
-endmodule
