@@ -59,8 +59,9 @@ from the model check record, and the layout results from the run records, at pla
        second index sees the first one's way and insert, and merges.
      - Passes in ``+test=races`` (full set) and ``+test=protocol`` (same line behind a stall),
        one request per line, with the assertion that no two valid ways of a set hold one tag.
-       In ``+test=protocol`` every counter of every bank meets returns committing beside
-       allocations on the same counters, with no second request for an outstanding line.
+       In ``+test=protocol`` every counter of every bank, in every slice, meets returns
+       committing beside allocations on the same counters, with no second request for an
+       outstanding line.
        The pipeline model checks the plan's S2 compare, not the S3 decision
    * - DR-5
      - A group accepted just before the intake closes is still in the dispatch queues, or entering
@@ -89,7 +90,9 @@ from the model check record, and the layout results from the run records, at pla
      - Passes in ``+test=resets``, ``rst_n`` in each of the 50 cycles from accept to delivery,
        then a stale response dropped and counted on every port, and 32 rounds of 64 held lines a
        slice on counter families, each family on both sides of an ``rst_n``, with every line
-       requested. The filter's assertion against a decrement at zero holds
+       requested. In ``+test=ports`` ``rst_n`` falls in each of 8 cycles after a transfer, with
+       requests held at the pins and beats in flight, and nothing from before is taken. The
+       filter's assertion against a decrement at zero holds
    * - DR-8
      - The 12 um channels and the edge margins cut about 759 rows into pieces under 14 um, which
        get no taps, and the tap rule fails almost every row.
@@ -134,7 +137,9 @@ from the model check record, and the layout results from the run records, at pla
      - The request leaves from the allocation in S3 in parallel with the waiter link, and T3 and
        T4 share a stage when the queue is empty. The split allows 4 cycles in the top and 6 in
        the slice, 11 in all.
-     - Passes in ``+test=latency``, 7 cycles against the limit of 12
+     - Passes in ``+test=latency``, 8 cycles against the limit of 12, one more than before the
+       memory-port strip registered the requests (the simulator's run of the bench, not yet the
+       sign-off command's)
    * - SR-1
      - Scan shift loads the power sequencer's flops with arbitrary data, which drops ``pwr_req`` or
        activates the clamps, so VDD_SW switches off under the slices' chains or their scan
@@ -194,7 +199,9 @@ through an independent review.
        pins. Returns take one cycle more. The hold of ``memN_req_ready`` into the slice is
        still open (the open items).
      - Layout: the run record Memory ports of the top. Bench: the stray-beat cases of
-       ``+test=protocol`` and ``+test=races`` check the order at the pins
+       ``+test=protocol`` and ``+test=races`` check the order at the pins, and ``+test=ports``
+       puts beats at, one before and one and two after a held request's transfer edge, with
+       two drops in adjacent cycles
    * - LR-2
      - On the register tree, whose root is in the band, the response registers in the strips are
        clocked about 120 ps after the band's registers at FF, and every memory input needs that
