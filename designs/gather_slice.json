@@ -71,7 +71,8 @@
       "+test=reset_crossing",
       "+test=power",
       "+test=registers",
-      "+test=bist"
+      "+test=bist",
+      "+test=ports"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

@@ -83,7 +83,8 @@
       "+test=reset_crossing",
       "+test=power",
       "+test=registers",
-      "+test=bist"
+      "+test=bist",
+      "+test=ports"
     ],
     "timescale": "1ns/1ps"
   },
