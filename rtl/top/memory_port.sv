@@ -82,8 +82,10 @@ module memory_port (
     end
   end
 
+  // The spare stage copies every request the strip takes, because its contents count only
+  // while spare_valid is 1. Its enable then leaves out memN_req_ready, whose budget is short.
   always_ff @(posedge clk) begin
-    if (in_take && !out_open) begin
+    if (in_take) begin
       spare_addr <= slice_req_addr;
       spare_tag <= slice_req_tag;
     end
