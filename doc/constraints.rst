@@ -186,39 +186,14 @@ the top's cells in its hold checks.
 Memory ports (DR-10)
 ~~~~~~~~~~~~~~~~~~~~
 
-A memory request leaves the slice's request flop, crosses the slice edge, passes the top's clamp
-(``AND2x2_ASAP7_75t_R``) and port buffer and reaches the ``memN_req_*`` pin, which has 465. The
-slice's output budget is the 465 plus the top's clamp, buffer and wire. We timed that stretch at
-SS in RVT with about 20 um of wire on each side of the clamp (4 fF and 3 fF) and the 5 fF port
-load.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Delay
-   * - clamp ``AND2x2``
-     - 46.3
-   * - port buffer ``BUFx4f``
-     - 37.9
-   * - sum with the 5% late derate
-     - 88.4
-   * - wire resistance of about 20 um, and rounding
-     - 1.6
-   * - the top's share
-     - 90
-
-The slice's ``mem_req_*`` output budget is therefore 465 + 90 = 555. That leaves the slice
-714 - 20 - 555 = 139 from its clock to its pin. Its scan flop and output inverter take
-74.4 + 30.1 = 104.5 at SS in RVT, or 109.7 derated, so about 29 remain for the wire to the pin
-and the clock skew. That is why the request flops sit on the south edge above their clamps, and
-why the path may use SLVT (flop and inverter 59.8).
-
-On the input side ``memN_req_ready`` and ``memN_rsp_*`` pass only the top's port buffer. With the
-outside ``BUFx4`` driver that is 2.0 + 29.7 = 31.7, or 33.3 derated, and with the wire about 40.
-The slice's input budget for ``mem_req_ready`` and ``mem_rsp_*`` is therefore 465 + 40 = 505,
-which leaves 714 - 20 - 505 = 189 from the pin to the flop's setup. That holds the ready's
-enable fan-out to the 47 request flops.
+The first budgets had a memory request leave the slice's request flop, cross the slice edge and
+pass the top's clamp and port buffer to the ``memN_req_*`` pin, which left the slice 139 ps
+from its clock to its pin (DR-10). The top now registers every memory request, its ready and
+every beat in the strip under the slice (the plan, section Floorplan), so each of these paths
+runs from a slice flop to a strip flop or back. The top's side is the clamp (46 ps), the
+skid buffer's input multiplexer and the short wire down into the strip, or a strip flop and
+its wire up to the slice edge, so the memory port takes the same 400 and 294 split as the
+other slice ports below.
 
 Requests, releases and the other ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,14 +235,14 @@ the edge and the first flop.
      - 294
    * - ``mem_req_valid``, ``mem_req_addr``, ``mem_req_tag``
      - out
-     - 555
-     - 555
-     - 139
+     - 400
+     - 400
+     - 294
    * - ``mem_req_ready``, ``mem_rsp_*``
      - in
-     - 505
-     - 505
-     - 189
+     - 400
+     - 400
+     - 294
    * - ``rst_n``, ``bist_run``
      - in
      - 400

@@ -42,14 +42,14 @@ load_ff = 5.0
 [[timing.port]]
 name = ["mem_req_valid", "mem_req_addr*", "mem_req_tag*"]
 modes = ["func", "shift"]
-output_ns = [0.0, 0.555]           # DR-10: 465 ps at the top's port plus its clamp, buffer and wire
+output_ns = [0.0, 0.400]           # into the skid buffer in the top's strip, through the clamp
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["mem_req_ready"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.505]            # 465 ps at the top's port plus its buffer and wire
+input_ns = [0.0, 0.400]            # from the skid buffer's ready register in the top's strip
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

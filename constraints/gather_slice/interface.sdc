@@ -19,11 +19,11 @@ set_input_delay {*}$clk_outside -max 400 [get_ports rel_ready]
 set_input_delay {*}$clk_outside -min 0 [get_ports rel_ready]
 
 # Memory port
-# The top adds its clamp and port buffer to the requests, and its port buffer to the ready. It
-# registers the response beats in its strip, so those face a top flop like the other ports.
-set_output_delay {*}$clk_outside -max 555 [get_ports {mem_req_valid mem_req_addr* mem_req_tag*}]
+# The top registers requests, ready and beats in its strip under the slice, so the memory
+# port faces top flops like the other ports.
+set_output_delay {*}$clk_outside -max 400 [get_ports {mem_req_valid mem_req_addr* mem_req_tag*}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {mem_req_valid mem_req_addr* mem_req_tag*}]
-set_input_delay {*}$clk_outside -max 505 [get_ports mem_req_ready]
+set_input_delay {*}$clk_outside -max 400 [get_ports mem_req_ready]
 set_input_delay {*}$clk_outside -min 0 [get_ports mem_req_ready]
 set_input_delay {*}$clk_outside -max 400 [get_ports mem_rsp_*]
 set_input_delay {*}$clk_outside -min 0 [get_ports mem_rsp_*]

@@ -190,7 +190,10 @@ set branch_delay_buffer BUFx4_ASAP7_75t_SL
 # Leaves drive at most the fanout limit of 32 (at 40, seven leaves drove 38 each)
 set branch_leaf_fanout 32
 set branch_step 80.0
-set branch_target 0.0
+# From the clock tree to the final extraction the strips came out 14 ps earlier against the
+# mean at SS (run 37), so they are balanced that much late, which also gives the memory ready
+# input its setup back.
+set branch_target 12.0
 
 # Every fifth register clock pin, macros and branch registers included. Sign-off measures
 # the port registers' skew from the mean over every register, and the port budgets count
