@@ -6,7 +6,7 @@ worked concrete cases through it. Each finding below gives the failing case, its
 fix now in the design, and the status of the test or run that checks it. Findings DR-1 to DR-12
 come from the first review and SR-1 to SR-3 from the second. Testbench runs are named by their
 plusarg, and their results are from the bench check of the sign-off command on the RTL
-(``signoff run --only lock,design,bench``), in which all ten runs pass. The model results are
+(``signoff run --only lock,design,bench``), in which all eleven runs pass. The model results are
 from the model check record, and the layout results from the run records, at placement.
 
 .. list-table::
@@ -35,7 +35,7 @@ from the model check record, and the layout results from the run records, at pla
      - The slot is reserved at allocation, a map in flops turns a tag into its entry, and the list
        heads are kept in flops. The SRAM takes one masked write per index and one read per commit.
      - Passes in ``+test=workload``, index rate 4. The line buffer's single-port assertion and
-       the entry store's read-port assertion hold in all ten runs
+       the entry store's read-port assertion hold in all eleven runs
    * - DR-3
      - Two merges to one entry in consecutive cycles read the same old head and lose a waiter, a
        merge linked after the commit read the head is never released, and a merge held in a stall
@@ -119,7 +119,7 @@ from the model check record, and the layout results from the run records, at pla
        use SLVT (about 770 cells), the slice's views are written without the clock port's driving
        cell, and the slice's output budget is 465 ps plus the top's clamp, buffer and wire.
      - Passes at placement, +62 ps at the top and +44 ps at the slice's outputs. The clamp
-       control's two-cycle path rests on an RTL assertion, which holds in all ten runs.
+       control's two-cycle path rests on an RTL assertion, which holds in all eleven runs.
        ``signoff run --only slack`` and the flat timing are not run yet
    * - DR-11
      - With random lines and a 100-cycle memory a new line finds its set full about 1% of the time
@@ -262,14 +262,15 @@ and E the edge that samples a beat.
      - none
      - A held request keeps its line outstanding, so its slice is not idle and the drain
        waits. The drain also waits for the strips to empty.
-     - Test pending (request held with ready low, then ``SLICES_ON`` written 0)
+     - Passes in ``+test=ports`` (power-down waiting on requests held at the pins) and
+       ``+test=power``
    * - MP-2
      - ``memN_req_ready`` toggling every cycle. The ready pin enables about 95 flip-flops of
        its skid buffer, beyond the plan's first claim of a port buffer and a wire.
      - medium (timing)
      - The plan now budgets that fan-out against the 229 ps. Function: addr and tag stay
        stable while valid is 1 and ready is 0.
-     - Placement: setup +1.6 ps; test pending (ready 1010...)
+     - Passes in ``+test=ports`` (ready toggling every cycle, and low 300 cycles in 400)
    * - MP-3
      - Requests at one per four cycles hold each resource one edge longer.
      - low
@@ -282,7 +283,7 @@ and E the edge that samples a beat.
      - low
      - The interface now states that the outputs are 0 from the first rising edge after
        ``rst_n`` falls, as the other stream outputs already were.
-     - Test pending
+     - Passes in ``+test=ports`` (``rst_n`` in each of 8 cycles after a transfer)
    * - MP-5
      - A clamp change beside a held request.
      - none
@@ -297,14 +298,16 @@ and E the edge that samples a beat.
      - E <= H: the slice drops it; H < E <= P: the strip drops it; E > P: taken. The compare
        moved behind the strip's registers, on the way to the slice (placement had read
        -26.2 ps on the pin path).
-     - Test pending (first beat at H-1, H, H+1, P and P+1 with ready held low)
+     - Passes in ``+test=ports`` (beats at the transfer edge and one and two edges either
+       side, on every port); two mutants of the compare fail that run
    * - MP-7
      - The drop count when the strip and the slice drop beats near each other.
      - medium
      - Both report a dropped second beat two edges after the beat's edge (strip register,
        R1 and the drop flag in the slice; two flops in the strip), so for one port they
        never count in one cycle.
-     - Test pending (last beats at E and E+1 to E+3, one held in the strip)
+     - Passes in ``+test=ports`` (two adjacent drops in each order of held and foreign
+       tag)
    * - MP-8
      - Index to line request: the split now allows exactly 12 cycles.
      - low
