@@ -152,25 +152,44 @@ foreach name $slices {
   }
 }
 
-# Scan-out clamps over their pins
-# The slices' scan outputs run to the east edge, and the placer drew their clamps far that
-# way, which left the untouched net from a slice pin to drive 32 fF (308 ps of slew at the
-# pin). Each of these clamps is held in a small box over its pin, and the path east is
-# buffered after the clamp.
+# North-edge clamps in a row over their pins
+# Every slice output but the memory requests leaves the north edge, and the placer drew
+# clamps far from their pins: the scan outputs' clamps toward the east edge (32 fF and 308 ps
+# of slew on the untouched net, run 26), and some of slice 0's release-data clamps toward the
+# band (261 ps at SS, run 37). Every clamp of a north-edge output is therefore held in a row
+# just above its slice, across the span of those pins, and the paths beyond are buffered
+# after the clamps.
 set clamp_box_half_width 2.16
-set clamp_box_height 1.08
+set north_row_height 2.16
 foreach name $slices {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {![regexp {^scan_out\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
-    set clamp [lmap load [[$iterm getNet] getITerms] {expr {$load eq $iterm ? [continue] : [$load getInst]}}]
+  set slice [$block findInst $name]
+  set top_y [[$slice getBBox] yMax]
+  set clamps {}
+  set xs {}
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[regexp {^mem_req_} [[$iterm getMTerm] getName]]} continue
     set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [$box yMax]
-    set region [odb::dbRegion_create $block ${name}_scan_clamp_$bit]
-    odb::dbBox_create $region [expr {$x - round($clamp_box_half_width * $dbu)}] $y \
-      [expr {$x + round($clamp_box_half_width * $dbu)}] [expr {$y + round(($macro_halo + $clamp_box_height) * $dbu)}]
-    [odb::dbGroup_create $region ${name}_scan_clamp_$bit] addInst [lindex $clamp 0]
+    if {[$box yMax] < $top_y} continue
+    lappend xs [$box xMin] [$box xMax]
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm} {
+        lappend clamps [$load getInst]
+      }
+    }
   }
+  if {![llength $clamps]} {
+    error "top: $name has no north-edge outputs"
+  }
+  set region [odb::dbRegion_create $block ${name}_north_clamps]
+  odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$xs] - round($clamp_box_half_width * $dbu)}] $top_y \
+    [expr {[tcl::mathfunc::max {*}$xs] + round($clamp_box_half_width * $dbu)}] \
+    [expr {$top_y + round(($macro_halo + $north_row_height) * $dbu)}]
+  set group [odb::dbGroup_create $region ${name}_north_clamps]
+  foreach clamp [lsort -unique $clamps] {
+    $group addInst $clamp
+  }
+  puts "$name: [llength [lsort -unique $clamps]] north-edge clamps in a row over their pins"
 }
 
 # Memory-port cells
