@@ -186,11 +186,20 @@ proc scan_stitch {chains} {
       }
     }
 
-    # The chain's last QN takes over the scan output from the RTL's constant
+    # The chain's last QN takes over the scan output from the RTL's constant, through a buffer
+    # of its own, because that QN also drives logic and every port needs a buffer (two slice
+    # chains ended on a flop beside the pin in run 39, and sign-off's electrical check found no
+    # buffer there).
     set out_term [$block findBTerm scan_out\[$chain\]]
     set old_net [$out_term getNet]
     $out_term disconnect
-    $out_term connect $previous
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_out_buffer_$chain]
+    set out_net [odb::dbNet_create $block scan_out_net_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $out_term connect $out_net
+    $buffer setLocation {*}[inst_xy $inst]
+    $buffer setPlacementStatus PLACED
     if {$old_net ne "NULL" && [llength [$old_net getITerms]] <= 1 && [llength [$old_net getBTerms]] == 0} {
       foreach iterm [$old_net getITerms] {
         odb::dbInst_destroy [$iterm getInst]
