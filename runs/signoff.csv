@@ -2,27 +2,27 @@ name,figure,value
 gather_slice,bench_element_rate,4
 gather_slice,bench_element_rate_beat0,4
 gather_slice,bench_element_rate_beat1,4
-gather_slice,bench_element_rate_random,3.57
+gather_slice,bench_element_rate_random,3.56
 gather_slice,bench_index_rate,4
 gather_slice,bench_index_rate_beat0,4
 gather_slice,bench_index_rate_beat1,4
-gather_slice,bench_index_rate_random,3.56
-gather_slice,bench_request_latency,7
-gather_slice,bench_set_conflict_stalls,148
+gather_slice,bench_index_rate_random,3.76
+gather_slice,bench_request_latency,8
+gather_slice,bench_set_conflict_stalls,154
 gather_slice,bench_workload_window_end_ns,1510.1
 gather_slice,bench_workload_window_start_ns,796.1
-gather_slice,cell_area_um2,12502.5
+gather_slice,cell_area_um2,12413.4
 gather_slice,core_area_um2,25474.2
 gather_slice,die_area_um2,26211.3
 gather_slice,excepted_endpoints,0
 gather_slice,exceptions,4
-gather_slice,hold_slack_ns,0.002575
+gather_slice,hold_slack_ns,0.006626
 gather_slice,period_ns,0.714
-gather_slice,power_mw,91.2981
-gather_slice,setup_slack_ns,0.002813
-gather_slice,synth_cells,74633
+gather_slice,power_mw,91.3756
+gather_slice,setup_slack_ns,0.021856
+gather_slice,synth_cells,74318
 gather_slice,timed_endpoints,66660
-gather_slice,wire_length_um,427886
+gather_slice,wire_length_um,417206
 gather_unit,bench_element_rate,4
 gather_unit,bench_element_rate_beat0,4
 gather_unit,bench_element_rate_beat1,4
