@@ -444,6 +444,56 @@ below the table give the cause and fix for each run that decided something.
      - not routed
      - not read
      - `Scan enable, test_mode and the ECO stage <scan_enable_eco.rst>`_
+   * - 37
+     - top
+     - ECO, filled, GDS
+     - 2.3
+     - 0.0
+     - -2.5
+     - 0
+     - 0
+     - 10,305
+     - `Registered memory ports and the strips' clock <memory_port_strip.rst>`_
+   * - 38
+     - slice
+     - ECO, filled, GDS
+     - -4.6
+     - -35.0
+     - 2.2
+     - 0
+     - 0
+     - 12,520
+     - `Registered memory ports and the strips' clock <memory_port_strip.rst>`_
+   * - 38
+     - top
+     - ECO, filled, GDS
+     - -8.2
+     - -44.7
+     - -1.0
+     - 0
+     - 0
+     - 10,495
+     - `Registered memory ports and the strips' clock <memory_port_strip.rst>`_
+   * - 39
+     - slice
+     - ECO, filled, GDS
+     - 18.0
+     - 0.0
+     - 7.1
+     - 0
+     - 0
+     - 12,482
+     - `Registered memory ports and the strips' clock <memory_port_strip.rst>`_
+   * - 39
+     - top
+     - ECO, filled, GDS
+     - 4.3
+     - 0.0
+     - -1.3
+     - 0
+     - 0
+     - 10,286
+     - `Registered memory ports and the strips' clock <memory_port_strip.rst>`_
 
 Hold is reported but not repaired before the clock tree; negative hold at placement is
 expected there. Run 10 stopped at the gate after global routing. Run 11 gives the slack of
@@ -463,7 +513,11 @@ beside the main build and were judged by sign-off's electrical and slack checks 
 34 on, the last stage before the final one is the timing ECO, timed one corner a session, so
 its slack is the worse of the two sessions. Run 35 is the flow on commit 1e5441c, which both
 full sign-off runs read (`Slice sign-off <slice_signoff.rst>`_, `Top sign-off
-<top_signoff.rst>`_).
+<top_signoff.rst>`_). Run 37 is the top with the registered memory ports
+and the fixed scan-enable tree (commit 6631cf6), run 38 both levels from synthesis with the
+slice's packed arrays and the via resistances (commit 1edc94f), and run 39 both levels on
+commit fbafee1, whose slice had its own full sign-off run and whose top was read by
+sign-off's slack and electrical checks.
 
 The equivalence of the last netlists, and its failures on bad inputs, is recorded in
 `Equivalence of the last netlists <equivalence_last_netlists.rst>`_. The floorplan and scan
