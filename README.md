@@ -12,19 +12,21 @@ switched supply (VDD_SW), clamped in the always-on top.
 ![The top placed in run 35: four slices on the south edge, the memory-port strips under them, and the top's band with its eight output-buffer SRAMs across the north](runs/gather_unit_place.png)
 
 The design is **not signed off**. Both levels reach GDS from a clean checkout, each with a
-timing ECO on its routed database, and the sign-off command has run in full at both levels on
-run 35 (commit 1e5441c). The slice passes every check but the RTL comparison, whose reader
-ran out of memory. The top fails its slack, clocks, electrical, IR drop and gate-level
-simulation checks. The memory ready inputs into the slices miss
-setup at SS and hold at FF by about 15 ps, the scan-enable tree leaves 858 pins over the slew
-limit, VDD and VSS drop 2.5% and 2.3% against 2.0%, and the power test fails on the final
-netlist in the sign-off simulation though it passes in the project's own. The open items are in
-[signoff/pending](signoff/pending), the sign-off excerpts in
-[Slice sign-off](runs/slice_signoff.rst) and [Top sign-off](runs/top_signoff.rst).
+timing ECO on its routed database. The latest layouts are run 39 (commit fbafee1), with the
+memory ports registered in the top's strips. On run 39 the slice passes every sign-off check
+but electrical (two scan outputs without a port buffer), and its drc and lvs checks did not
+run. The top meets setup in every mode and corner there, misses hold at FF by 3.5 ps on
+memory response beats into its strips, and has two pins at the slew limit (0.2009 ns). Its
+IR drop, gate-level simulation, clocks and levels checks have not run on these layouts. The
+open items are in [signoff/pending](signoff/pending), and the run records in
+[runs/](runs/README.rst).
 
 RTL freeze is declared at commit 66e07d4, the RTL that both full sign-off runs read. From there
 on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
-commit message.
+commit message. Since then the memory-port strip was registered (the top's sign-off report
+on run 35), the strip's spare stage left the ready's fan-out (the ECO report of run 38), and
+three slice arrays were packed, with the same function proved by equivalence, because the
+sign-off RTL check's reader ran out of memory on them.
 
 ## Targets and results
 
@@ -35,14 +37,14 @@ full sign-off runs read it.
 |---|---|---|---|
 | Index rate, sustained workload | at least 4.0 a cycle | 4.00 | sign-off bench check at the slice, run 35 |
 | Element rate, sustained workload | at least 4.0 a cycle | 4.00 | the same run |
-| Index to line request, uncontended | at most 12 cycles | 7 | the same run |
-| Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,633 after synthesis, 83,045 routed | run 35 |
+| Index to line request, uncontended | at most 12 cycles | 8 | sign-off bench check at the top, commit 90165a2 |
+| Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,633 after synthesis, about 82,000 routed | run 39 |
 | Top cells | about 35,000 (estimate) | 41,350 after synthesis, 61,934 routed | run 35 |
 | Slice outline and utilization | 62% | 114.5 x 229.0 um; 62% at the floorplan, 64.9% routed | run 35 |
 | Die | | 511.1 x 293.8 um | run 35 |
-| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | worst setup +2.8 ps (func SS), worst hold +2.6 ps (func and shift FF); TNS 0 | slice sign-off, run 35 |
-| Setup and hold at 714 ps, top | no negative slack in any mode and corner | worst setup -14.7 ps (func SS, TNS -48.9 ps), worst hold -14.1 ps (func FF, TNS -1,489 ps), both at the memory ready inputs; the strips' response registers miss hold by up to 11.8 ps at SS and TT; shift meets setup | top sign-off, run 35 |
-| Flat timing across the hierarchy | no negative slack | func SS -15.1 / -5.0 ps, FF hold -11.9 ps (TNS -1,020 ps); the misses are the memory ready inputs and the response registers in the strips | `make flat-timing`, run 35 |
+| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF; flow's ECO reads +18.0 ps setup and +7.1 ps hold | slice sign-off, run 39 |
+| Setup and hold at 714 ps, top | no negative slack in any mode and corner | setup met in every mode and corner; hold at FF -3.5 ps (func, TNS -70.6 ps over 51 ends) on memory response beats into the strips | sign-off slack check, run 39 |
+| Flat timing across the hierarchy | no negative slack | func SS -15.1 / -5.0 ps, FF hold -11.9 ps (TNS -1,020 ps) on run 35; not run on run 39 | `make flat-timing`, run 35 |
 | Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32% (VDD), 0.31% (VSS); top VDD 2.48%, VSS 2.26% (fails; SRAM powers are estimates, and VDD_SW carries no slice current in the top's analysis) | sign-off ir check, run 35 |
 | SLVT share | at most 25% of cells | slice 10.1%, top 12.4%, unit 10.5% | `make slvt-check`, run 35 |
 | Coverage of the RTL by the bench | 90% of lines and branches | passes at both levels | sign-off coverage check, run 35 |
@@ -51,7 +53,7 @@ full sign-off runs read it.
 | Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,049 shift cycles, no error | `make scan-check`, run 35 |
 | No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 35 |
 | Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off | `make netlist-sim`, run 35 |
-| Sign-off at both levels in every mode | SIGNOFF PASS | slice FAIL (rtl: out of memory); top FAIL (slack, clocks, electrical, ir, gatesim, and levels, which did not find the slice's report) | full sign-off runs, run 35 |
+| Sign-off at both levels in every mode | SIGNOFF PASS | slice FAIL on run 39 (electrical: two scan outputs without a port buffer; drc and lvs did not run); top not run in full since run 35 (FAIL there) | full sign-off, runs 35 and 39 |
 
 The run records are in [runs/](runs/README.rst).
 
