@@ -38,7 +38,7 @@ full sign-off runs read it.
 | Index rate, sustained workload | at least 4.0 a cycle | 4.00 | sign-off bench check at the slice, run 35 |
 | Element rate, sustained workload | at least 4.0 a cycle | 4.00 | the same run |
 | Index to line request, uncontended | at most 12 cycles | 8 | sign-off bench check at the top, commit 90165a2 |
-| Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,633 after synthesis, about 82,000 routed | run 39 |
+| Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,633 after synthesis, 81,644 after the ECO | run 39 |
 | Top cells | about 35,000 (estimate) | 41,350 after synthesis, 61,934 routed | run 35 |
 | Slice outline and utilization | 62% | 114.5 x 229.0 um; 62% at the floorplan, 64.9% routed | run 35 |
 | Die | | 511.1 x 293.8 um | run 35 |
