@@ -31,7 +31,9 @@ cells move (the run record Scan-enable tree).
 Results
 -------
 
-Runs 37 and 38 were made on the way. Run 39 is the build of commit fbafee1 at 8 threads.
+Runs 37 and 38 were made on the way. Run 39 is the build of commit fbafee1 at 8 threads, whose
+top floorplan stage was rebuilt while the run went on. Run 40 is the build of commit da473cf
+(a buffer on every scan output), which CI reproduces from a clean checkout.
 
 .. list-table:: Top, final figures
    :header-rows: 1
@@ -61,6 +63,11 @@ Runs 37 and 38 were made on the way. Run 39 is the build of commit fbafee1 at 8 
      - met / -3.5 (51 hold ends)
      - 2
      - 14.1 / 12.1 / 13.2
+   * - 40
+     - -14.2 / -2.7
+     - not run
+     - not run
+     - not read
 
 The port-register figures come from ``make port-arrivals``, which times the final database
 with the flow's SPEF one corner a session against the mean over every register clock pin, as
@@ -87,8 +94,9 @@ What is open
 
 Hold at FF on the strips' response beats is a few ps short. The input budget's minimum delay is
 0 ps and the 5% OCV on the reference and the capture clock costs about 20 ps there, which the
-ECO's trials do not quite cover. The buffer for each chain output was written and built, but
-that build ran at 10 threads, whose results differ from the project's 8, so it was left out
-of this landing. The top's IR drop, gate-level simulation and levels checks have not run on
+ECO's trials do not quite cover. Run 40, with a buffer on every scan output, placed the top at
+-118.4 ps (paths of about 20 stages between the band's power sequencer and the strips) where
+run 39 read +14.3 ps, and its ECO ends at -14.2 ps on memN_req_ready into the skid buffers.
+A clean build does not reproduce run 39's top, and the cause is not found yet. The top's IR drop, gate-level simulation and levels checks have not run on
 these layouts, and a reworked power grid (VDD 2.09%, VSS 1.62%, VDD_SW 1.57% with the slices'
 current) was measured on a top that did not pass global routing, so it is not in the flow.
