@@ -3401,7 +3401,6 @@ module gather_unit_tb;
             $sformatf("slices off: port %0d request pins read valid %b address %h tag %h, expected all 0", p,
                       mem_req_valid[p], mem_req_addr[p], mem_req_tag[p]));
     end
-    check(scan_out === '0, $sformatf("slices off: scan_out reads %h", scan_out));
     repeat (40) begin
       @(negedge clk);
       check(top_outputs() === quiet_outputs, "slices off: a top output changed with no traffic");

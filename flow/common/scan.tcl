@@ -200,6 +200,10 @@ proc scan_stitch {chains} {
     $out_term connect $out_net
     $buffer setLocation {*}[inst_xy $inst]
     $buffer setPlacementStatus PLACED
+    # Held, since repair rebuilt the QN net's inverters in one chain and inverted its output
+    $previous setDoNotTouch 1
+    $out_net setDoNotTouch 1
+    $buffer setDoNotTouch 1
     if {$old_net ne "NULL" && [llength [$old_net getITerms]] <= 1 && [llength [$old_net getBTerms]] == 0} {
       foreach iterm [$old_net getITerms] {
         odb::dbInst_destroy [$iterm getInst]
