@@ -33,7 +33,10 @@ Results
 
 Runs 37 and 38 were made on the way. Run 39 is the build of commit fbafee1 at 8 threads, whose
 top floorplan stage was rebuilt while the run went on. Run 40 is the build of commit da473cf
-(a buffer on every scan output), which CI reproduces from a clean checkout.
+(a buffer on every scan output), whose netlist checks found one slice chain broken by repair,
+and run 41 holds those nets from repair and is the build CI makes from this commit. Run 41's
+scan shift passes on all 36 chains, and its clamp, unknown-after-reset, power and BIST
+netlist runs pass.
 
 .. list-table:: Top, final figures
    :header-rows: 1
@@ -65,6 +68,11 @@ top floorplan stage was rebuilt while the run went on. Run 40 is the build of co
      - 14.1 / 12.1 / 13.2
    * - 40
      - -14.2 / -2.7
+     - not run
+     - not run
+     - not read
+   * - 41
+     - -15.6 / +2.0
      - not run
      - not run
      - not read

@@ -13,14 +13,14 @@ switched supply (VDD_SW), clamped in the always-on top.
 
 The design is **not signed off**. Both levels reach GDS from a clean checkout, each with a
 timing ECO on its routed database, and the memory ports are registered in the top's strips.
-The build of this commit (run 40, as CI makes it) reads +24.4 ps of setup and +8.5 ps of hold
-in the slice after its ECO, and -14.2 ps of setup at SS and -2.7 ps of hold at FF in the top.
+The build of this commit (run 41, as CI makes it) reads +24.0 ps of setup and +6.7 ps of hold
+in the slice after its ECO, and -15.6 ps of setup at SS (memN_req_ready into one skid
+buffer's spare_valid flop) and +2.0 ps of hold in the top.
 The sign-off runs of this session read run 39, the build just before it: the slice passed
-every check but electrical (two scan outputs without a port buffer, which run 40 adds), drc
+every check but electrical (two scan outputs without a port buffer, which run 41 adds), drc
 and lvs (which found no GDS while a build rewrote it), and the top met setup in every mode
 and corner, missed hold at FF by 3.5 ps and had two pins at the slew limit. Run 39's floorplan
-stage was rebuilt while it ran, and a clean build does not reproduce its top (placement
-+14.3 ps there, -118.4 ps in run 40); the cause is not found. The open items are in
+stage was rebuilt while it ran, and a clean build does not reproduce its top exactly. The open items are in
 [signoff/pending](signoff/pending), and the run records in [runs/](runs/README.rst).
 
 RTL freeze is declared at commit 66e07d4, the RTL that both full sign-off runs read. From there
@@ -40,12 +40,12 @@ full sign-off runs read it.
 | Index rate, sustained workload | at least 4.0 a cycle | 4.00 | sign-off bench check at the slice, run 35 |
 | Element rate, sustained workload | at least 4.0 a cycle | 4.00 | the same run |
 | Index to line request, uncontended | at most 12 cycles | 8 | sign-off bench check at the top, commit 90165a2 |
-| Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,633 after synthesis, 81,807 after the ECO | run 40 |
+| Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,633 after synthesis, 82,107 after the ECO | run 41 |
 | Top cells | about 35,000 (estimate) | 41,350 after synthesis, 61,934 routed | run 35 |
 | Slice outline and utilization | 62% | 114.5 x 229.0 um; 62% at the floorplan, 64.9% routed | run 35 |
 | Die | | 511.1 x 293.8 um | run 35 |
-| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF on run 39 (sign-off); the flow's ECO reads +24.4 ps setup and +8.5 ps hold on run 40 | slice sign-off, run 39; flow, run 40 |
-| Setup and hold at 714 ps, top | no negative slack in any mode and corner | run 39: setup met in every mode and corner, hold at FF -3.5 ps (TNS -70.6 ps over 51 ends) on memory response beats into the strips (sign-off); run 40: -14.2 ps setup at SS (memN_req_ready into the skid buffers) and -2.7 ps hold at FF (flow) | sign-off slack check, run 39; flow, run 40 |
+| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF on run 39 (sign-off); the flow's ECO reads +24.0 ps setup and +6.7 ps hold on run 41 | slice sign-off, run 39; flow, run 41 |
+| Setup and hold at 714 ps, top | no negative slack in any mode and corner | run 39: setup met in every mode and corner, hold at FF -3.5 ps (TNS -70.6 ps over 51 ends) on memory response beats into the strips (sign-off); run 41: -15.6 ps setup at SS (memN_req_ready into a skid buffer) and +2.0 ps hold (flow) | sign-off slack check, run 39; flow, run 41 |
 | Flat timing across the hierarchy | no negative slack | func SS -15.1 / -5.0 ps, FF hold -11.9 ps (TNS -1,020 ps) on run 35; not run on run 39 | `make flat-timing`, run 35 |
 | Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32% (VDD), 0.31% (VSS); top VDD 2.48%, VSS 2.26% (fails; SRAM powers are estimates, and VDD_SW carries no slice current in the top's analysis) | sign-off ir check, run 35 |
 | SLVT share | at most 25% of cells | slice 10.1%, top 12.4%, unit 10.5% | `make slvt-check`, run 35 |
