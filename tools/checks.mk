@@ -68,6 +68,19 @@ port-arrivals:
 	  cat $(PORT_ARRIVALS)/$$corner.txt; \
 	done
 
+# Worst setup path from each memory port's ready pin at SS, stage by stage
+# (flow/checks/ready_paths.tcl); READY_DB and READY_SPEF pick another build's database.
+.PHONY: ready-paths
+READY_PATHS := $(BUILD)/ready_paths.txt
+READY_DB ?= $(BUILD_TOP)/final.odb
+READY_SPEF ?= $(BUILD_TOP)/final.spef
+ready-paths:
+	@THREADS=$(THREADS) DATABASE=$(READY_DB) SPEF=$(READY_SPEF) SDC=$(TOP_SDC) \
+	  LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_slow.lib" OUT=$(READY_PATHS) \
+	  $(LAYOUT) -threads $(THREADS) -exit flow/checks/ready_paths.tcl > $(BUILD)/ready_paths.log 2>&1 \
+	  || { tail -5 $(BUILD)/ready_paths.log; exit 1; }
+	@cat $(READY_PATHS)
+
 # Setup and hold of a level's final database in every mode and corner, one a session
 # (flow/checks/level_timing.tcl), for the comparison with sign-off's slack
 .PHONY: level-timing
