@@ -57,7 +57,10 @@ BUILD_TOP := $(BUILD)/$(TOP)
 SLICE_SDC ?= constraints/$(SLICE)/func.sdc
 TOP_SDC ?= constraints/$(TOP)/func.sdc
 SLICE_SDC_FILES = $(SLICE_SDC) $(filter-out $(SLICE_SDC),$(wildcard $(dir $(SLICE_SDC))*.sdc $(dir $(SLICE_SDC))*.tcl))
-TOP_SDC_FILES = $(TOP_SDC) $(filter-out $(TOP_SDC),$(wildcard $(dir $(TOP_SDC))*.sdc $(dir $(TOP_SDC))*.tcl))
+# The top's views SDC is read by its timing views alone, so a change to it rewrites the views
+# and leaves the top's layout as it is
+TOP_VIEWS_SDC := constraints/$(TOP)/views.sdc
+TOP_SDC_FILES = $(TOP_SDC) $(filter-out $(TOP_SDC) $(TOP_VIEWS_SDC),$(wildcard $(dir $(TOP_SDC))*.sdc $(dir $(TOP_SDC))*.tcl))
 FLOW_COMMON := $(addprefix flow/common/,setup.tcl report.tcl run_floorplan.tcl run_place.tcl scan.tcl taps.tcl)
 FLOW_SLICE := $(sort $(wildcard flow/$(SLICE)/*.tcl))
 FLOW_TOP := $(sort $(wildcard flow/$(TOP)/*.tcl))
