@@ -6,7 +6,7 @@ SYNTH := gatesyn
 LAYOUT := laypnr
 PICTURE := openroad
 
-.PHONY: synth-slice synth-top place-slice place-top views-slice flow equiv floorplan-check picture drop-estimate
+.PHONY: synth-slice synth-top place-slice place-top views-slice views-top flow equiv floorplan-check picture drop-estimate
 
 # Synthesis
 
@@ -97,6 +97,23 @@ $(BUILD_SLICE)/views/$(SLICE)_%.lib: $(BUILD_SLICE)/views/inputs.sha256
 	$(LAYOUT) -threads $(THREADS) -exit flow/common/run_views.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
 
 $(BUILD_SLICE)/views/$(SLICE).lef: $(BUILD_SLICE)/views/$(SLICE)_slow.lib
+
+# Top views for the chip, one corner a session, from the final top with the slice's view of
+# the same corner
+
+TOP_VIEWS := $(foreach c,slow typical fast,$(BUILD_TOP)/views/$(TOP)_$(c).lib) $(BUILD_TOP)/views/$(TOP).lef
+views-top: $(TOP_VIEWS)
+
+$(BUILD_TOP)/views/inputs.sha256: $(BUILD_TOP)/final.odb flow/common/run_views.tcl flow/common/setup.tcl $(TOP_VIEWS_SDC) $(TOP_SDC_FILES) $(SLICE_VIEWS) FORCE
+	$(call stamp,final)
+
+$(BUILD_TOP)/views/$(TOP)_%.lib: $(BUILD_TOP)/views/inputs.sha256
+	@echo "$(LAYOUT): $@"
+	@$(call LAYOUT_ENV,$(TOP)) CORNER=$* VIEWS_SDC=$(TOP_VIEWS_SDC) VIEWS_DATABASE=final \
+	LIB_FILES="$(call kit_libs,$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT))) $(MACRO_LIBS) $(BUILD_SLICE)/views/$(SLICE)_$*.lib" \
+	$(LAYOUT) -threads $(THREADS) -exit flow/common/run_views.tcl > $(@D)/$*.log 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }
+
+$(BUILD_TOP)/views/$(TOP).lef: $(BUILD_TOP)/views/$(TOP)_slow.lib
 
 $(BUILD_TOP)/floorplan.sha256: $(BUILD_TOP)/synth/synth.v $(SLICE_VIEWS) $(FLOW_COMMON) $(FLOW_TOP) $(TOP_SDC_FILES) FORCE
 	$(call stamp,$(DONT_USE))
@@ -317,14 +334,22 @@ $(BUILD_TOP)/final.odb: $(BUILD_TOP)/final.sha256
 
 KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD_SLICE)/final.gds: $(BUILD_SLICE)/final.odb flow/common/gds.py
+# Each merge has a stamp too, so that a fresh checkout, whose files are all newer than the
+# build, merges nothing again
+$(BUILD_SLICE)/gds.sha256: $(BUILD_SLICE)/final.odb flow/common/gds.py $(KIT_GDS) FORCE
+	$(call stamp,$(MACROS))
+
+$(BUILD_TOP)/gds.sha256: $(BUILD_TOP)/final.odb $(BUILD_SLICE)/final.gds flow/common/gds.py $(KIT_GDS) FORCE
+	$(call stamp,$(MACROS))
+
+$(BUILD_SLICE)/final.gds: $(BUILD_SLICE)/gds.sha256
 	@echo "klayout: $@"
 	@LEF_FILES="$(SLICE_LEFS)" GDS_FILES="$(KIT_GDS)" DEF=$(BUILD_SLICE)/final.def OUT=$@ \
 	LAYOUT_TECH=$(KIT)/KLayout/asap7.lyt EMPTY_ALLOWED="fakeregfile_128x64 fakeram7_64x256" \
 	$(PYTHON_EXE) flow/common/gds.py > $(BUILD_SLICE)/gds.log 2>&1 || { tail -20 $(BUILD_SLICE)/gds.log; exit 1; }
 	@tail -3 $(BUILD_SLICE)/gds.log
 
-$(BUILD_TOP)/final.gds: $(BUILD_TOP)/final.odb $(BUILD_SLICE)/final.gds flow/common/gds.py
+$(BUILD_TOP)/final.gds: $(BUILD_TOP)/gds.sha256
 	@echo "klayout: $@"
 	@LEF_FILES="$(TOP_LEFS)" GDS_FILES="$(KIT_GDS) $(BUILD_SLICE)/final.gds" DEF=$(BUILD_TOP)/final.def OUT=$@ \
 	LAYOUT_TECH=$(KIT)/KLayout/asap7.lyt EMPTY_ALLOWED="fakeregfile_128x64 fakeram7_64x256" \
