@@ -30,6 +30,18 @@ set_domain_supply_net PD_SLICE -primary_power_net VDD_SW -primary_ground_net VSS
 # Slice output clamps
 # The clamps are already instantiated in the top's RTL as kit AND2 and OR2 cells on VDD, one set
 # per slice with its own control bit. These strategies describe them and must not add cells.
+# Timing repair resizes the clamps and changes their threshold voltage, so every AND2 and OR2 of
+# drive 2 to 6 counts as a clamp. The control signals are the RTL's nets, which the final netlist
+# buffers under other names.
+set clamp_low_cells {}
+set clamp_high_cells {}
+foreach drive {2 4 6} {
+  foreach vt {R L SL} {
+    lappend clamp_low_cells AND2x${drive}_ASAP7_75t_$vt
+    lappend clamp_high_cells OR2x${drive}_ASAP7_75t_$vt
+  }
+}
+
 foreach slice {0 1 2 3} {
   set_isolation ISO_SLICE${slice}_LOW -domain PD_SLICE \
     -elements [list u_slice${slice}] \
@@ -47,9 +59,9 @@ foreach slice {0 1 2 3} {
     -location parent
 
   use_interface_cell CLAMP_LOW${slice} -domain PD_SLICE \
-    -strategy [list ISO_SLICE${slice}_LOW] -lib_cells {AND2x2_ASAP7_75t_R}
+    -strategy [list ISO_SLICE${slice}_LOW] -lib_cells $clamp_low_cells
   use_interface_cell CLAMP_HIGH${slice} -domain PD_SLICE \
-    -strategy [list ISO_SLICE${slice}_IDLE] -lib_cells {OR2x2_ASAP7_75t_R}
+    -strategy [list ISO_SLICE${slice}_IDLE] -lib_cells $clamp_high_cells
 }
 
 # Level shifters
