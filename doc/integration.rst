@@ -2,10 +2,98 @@ Integration notes
 =================
 
 Tributary-GU is placed on the chip as one hard block, the top ``gather_unit`` with its four slices
-inside. It needs two supplies, a power controller that switches the slices' supply, a memory
-controller with four ports, a clock, a reset and the test access and scan connections. These
-notes give what the chip must provide and what it receives. The ports, registers and protocols
-are specified in the interface specification, and the sizes and floorplan in the design plan.
+inside, 511.056 x 293.76 um in run 41. It needs two supplies, a power controller that switches
+the slices' supply, a memory controller with four ports, a clock, a reset and the test access
+and scan connections. These notes give what the chip must provide and what it receives. The
+ports, registers and protocols are specified in the interface specification, and the sizes and
+floorplan in the design plan.
+
+The hand-off comes from run 41, which is not signed off. The flow's own timing of run 41 reads the
+top 15.6 ps short of setup at SS (on ``memN_req_ready`` into a strip's skid buffer) with 2.0 ps of
+hold to spare, and the slice with 24.0 ps of setup and 6.7 ps of hold to spare. Sign-off's timing,
+clock, drop and gate-level checks have not read run 41. The last sign-off of the top (run 39) met
+setup in every mode and corner and missed hold at FF by 3.5 ps on memory response beats into the
+strips.
+
+Pins
+----
+
+Signal pins stand on M5 on the north and south edges and on M4 on the east edge. The west edge
+has none. Positions are pin centres in the block's own coordinates, read from run 41's final
+DEF. Each memory port lies under its own slice, whose south edge is 8.64 um above the block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge and layer
+     - Span (um)
+   * - clock
+     - ``clk``
+     - 1
+     - north, M5
+     - x = 255.5
+   * - element stream
+     - ``elem_*``
+     - 262
+     - north, M5
+     - x = 145.6 to 221.4
+   * - index stream
+     - ``idx_*``
+     - 134
+     - north, M5
+     - x = 272.7 to 285.5
+   * - memory port 0
+     - ``mem0_*``
+     - 312
+     - south, M5
+     - x = 45.7 to 94.4
+   * - memory port 1
+     - ``mem1_*``
+     - 312
+     - south, M5
+     - x = 171.8 to 220.6
+   * - memory port 2
+     - ``mem2_*``
+     - 312
+     - south, M5
+     - x = 297.9 to 346.7
+   * - memory port 3
+     - ``mem3_*``
+     - 312
+     - south, M5
+     - x = 424.1 to 472.9
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 74
+     - east, M4
+     - y = 234.7 to 286.3
+   * - test access
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - 5
+     - east, M4
+     - y = 242.3 to 242.8
+   * - AHB-Lite
+     - ``ahb_*``
+     - 86
+     - east, M4
+     - y = 248.3 to 278.7, and six unread inputs at the ends of the edge
+   * - power handshake
+     - ``pwr_req``, ``pwr_ack``
+     - 2
+     - east, M4
+     - y = 253.5 to 254.2
+   * - reset
+     - ``rst_n``
+     - 1
+     - east, M4
+     - y = 273.4
+
+The six unread AHB-Lite inputs (``ahb_haddr[1:0]``, ``ahb_hsize[2:0]`` and ``ahb_htrans[0]``)
+were placed at y = 0.7 to 1.0 um and y = 292.9 um. They reach no cell inside, so the chip may
+tie them or leave them open. ``ahb_hreadyout`` and ``ahb_hresp`` are constant 1 and 0.
 
 Supplies and power domains
 --------------------------
@@ -31,17 +119,27 @@ Supplies and power domains
      - never
 
 VDD and VDD_SW have the same voltage, so the unit has no level shifters. The power switch is the
-chip's, and the UPF file of the unit creates none. Every slice output is clamped in the top by an
-AND gate (to 0) or an OR gate (to 1 for the slices' idle flags) on VDD, driven from the power
-sequencer's flops. The clamps are kit cells instantiated in the RTL, so the UPF's isolation
-strategies describe existing cells and must not make a tool insert more. The UPF gives two power
-states, ``SLICES_ON`` and ``SLICES_OFF``.
+chip's, and the UPF file of the unit creates none. The UPF gives two power states,
+``SLICES_ON`` and ``SLICES_OFF``.
+
+Every slice output is clamped in the top by a kit cell on VDD, an AND2 that holds it at 0 or, for
+the slice's ``idle`` flag, an OR2 that holds it at 1. The clamps are instantiated in the RTL, so
+the UPF's isolation strategies describe existing cells and must not make a tool insert more. Run
+41's netlist has 139 AND2 clamps and one OR2 clamp for each slice, 560 in all, each controlled from
+its slice's ``pass_q`` flop in the power sequencer, and the project's clamp-structure check passes
+on it. Timing repair has resized the clamps to drive 2, 4 or 6 in all three threshold voltages, and
+the UPF lists every such cell. Its isolation signals (``clamp_pass[N]`` and ``clamp_set[N]``) are
+RTL nets, which the final netlist buffers under other names, so a power-aware check of the netlist
+finds the clamps by instance name (``g_clamps[N].u_clamps.*.u_clamp``).
+
+Bump map
+~~~~~~~~
 
 M8 and M9 carry VDD_SW over the slices and VDD over the rest of the block, with VSS everywhere.
 They are fed from the chip's bump array at a 50 um pitch, on 60 sites of the block: 10 columns
 from x = 30.528 um and 6 rows from y = 21.88 um, in the block's own coordinates. Each site
 carries one rail and lands on the block's M9 straps through a pad of 16 um, the size that the
-block's drop analysis assumes. The map below has north at the top.
+block's drop analysis assumes. The map below is run 41's, with north at the top.
 
 .. list-table::
    :header-rows: 1
@@ -124,45 +222,75 @@ block's drop analysis assumes. The map below has north at the top.
      - VDD_SW
      - VSS
 
-VDD takes 9 sites, VDD_SW 20 and VSS 31. The block's grid is designed to hold the static drop
-from these bumps to every cell within 2.4% of the supply on each rail at the workload's power,
-the specification's 3% at 1.25 times that power. The drop of the package and of the chip up to
-the bumps is the chip's budget.
+VDD takes 9 sites, VDD_SW 20 and VSS 31. The block's share of the static drop is 2.4% of the
+supply on each rail at the workload's power, 2.0% in the top's grid and 0.4% inside a slice
+(design plan, section Power grid and IR drop). That is the requirements' 3% at 1.25 times the
+power. The drop of the package and of the chip up to the bumps is the chip's budget. Sign-off's
+drop analysis last read the grid in run 35, at VDD 2.48% and VSS 2.26% against the top's 2.0%,
+and VDD_SW 0.00% because that analysis drew no current through the slices. It has not read the
+present grid.
 
 Power sequence and handshake
 ----------------------------
 
 The unit asks for VDD_SW with ``pwr_req`` and the power controller answers with ``pwr_ack``. The
-handshake is four-phase, and the controller must keep to it:
+handshake is four-phase (interface specification, section Power), and the controller must keep
+to it:
 
 1. ``pwr_req`` rises. The controller switches VDD_SW on and raises ``pwr_ack`` only once VDD_SW is
    up and good.
 2. ``pwr_ack`` stays 1 while ``pwr_req`` is 1.
-3. ``pwr_req`` falls. The controller switches VDD_SW off and lowers ``pwr_ack`` once VDD_SW is
-   off.
+3. ``pwr_req`` falls. The controller switches VDD_SW off only after it has seen ``pwr_req`` at 0,
+   and lowers ``pwr_ack`` once VDD_SW is off.
 4. ``pwr_ack`` stays 0 while ``pwr_req`` is 0.
 
-``pwr_req`` leaves a flop of the always-on top, forced to 1 by ``test_mode``. ``pwr_ack`` may
-change at any time relative to ``clk``, and passes a two-flop synchronizer in the unit. The unit
-raises ``pwr_req`` only after the synchronized ``pwr_ack`` has been 0 for 4 cycles, and lowers it
-only while the synchronized ``pwr_ack`` is 1.
+``pwr_req`` leaves a sequencer flop through one OR gate, which ``test_mode`` drives, and reaches
+the pin within 714 ps of the clock edge at that flop. ``pwr_ack`` may change at any time
+relative to ``clk``, but must change cleanly, once for each phase, because it enters a two-flop
+synchronizer. The unit sets no time limit on either phase and waits as long as the controller
+takes. The times below come from a short simulation of the sequencer's RTL. They count rising
+edges of ``clk`` from the edge that first samples the pin, and an edge may miss a change that
+comes just before it, which adds one.
 
-The power controller must be reset by ``rst_n`` as well. Its reset returns ``pwr_ack`` to 0 and
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - When
+   * - ``pwr_req`` rises
+     - ``CTRL.SLICES_ON`` is 1 and the synchronized ``pwr_ack`` has been 0 for 4 cycles, at
+       the earliest at the 8th edge after ``pwr_ack`` fell
+   * - slice resets released
+     - 20th edge after ``pwr_ack`` rose, after 16 cycles of reset with VDD_SW good
+   * - clamps open
+     - 22nd edge after ``pwr_ack`` rose
+   * - index intake open
+     - 24th edge after ``pwr_ack`` rose (17.1 ns at 714 ps)
+   * - clamps closed, slice resets asserted and ``pwr_req`` falls
+     - one edge, once the unit has drained after a write of ``CTRL.SLICES_ON`` = 0
+   * - state off
+     - the synchronized ``pwr_ack`` is 0
+
+The drain waits until every accepted index has been released by its slice, so it lasts at least one
+memory latency after the last group. Elements already in the output buffer keep leaving on the
+element stream, and an index group offered while the intake is closed waits. ``STATUS`` shows the
+state. Because the clamps close at the edge where ``pwr_req`` falls, they hold before the
+controller can see the request drop. ``clk`` must run through every power transition.
+
+After ``rst_n`` the unit powers its slices up by itself, since ``CTRL.SLICES_ON`` resets to 1. The
+power controller must be reset by ``rst_n`` as well. Its reset returns ``pwr_ack`` to 0 and
 switches VDD_SW off, because the unit's sequencer returns to off with ``pwr_req`` at 0 on
 ``rst_n``, and a controller left at on would answer a later ``pwr_req`` with a stale
-acknowledge. ``rst_n`` is held long enough for that return (section Clocks and resets).
-
-After ``rst_n`` the unit powers its slices up by itself (``CTRL.SLICES_ON`` resets to 1). Software
-switches them off by writing ``CTRL.SLICES_ON`` = 0. The unit then closes its intake at a group
-boundary, waits until every accepted index has been released by its slice, clamps the slices,
-resets them and drops ``pwr_req``. Elements already in the output buffer keep leaving on the
-element stream, and an index group offered while the intake is closed waits. ``STATUS`` shows the
-state (interface specification, section Power).
+acknowledge. The testbench's power run passes on run 41's final netlists with a controller
+model that takes a random 2 to 40 cycles for each phase. It covers two power cycles in
+mid-workload, a power-down in each of the 9 cycles after the last group and a power-up written
+in each cycle from 3 to 24 cycles after ``pwr_req`` fell.
 
 Memory controller
 -----------------
 
-Port ``N`` (0 to 3) serves slice ``N``. The memory controller must meet these rules:
+Port ``N`` (0 to 3) serves slice ``N``. The memory controller must meet these rules, which the
+interface specification gives in full (section Memory ports):
 
 * A request transfers at each edge where ``memN_req_valid`` and ``memN_req_ready`` are both 1.
 * Each request is answered by exactly two beats with its tag, ``memN_rsp_last`` = 0 first and 1
@@ -171,49 +299,22 @@ Port ``N`` (0 to 3) serves slice ``N``. The memory controller must meet these ru
   every cycle that ``memN_rsp_valid`` is 1 and has no response ready.
 * A line stays unchanged between a request and any later request to the same line that merges
   with it.
-* The controller is reset by ``rst_n``. When ``rst_n`` is asserted or the slices are switched off,
-  it drops every outstanding request of the port and sends no beat for those requests afterwards.
 
 A beat whose tag is not outstanding is dropped and counted in ``DROP_COUNT``. The unit never has
 two outstanding requests of one port with the same tag or the same line.
 
-Port timing
------------
+The memory ports belong to the ``rst_n`` reset. On ``rst_n`` the controller drops every
+outstanding request of the four ports, and no beat for any of them may arrive once ``rst_n`` has
+ended. The simplest way is to reset the controller with ``rst_n``. ``rst_n`` frees every
+line-buffer slot, so an old beat that came back after it would be taken by the new request that
+reuses its tag (design review record, DR-7). While ``rst_n`` is low every ``memN_req_valid`` is 0
+from the first ``clk`` edge on, and a beat that arrives then is dropped.
 
-Every stream and memory port is registered at the boundary. Budgets count from the mean clock
-arrival at the unit's port registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load, at
-SS, 0.63 V, 100 C.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Edge
-     - Input and output delay
-   * - ``memN_*``
-     - south, under slice ``N``
-     - 465 ps
-   * - ``ahb_*``
-     - east
-     - 355 ps
-   * - ``elem_*``
-     - north
-     - 320 ps
-   * - ``idx_*``
-     - north
-     - 285 ps
-   * - ``pwr_req``, ``pwr_ack``
-     - east
-     - asynchronous
-   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
-     - east
-     - against ``tck``, ``tdo`` changing on the falling edge
-   * - ``rst_n``
-     - east
-     - asynchronous assertion, released through a two-flop synchronizer
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - east
-     - timed in shift mode only
+The controller must not drop requests at any other time, because the unit waits for every
+outstanding line before it can release its elements or power the slices down. The interface
+specification also has the controller drop outstanding requests when the slices are switched
+off, but none is outstanding then, since the sequencer waits until every slice is idle before
+it clamps the slices.
 
 Clocks and resets
 -----------------
@@ -224,25 +325,111 @@ Clocks and resets
    * - Signal
      - Requirement
    * - ``clk``
-     - 714 ps (1.4 GHz) in operation and memory test, 5 ns (200 MHz) or slower in scan shift. It
-       must run while ``rst_n`` is low, because the unit resets synchronously.
+     - 714 ps (1.4 GHz) in operation and memory test, 5 ns (200 MHz) or slower in scan shift,
+       with the 50% duty cycle that the constraints assume. It must run while ``rst_n`` is low
+       and through every power transition, because the unit resets synchronously.
    * - ``tck``
      - 20 ns (50 MHz) or slower, asynchronous to ``clk``
    * - ``rst_n``
-     - active low, asserted asynchronously, at least 16 cycles of ``clk`` and until ``pwr_ack`` has
-       been 0 for 4 cycles. It must also reset the power controller and the memory controller.
+     - active low, asserted asynchronously, at least 16 cycles of ``clk`` and until ``pwr_ack``
+       has been 0 for 4 cycles. It must also reset the power controller and the memory
+       controller.
    * - ``trst_n``
      - active low, asynchronous, at least 2 cycles of ``tck``. A running memory test stops within
        4 cycles of ``clk``.
 
-The unit leaves ``rst_n`` on the second rising edge of ``clk`` after ``rst_n`` rises. Each reset's
-full effect is given in the interface specification, section Resets.
+The clocks and their periods come from the requirements (item 3), and the reset lengths and
+what each reset does alone from the interface specification (sections Clocks and Resets). The
+16 cycles of ``rst_n`` cover its synchronizer, the slices' registered reset inputs and the
+reset trees inside the slices (design plan, section Clocks, resets and modes). How long
+``pwr_ack`` takes to fall depends on the power controller, so the chip's reset must last for
+whichever of the two ends later. The unit leaves reset on the second rising edge of ``clk``
+after ``rst_n`` rises. At power-on, ``rst_n`` must be held low until VDD is good and ``clk``
+runs.
+
+The clock enters at the north pin and reaches the registers through the unit's own trees, the
+top's matched to the slices' internal latency (design plan, section Clock distribution). On run
+41 the mean arrival over the top's 14,605 registers is 334.1 ps after the pin at SS, 260.1 ps at
+TT and 220.9 ps at FF, and every one of the 2,511 port registers lies within 10.2 ps of that
+mean at each corner (``make port-arrivals``). The timing views carry this insertion delay in their
+arcs.
+
+Port budgets
+------------
+
+Each budget is the outside's share of the ``clk`` period, as an input or output delay counted
+from the mean clock arrival at the unit's port registers. The budgets therefore assume that the
+chip clocks its registers at the far end in step with that mean. The constraints take a
+``BUFx4_ASAP7_75t_R`` driver on every input and a 5 fF load on every output, at most 200 ps of
+transition and a fanout of 32, 20 ps of setup and 8 ps of hold uncertainty, and 5% of on-chip
+variation (10% on the SRAMs).
+The timing constraints document derives each figure (sections Top port budgets and Crossings
+and asynchronous ports). Minimum delays are 0 ps unless the table says otherwise, so every
+clocked port keeps its hold check against a device with no hold margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``
+     - ``slices_off``
+     - ``shift``
+   * - ``clk`` period
+     - 714 ps
+     - 714 ps
+     - 5,000 ps
+   * - ``idx_*``
+     - 285 ps
+     - 285 ps
+     - 285 ps
+   * - ``elem_*``
+     - 320 ps
+     - 320 ps
+     - 320 ps
+   * - ``memN_*``
+     - 465 ps
+     - 465 ps
+     - 465 ps
+   * - ``ahb_*``
+     - 355 ps
+     - 355 ps
+     - 355 ps
+   * - ``scan_in``, ``scan_out``
+     - 100 ps (the outside wire only)
+     - 100 ps
+     - 2,000 ps
+   * - ``tms``, ``tdi``, after the rising edge of ``tck``
+     - 8,000 to 12,000 ps
+     - 8,000 to 12,000 ps
+     - 8,000 to 12,000 ps
+   * - ``tdo``, around the rising edge of ``tck``
+     - -2,000 to 2,000 ps
+     - -2,000 to 2,000 ps
+     - -2,000 to 2,000 ps
+   * - ``scan_en``, ``test_mode``
+     - held at 0
+     - held at 0, and every clamp active
+     - held at 1
+
+``rst_n``, ``pwr_ack`` and ``pwr_req`` are asynchronous. Their paths inside the unit are bounded
+at 714 ps and have no hold check. ``trst_n`` is bounded at 10,000 ps. ``scan_en`` and
+``test_mode`` are held by case analysis in every mode and are not timed as signals, so a tester
+changes them at least one shift period (5 ns) before the next edge of ``clk``. The mode files
+(``func.sdc``, ``slices_off.sdc`` and ``shift.sdc``) read the level's ``clocks.sdc``,
+``drivers.sdc`` and ``interface.sdc`` from their own folder, and the budgets are placed with the
+sign-off command's procedure ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``), which picks the
+register nearest the mean clock arrival of the layout it reads. The SDC files are therefore read
+on the unit's own netlist and parasitics, not on the chip's.
 
 Scan test
 ---------
 
 The unit has 36 scan chains of muxed scan flops, 4 in the top and 8 in each slice (interface
-specification, section Scan). A scan test is set up in this order:
+specification, section Scan). In run 41's netlists the top's chains hold 3,647 or 3,648 flops
+and each slice chain 2,022 or 2,023. A kit scan flop keeps its value inverted, so a chain with an
+odd number of flops and inverters inverts its data. Chain 0 inverts, as do chains
+``5+8N``, ``7+8N``, ``8+8N``, ``10+8N`` and ``11+8N`` of slice ``N``. The project's scan shift check
+passes all 36 chains on run 41's netlists at 5 ns. A scan test is set up in this order:
 
 1. Hold ``rst_n`` high, and keep it high until the test ends, since a reset during the test would
    also reset the power controller and switch VDD_SW off under the slices' chains.
@@ -251,70 +438,107 @@ specification, section Scan). A scan test is set up in this order:
    clamp their scan outputs.
 3. Wait until ``pwr_ack`` is 1. The slices may have been off, and their chains hold nothing until
    VDD_SW is good.
-4. Shift with ``scan_en`` = 1 at up to 200 MHz on ``clk``, and capture with ``scan_en`` = 0.
+4. Shift with ``scan_en`` = 1 at up to 200 MHz on ``clk``, and capture with ``scan_en`` = 0. A
+   full load takes 3,648 shift cycles.
 5. After the test, set ``test_mode`` to 0 and assert ``rst_n`` for its full length, because the
    sequencer's flops hold scan data.
 
 The test access port's registers and the two flops of the ``rst_n`` synchronizer are on no chain.
+No mode times capture itself, with ``scan_en`` at 0 and ``test_mode`` at 1. Its paths are the
+functional ones, which ``func`` times at 714 ps, so capture at the shift rate has ample margin,
+but capture at speed is not signed off. Patterns are generated on the final netlists of the
+hand-off.
 
 Memory built-in self-test
 -------------------------
 
 All 28 SRAMs are tested by March C- at the ``clk`` rate, started and read through the test
-access port (interface specification, section Test access). The procedure:
+access port. The instructions, the ``FAIL`` bit order and the test's length are in the
+interface specification (section Test access). The procedure:
 
 1. Keep ``clk`` running at 714 ps, the slices on (``STATUS.POWER_STATE`` = 2) and the unit empty
    (``STATUS.EMPTY`` = 1), with no index group offered.
 2. Reset the test access port with ``trst_n`` low for at least 2 cycles of ``tck``. ``IDCODE`` is
-   then selected, and reading it (0x10A5_7001)
-   checks the connection.
+   then selected, and reading it (0x10A5_7001) checks the connection.
 3. Load instruction ``BIST_CTRL`` (0010) and write ``RUN`` = 1. The test starts after Update-DR.
 4. Wait at least 2,000 cycles of ``clk`` (1.43 us, 72 cycles of ``tck`` at 20 ns).
-5. Load instruction ``BIST_STATUS`` (0011) and read its 29 bits. Bit 0 is ``DONE``, which must be
-   1, and bits 28:1 are the ``FAIL`` bits, one per SRAM, which must all be 0.
-6. Load ``BIST_CTRL`` again and write ``RUN`` = 0. This clears ``DONE`` and ``FAIL`` and gives the
+5. Load instruction ``BIST_STATUS`` (0011) and read its 29 bits. ``DONE`` (bit 0) must be 1 and
+   the 28 ``FAIL`` bits must be 0.
+6. Load ``BIST_CTRL`` again and write ``RUN`` = 0, which clears ``DONE`` and ``FAIL`` and gives the
    SRAMs back to their functions.
 
-A ``FAIL`` bit names one SRAM. Bits 0 to 7 are the top's output buffer, and bits ``8+5N`` to
-``12+5N`` are slice ``N``'s entry store, waiter stores and line-buffer SRAMs. With the slices off
-``DONE`` stays 0.
+The testbench's memory-test run passes this procedure on run 41's final netlists, with all 28
+SRAMs passing, a stop by ``RUN`` = 0 and by ``trst_n`` in mid-test, and ``DONE`` staying 0 with the
+slices off.
+
+Estimates
+---------
+
+The kit's SRAMs (``fakeregfile_128x64`` and ``fakeram7_64x256``) have an abstract layout and a
+typical timing view only, and their power is taken at the requirements' estimates. Figures that
+rest on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Rests on
+   * - the workload's power and the static drop of each rail at it, and so the share of the drop
+       left to the chip
+     - 35 (sign-off), and the grid estimates of the design plan
+     - SRAM power of 3 mW a 128x64 and 5 mW a 64x256, 24 mW in the top and 19 mW a slice
+   * - setup and hold of every path into or out of an SRAM at SS, TT and FF, the memory test at
+       714 ps among them
+     - 41 (flow), 39 (sign-off)
+     - the typical view, with 10% of derate either way in place of a slow and a fast view
+
+The timing views of both levels have no arc through an SRAM, since every port is registered at
+the boundary, but the slack behind them has. The netlist simulations (scan, power, memory test)
+use the project's own SRAM models without delays, so they show function only.
 
 Hand-off views
 --------------
+
+``make handoff RUN=41`` gathers the views of the current build into ``build/handoff``, with a
+manifest of each file's size, corners and contents and a file of SHA-256 sums. It reruns no
+stage of a current build, and a missing view stops it with the view's name. Nothing in it is
+committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - Status
+     - Status on run 41
    * - GDS
-     - the top with its four slices merged in
-     - not yet produced
+     - the top with its four slices merged in as the cell ``gather_slice``
+     - built; the 28 SRAMs are abstracts with no layout, to be replaced by the real macros.
+       DRC and LVS see only the abstracts. Both passed at both levels in run 35 and have not
+       run on run 41.
    * - LEF
-     - abstract of the top for the chip, and of the slice for the top
-     - not yet produced
+     - abstract of the top for the chip, and of the slice
+     - built
    * - Liberty
-     - timing views of the top and of the slice at the slow, typical and fast corners
-     - not yet produced
+     - timing views of the top and of the slice at SS, TT and FF, in ``func`` mode
+     - built, one corner a session from the final databases, without outside drivers
    * - netlist
-     - final netlists of the top and of the slice, with scan stitched
-     - not yet produced
+     - final netlists of the top and of the slice, with scan stitched, without taps and fill
+     - built
    * - SPEF
-     - parasitics of the top and of the slice at each corner
-     - not yet produced
+     - parasitics of the top's own nets and of the slice
+     - built; the kit has one set of extraction rules, so one file at each level serves SS, TT
+       and FF
    * - SDC
-     - constraints of the top in func, slices_off and shift, and of the slice in func and shift
-     - not yet produced
+     - the top in ``func``, ``slices_off`` and ``shift``, and the slice in ``func`` and ``shift``
+     - the committed constraints, read as section Port budgets says
    * - UPF
      - the two domains, the clamps and the power states
-     - in the repository
+     - the committed file
    * - IR maps
      - static drop of VDD, VDD_SW and VSS at the workload's power
-     - not yet produced; a drop estimate of the grid alone, at a guessed power, is in the run
-       records
+     - not produced, because sign-off's drop analysis has not read the present grid
 
-The views are built from a clean checkout by the project's make targets once the layout flow
-reaches them. Figures that rest on the kit's SRAM models, which are abstract and have a typical
-view only, are estimates, among them the SRAMs' timing and their power of 3 mW (128x64) and 5 mW
-(64x256).
+The top's timing view leaves out the constraints' exceptions on ``pwr_req``, so it times
+``pwr_req`` as an ordinary output of ``clk``, about 530 ps after the edge at the pin at SS. The
+chip should treat it as asynchronous, as the unit's constraints do.
