@@ -54,8 +54,9 @@ synthesis and layout.
 
 Each level's folder holds a file for its clocks and on-chip variation, one for the outside drivers
 and loads, one for the port budgets, and one file per mode that sets the period, the scan budget
-and the case analysis before it reads the others. The slice's drivers stand in a file of their
-own, and ``views.sdc`` is the slice's ``func`` mode without them, for its timing views.
+and the case analysis before it reads the others. Each level also has ``views.sdc``, its ``func``
+mode without the outside drivers, for its timing views. The top's outside loads stay in that
+file, as the slice's stand in its port budgets.
 
 Every clock and port has a ``BUFx4_ASAP7_75t_R`` driver and every output a 5 fF load. Timing uses
 a 5% derate, early and late, on cells and wires, and 10% on the SRAM macros, whose Liberty is a
