@@ -20,6 +20,7 @@ help:
 	@echo "make synth-slice, synth-top      synthesis of one level at the slow corner"
 	@echo "make place-slice, place-top      floorplan, power grid, scan and placement of one level"
 	@echo "make views-slice                 the slice's LEF and timing views for the top"
+	@echo "make views-top                   the top's LEF and timing views for the chip"
 	@echo "make cts-slice, route-slice      the slice's clock tree and routing"
 	@echo "make cts-top, route-top          the top's clock tree and routing"
 	@echo "make eco-slice, eco-top          each level's timing ECO on its routed database"
@@ -29,6 +30,7 @@ help:
 	@echo "make floorplan-check             the placed levels held to the floorplan and scan targets"
 	@echo "make picture                     pictures of the placed levels"
 	@echo "make slack-check                 slack and router violations held to the pending list"
+	@echo "make handoff RUN=N               the hand-off views of the current build in build/handoff"
 
 # Kit
 KIT := $(FLOW_HOME)/platforms/asap7

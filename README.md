@@ -70,7 +70,9 @@ netlist and each ECO database, the netlist checks (clamps, scan chains and shift
 after reset, BIST and power sequence) and the SLVT check. `make signoff` builds every level
 from a clean build folder to GDS, runs the full sign-off command at each level, one at a time,
 and then the netlist, SLVT and flat timing checks; it is kept out of CI for its time (about 50
-minutes a level). `make handoff` collects the hand-off views. Other targets are listed by
+minutes a level). `make handoff RUN=N` gathers the views for chip integration (GDS, LEF, Liberty, netlists,
+SPEF, SDC and UPF) of the current build into `build/handoff`, and the integration notes in
+`doc/` describe them. Other targets are listed by
 `make help`. `make model` runs the protocol model checks and is kept out of CI.
 
 The project needs the machine's sign-off command `signoff`, which judges every level, and four
