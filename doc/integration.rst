@@ -18,9 +18,10 @@ strips.
 Pins
 ----
 
-Signal pins stand on M5 on the north and south edges and on M4 on the east edge. The west edge
-has none. Positions are pin centres in the block's own coordinates, read from run 41's final
-DEF. Each memory port lies under its own slice, whose south edge is 8.64 um above the block's.
+Signal pins stand on M5 on the north and south edges and on M4 on the east edge. The west edge has
+none. Positions are the pins' placement points in the block's own coordinates, read from run 41's
+final DEF. Each memory port lies under its own slice, whose south edge is 8.64 um above the
+block's.
 
 .. list-table::
    :header-rows: 1
