@@ -20,6 +20,7 @@ help:
 	@echo "make synth-slice, synth-top      synthesis of one level at the slow corner"
 	@echo "make place-slice, place-top      floorplan, power grid, scan and placement of one level"
 	@echo "make views-slice                 the slice's LEF and timing views for the top"
+	@echo "make views-top                   the top's LEF and timing views for the chip"
 	@echo "make cts-slice, route-slice      the slice's clock tree and routing"
 	@echo "make cts-top, route-top          the top's clock tree and routing"
 	@echo "make eco-slice, eco-top          each level's timing ECO on its routed database"
@@ -29,6 +30,7 @@ help:
 	@echo "make floorplan-check             the placed levels held to the floorplan and scan targets"
 	@echo "make picture                     pictures of the placed levels"
 	@echo "make slack-check                 slack and router violations held to the pending list"
+	@echo "make handoff RUN=N               the hand-off views of the current build in build/handoff"
 
 # Kit
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -57,7 +59,10 @@ BUILD_TOP := $(BUILD)/$(TOP)
 SLICE_SDC ?= constraints/$(SLICE)/func.sdc
 TOP_SDC ?= constraints/$(TOP)/func.sdc
 SLICE_SDC_FILES = $(SLICE_SDC) $(filter-out $(SLICE_SDC),$(wildcard $(dir $(SLICE_SDC))*.sdc $(dir $(SLICE_SDC))*.tcl))
-TOP_SDC_FILES = $(TOP_SDC) $(filter-out $(TOP_SDC),$(wildcard $(dir $(TOP_SDC))*.sdc $(dir $(TOP_SDC))*.tcl))
+# The top's views SDC is read by its timing views alone, so a change to it rewrites the views
+# and leaves the top's layout as it is
+TOP_VIEWS_SDC := constraints/$(TOP)/views.sdc
+TOP_SDC_FILES = $(TOP_SDC) $(filter-out $(TOP_SDC) $(TOP_VIEWS_SDC),$(wildcard $(dir $(TOP_SDC))*.sdc $(dir $(TOP_SDC))*.tcl))
 FLOW_COMMON := $(addprefix flow/common/,setup.tcl report.tcl run_floorplan.tcl run_place.tcl scan.tcl taps.tcl)
 FLOW_SLICE := $(sort $(wildcard flow/$(SLICE)/*.tcl))
 FLOW_TOP := $(sort $(wildcard flow/$(TOP)/*.tcl))
