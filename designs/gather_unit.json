@@ -33,6 +33,7 @@
     "rtl/top/index_intake.sv",
     "rtl/top/memory_port.sv",
     "rtl/top/output_buffer.sv",
+    "rtl/top/pass_register.sv",
     "rtl/top/power_seq.sv",
     "rtl/top/release_collect.sv",
     "rtl/top/slice_clamps.sv",
