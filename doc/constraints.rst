@@ -300,6 +300,7 @@ Exceptions
    * - the same on ``pwr_ack``, ``pwr_req``, ``rst_n`` and ``trst_n``
      - all (top)
      - asynchronous ports (section Crossings and asynchronous ports)
+
 The clamp control of a slice (``pass_q`` in the power sequencer) drove about 140 clamps. Its
 path through a memory clamp to a ``memN_req_*`` pin took 433 ps at placement in the first
 layout, against the 229 ps of a memory output, and had a two-cycle exception. The memory-port
