@@ -349,9 +349,10 @@ memory-port strips and the band (the run record Registered memory ports and the 
 clock). Each slice's clamps now take their enable from two copies of its ``pass_q`` bit:
 ``g_clamps[N].u_clamps.u_mem_req_pass`` in the strip for the 47 request clamps, and
 ``g_clamps[N].u_clamps.u_north_pass`` over the north edge for the other 93. Both load the
-sequencer's next value at the edge that loads ``pass_q``. A reviewer with the requirements, the
-plan and the interface specification worked the power-down and power-up sequences through the
-change. CE-1 to CE-6 are the cases worked, and CE-7 to CE-9 are faults that the change brought
+sequencer's next value at the edge that loads ``pass_q``. In the top's synthesis of the change
+the eight copies stay separate flops, the two of a slice on one D net, and the equivalence check
+proves that netlist equal to the RTL. A reviewer with the requirements, the plan and the
+interface specification worked the power-down and power-up sequences through the change. CE-1 to CE-6 are the cases worked, and CE-7 to CE-9 are faults that the change brought
 into the project's other files. Bench results are from the sign-off command's bench check on the
 RTL, in which all twelve runs pass, and the copy assertions hold in every run.
 
