@@ -50,6 +50,7 @@
       "rtl/top/index_intake.sv",
       "rtl/top/memory_port.sv",
       "rtl/top/output_buffer.sv",
+      "rtl/top/pass_register.sv",
       "rtl/top/power_seq.sv",
       "rtl/top/release_collect.sv",
       "rtl/top/slice_clamps.sv",
@@ -72,7 +73,8 @@
       "+test=power",
       "+test=registers",
       "+test=bist",
-      "+test=ports"
+      "+test=ports",
+      "+test=sequence"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"
