@@ -11,18 +11,18 @@ gather_slice,bench_request_latency,8
 gather_slice,bench_set_conflict_stalls,154
 gather_slice,bench_workload_window_end_ns,1510.1
 gather_slice,bench_workload_window_start_ns,796.1
-gather_slice,cell_area_um2,12413.4
+gather_slice,cell_area_um2,12461.9
 gather_slice,core_area_um2,25474.2
 gather_slice,die_area_um2,26211.3
 gather_slice,excepted_endpoints,0
 gather_slice,exceptions,4
-gather_slice,hold_slack_ns,0.006626
+gather_slice,hold_slack_ns,0.006558
 gather_slice,period_ns,0.714
-gather_slice,power_mw,91.3756
-gather_slice,setup_slack_ns,0.021856
+gather_slice,power_mw,91.5466
+gather_slice,setup_slack_ns,0.024944
 gather_slice,synth_cells,74318
 gather_slice,timed_endpoints,66660
-gather_slice,wire_length_um,417206
+gather_slice,wire_length_um,416579
 gather_unit,bench_element_rate,4
 gather_unit,bench_element_rate_beat0,4
 gather_unit,bench_element_rate_beat1,4
