@@ -50,7 +50,6 @@
       "rtl/top/index_intake.sv",
       "rtl/top/memory_port.sv",
       "rtl/top/output_buffer.sv",
-      "rtl/top/pass_register.sv",
       "rtl/top/power_seq.sv",
       "rtl/top/release_collect.sv",
       "rtl/top/slice_clamps.sv",
@@ -73,8 +72,7 @@
       "+test=power",
       "+test=registers",
       "+test=bist",
-      "+test=ports",
-      "+test=sequence"
+      "+test=ports"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

@@ -33,7 +33,6 @@
     "rtl/top/index_intake.sv",
     "rtl/top/memory_port.sv",
     "rtl/top/output_buffer.sv",
-    "rtl/top/pass_register.sv",
     "rtl/top/power_seq.sv",
     "rtl/top/release_collect.sv",
     "rtl/top/slice_clamps.sv",
@@ -85,8 +84,7 @@
       "+test=power",
       "+test=registers",
       "+test=bist",
-      "+test=ports",
-      "+test=sequence"
+      "+test=ports"
     ],
     "timescale": "1ns/1ps"
   },

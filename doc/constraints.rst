@@ -300,15 +300,11 @@ Exceptions
    * - the same on ``pwr_ack``, ``pwr_req``, ``rst_n`` and ``trst_n``
      - all (top)
      - asynchronous ports (section Crossings and asynchronous ports)
-
-The clamp control of a slice (``pass_q`` in the power sequencer) drove about 140 clamps. Its
+The clamp control of a slice (``pass_q`` in the power sequencer) drives about 140 clamps. Its
 path through a memory clamp to a ``memN_req_*`` pin took 433 ps at placement in the first
 layout, against the 229 ps of a memory output, and had a two-cycle exception. The memory-port
 strip now registers every request in a skid buffer, so the clamps end at strip registers in a
-full cycle and the exception is gone. The clamps now take their enable from two copies of
-``pass_q`` for each slice, one in the strip for the 47 request clamps and one over the north
-edge for the other 93, so each path starts beside its clamps. The copies load the same next
-value as ``pass_q`` and need no exception.
+full cycle and the exception is gone.
 
 There is no multicycle path and no false path inside one clock, other than the hold checks
 of the asynchronous ports above.

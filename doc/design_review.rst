@@ -6,7 +6,7 @@ worked concrete cases through it. Each finding below gives the failing case, its
 fix now in the design, and the status of the test or run that checks it. Findings DR-1 to DR-12
 come from the first review and SR-1 to SR-3 from the second. Testbench runs are named by their
 plusarg, and their results are from the bench check of the sign-off command on the RTL
-(``signoff run --only lock,design,bench``), in which all twelve runs pass. The model results are
+(``signoff run --only lock,design,bench``), in which all eleven runs pass. The model results are
 from the model check record, and the layout results from the run records, at placement.
 
 .. list-table::
@@ -339,104 +339,3 @@ and E the edge that samples a beat.
      - Corrected in both documents.
      - Done
 
-
-Clamp-enable copies
--------------------
-
-Run 40's placement report read -118.4 ps, where run 39 read +14.3 ps, on paths of about 20
-stages from the power sequencer's ``pass_q`` in the band through the clamps into the
-memory-port strips and the band (the run record Registered memory ports and the strips'
-clock). Each slice's clamps now take their enable from two copies of its ``pass_q`` bit:
-``g_clamps[N].u_clamps.u_mem_req_pass`` in the strip for the 47 request clamps, and
-``g_clamps[N].u_clamps.u_north_pass`` over the north edge for the other 93. Both load the
-sequencer's next value at the edge that loads ``pass_q``. In the top's synthesis of the change
-the eight copies stay separate flops, the two of a slice on one D net, and the equivalence check
-proves that netlist equal to the RTL. A reviewer with the requirements, the plan and the
-interface specification worked the power-down and power-up sequences through the change. CE-1 to CE-6 are the cases worked, and CE-7 to CE-9 are faults that the change brought
-into the project's other files. Bench results are from the sign-off command's bench check on the
-RTL, in which all twelve runs pass, and the copy assertions hold in every run.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 8 32 24
-
-   * - Id
-     - Failing case
-     - Severity
-     - Fix, or the reason for none
-     - Status
-   * - CE-1
-     - A request held in the strip's skid buffer when the drain starts.
-     - none
-     - A held request keeps its line outstanding and its strip busy, so the drain waits. The
-       strip copy closes the request clamps only at the edge that drops ``pwr_req``, after the
-       strip has emptied.
-     - Passes in ``+test=sequence``: one, two and three requests a port held in the strip and
-       the slice at the power-down, released one transfer at a time, with the state draining
-       after each transfer. ``request_low_around_clamp_change`` holds
-   * - CE-2
-     - ``pwr_ack`` slow to rise.
-     - none
-     - The sequencer waits in powering up with the slice resets asserted. The copies load a
-       next value that stays 0 until 18 cycles after the acknowledge is seen, so the clamps stay
-       active however late it comes.
-     - Passes in ``+test=sequence``, ``pwr_ack`` 300 cycles after ``pwr_req``: powering up,
-       intake closed and every slice idle throughout, intake open no sooner than 22 cycles
-       after ``pwr_ack``
-   * - CE-3
-     - ``pwr_ack`` slow to fall.
-     - none
-     - Powering down lasts until the synchronized acknowledge falls, and ``pwr_req`` rises again
-       only after it has been 0 for 4 cycles, whatever ``SLICES_ON`` is written meanwhile. The
-       copies hold 0 throughout.
-     - Passes in ``+test=sequence``, ``pwr_ack`` 300 cycles after ``pwr_req`` falls, with
-       ``SLICES_ON`` written 1, 0 and 1 in the wait
-   * - CE-4
-     - ``rst_n`` during a sequence.
-     - none
-     - The copies are reset by the same synchronized ``rst_n`` as ``pass_q``, at the same edge.
-     - Passes in ``+test=resets`` (``rst_n`` in each cycle of a power-up and a power-down) and
-       in ``+test=sequence`` (``rst_n`` 150 cycles into a slow power-up and a slow power-down)
-   * - CE-5
-     - A ``SLICES_ON`` write during a sequence.
-     - none
-     - A 0 in a power-up is taken once the state is on, and a 1 in a drain or power-down after
-       off, as the interface specification requires. A group offered in a power-up that a 0
-       cuts short is taken in the one cycle that the intake is open, and the drain waits for it.
-     - Passes in ``+test=sequence``, a 0 at 12 points from 5 cycles after ``pwr_req`` rises to
-       the intake opening (``pwr_req`` falls at least 83 cycles after ``pwr_ack`` rose), and a 1
-       in the drain over held requests. ``+test=power`` writes 1 while draining
-   * - CE-6
-     - ``test_mode``.
-     - none
-     - Each copy is ORed with ``test_mode`` after its flop, as ``pass_q`` was, so every clamp
-       opens in the cycle that ``test_mode`` rises, whatever the copies hold.
-     - ``+test=sequence`` raises ``test_mode`` in a slow power-down and ``+test=power`` with the
-       slices off, and both pass. The slices of the RTL are powered and in reset there, so open
-       and active clamps give the same outputs. The scan shift simulation, which checks every
-       clamp open, has not run on a netlist with the copies
-   * - CE-7
-     - The project's clamp structure check wanted one sequencer flop for each slice and clamp
-       kind. On the synthesized top with the copies it reads 560 clamp-enable errors.
-     - medium
-     - The check takes each slice's request clamps on its strip copy and every other clamp on
-       its north copy, each forced only by ``test_mode``, and no copy of another slice.
-     - Passes on the synthesized top, read with a slice LEF written from the RTL's ports for
-       the pin directions. Fails on two altered netlists (north clamps on the strip copy, 93
-       errors, and slice 1's request clamps on slice 0's copy, 47). Not run on a final netlist
-   * - CE-8
-     - The UPF isolated each slice on ``clamp_pass[N]`` and ``clamp_set[N]``, which the change
-       removes, with one enable for all its AND clamps.
-     - medium
-     - Three strategies a slice: the request outputs on the strip copy, the other outputs on
-       the north copy, and ``idle`` on the north copy's inverse.
-     - Not tested, because no step of the flow reads the UPF
-   * - CE-9
-     - Synthesis keeps the copies' flops by name, but the OR gate after each copy and the north
-       copy's inverter come out with generated names. The floorplan's strip group, which takes
-       every cell named ``g_clamps[N].u_clamps.u_mem_req_*``, therefore takes the strip copy's
-       flop alone, and no group takes the north copy.
-     - low (timing)
-     - For the layout: ``g_clamps[N].u_clamps.u_north_pass`` joins its slice's north clamp
-       group, and the gates after both copies are placed with their flops.
-     - Open. No placement has run on the change

@@ -128,14 +128,10 @@ the slice's ``idle`` flag, an OR2 that holds it at 1. The clamps are instantiate
 the UPF's isolation strategies describe existing cells and must not make a tool insert more. Run
 41's netlist has 139 AND2 clamps and one OR2 clamp for each slice, 560 in all, each controlled from
 its slice's ``pass_q`` flop in the power sequencer, and the project's clamp-structure check passes
-on it. The RTL since then drives each slice's clamps from two copies of that flop, which hold its
-value in every cycle: ``g_clamps[N].u_clamps.u_mem_req_pass`` in the strip under the slice for its
-47 memory-request clamps, and ``g_clamps[N].u_clamps.u_north_pass`` over its north edge for the
-other 93. No layout has been built from it yet. Timing repair has resized the clamps to drive 2, 4
-or 6 in all three threshold voltages, and the UPF lists every such cell. Its isolation signals (the
-copies' outputs ``mem_req_pass``, ``north_pass`` and ``north_clamp`` in ``g_clamps[N].u_clamps``)
-are RTL nets, which the final netlist buffers under other names, so a power-aware check of the
-netlist finds the clamps by instance name (``g_clamps[N].u_clamps.*.u_clamp``).
+on it. Timing repair has resized the clamps to drive 2, 4 or 6 in all three threshold voltages, and
+the UPF lists every such cell. Its isolation signals (``clamp_pass[N]`` and ``clamp_set[N]``) are
+RTL nets, which the final netlist buffers under other names, so a power-aware check of the netlist
+finds the clamps by instance name (``g_clamps[N].u_clamps.*.u_clamp``).
 
 Bump map
 ~~~~~~~~
@@ -438,9 +434,9 @@ passes all 36 chains on run 41's netlists at 5 ns. A scan test is set up in this
 
 1. Hold ``rst_n`` high, and keep it high until the test ends, since a reset during the test would
    also reset the power controller and switch VDD_SW off under the slices' chains.
-2. Set ``test_mode`` to 1. This forces ``pwr_req`` to 1 and opens every clamp, after the flops
-   that hold the clamp enables, so that shifting through those flops can neither switch the slices
-   off nor clamp their scan outputs.
+2. Set ``test_mode`` to 1. This forces ``pwr_req`` to 1 and opens every clamp, after the power
+   sequencer's flops, so that shifting through those flops can neither switch the slices off nor
+   clamp their scan outputs.
 3. Wait until ``pwr_ack`` is 1. The slices may have been off, and their chains hold nothing until
    VDD_SW is good.
 4. Shift with ``scan_en`` = 1 at up to 200 MHz on ``clk``, and capture with ``scan_en`` = 0. A

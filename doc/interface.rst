@@ -447,7 +447,7 @@ once the state is on. Elements already in the output buffer keep leaving on the 
 every state. An index group offered while the intake is closed waits.
 
 When ``test_mode`` is 1, ``pwr_req`` is forced to 1 and every clamp is forced open after the
-flip-flops that hold the clamp enables, so that scan shift can neither switch the slices off nor clamp their
+sequencer's flip-flops, so that scan shift can neither switch the slices off nor clamp their
 scan outputs. A scan test starts only once ``pwr_ack`` is 1. ``rst_n`` stays high for the
 whole scan test, because it also resets the power controller, and is asserted after the test,
 because the sequencer's flip-flops then hold scan data.

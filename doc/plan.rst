@@ -532,14 +532,7 @@ integration.
 
 Every slice output reaches the top through a clamp on VDD, an AND gate (``clamp_low``) or an OR
 gate (``clamp_high``) around a kit cell, kept through synthesis. The clamp controls come from
-copies of the power sequencer's pass bit (``pass_q``), two for each slice, each belonging with the
-clamps that it drives. ``g_clamps[N].u_clamps.u_mem_req_pass`` drives the request clamps in the
-strip under slice ``N``, and ``g_clamps[N].u_clamps.u_north_pass`` every other clamp of the slice,
-in the row over its north edge. Both copies load the sequencer's next value of ``pass_q`` at the
-edge that loads ``pass_q``, so they hold its value in every cycle, and an assertion checks that
-they do. With one flop in the band driving all 140 clamps of a slice, the placement of run 40
-read -118.4 ps on paths of about 20 stages from that flop through the clamps into the strips
-and the band (the run record Registered memory ports and the strips' clock).
+flops of the power sequencer.
 
 .. list-table::
    :header-rows: 1
@@ -609,9 +602,9 @@ acknowledge to fall first, and cannot act on a stale high acknowledge (DR-6).
 The second review of this plan added three rules, which the design follows:
 
 1. When ``test_mode`` is 1, ``pwr_req`` is forced to 1 and every clamp is forced open by gates
-   after the flops (``pwr_req = pwr_req_q | test_mode``, and for each copy of the pass bit
-   ``pass = pass_q | test_mode`` for the AND clamps and ``~pass`` for the OR clamp of the
-   north copy). Scan shift loads the sequencer's flops and the copies with
+   after the sequencer's flops (``pwr_req = pwr_req_q | test_mode``, ``clamp_pass = pass_q |
+   test_mode`` for the AND clamps and ``clamp_set = ~clamp_pass`` for the OR clamps, one bit of
+   each per slice). Scan shift loads the sequencer's flops with
    arbitrary data, and without these gates it would switch VDD_SW or clamp the slices' scan
    outputs. Scan shift starts only after ``pwr_ack`` is 1.
 2. A request never waits in S4 (section Data path).

@@ -11,7 +11,7 @@ SLICE_CELL = "gather_slice"
 AND_CLAMP = re.compile(r"AND2x\w*_ASAP7")
 OR_CLAMP = re.compile(r"OR2x\w*_ASAP7")
 PASS_THROUGH = re.compile(r"(BUF|HB|INV)\w*_ASAP7")
-ENABLE_COPY = re.compile(r"^g_clamps\\?\[(\d+)\\?\]\.u_clamps\.u_(mem_req|north)_pass\.")
+SEQUENCER = "u_power_seq."
 CONE_LIMIT = 40
 
 
@@ -122,7 +122,6 @@ def main():
         errors.append((category, message))
 
     for slice_name in slices:
-        slice_index = re.search(r"(\d+)$", slice_name).group(1)
         for pin, direction in sorted(directions[SLICE_CELL].items()):
             net = top.pin_net(slice_name, pin) if direction == "output" else None
             if net is None:
@@ -133,7 +132,6 @@ def main():
                 continue
             kind = "high" if pin == "idle" else "low"
             wanted = OR_CLAMP if kind == "high" else AND_CLAMP
-            group = "mem_req" if pin.startswith("mem_req_") else "north"
             for load, load_pin, buffers in fanout(top, instances, net):
                 where = f"{slice_name}/{pin} -> {load}/{load_pin}"
                 if buffers:
@@ -148,19 +146,18 @@ def main():
                     continue
                 enable = top.pin_net(load, other_pin(load_pin))
                 sources = enable_sources(top, instances, enable)
-                flops = {source for source in sources
-                         if (match := ENABLE_COPY.match(source)) and match.groups() == (slice_index, group)}
+                flops = {source for source in sources if source.startswith(SEQUENCER)}
                 if len(flops) != 1 or sources - flops != {"port test_mode"}:
                     fail("clamp enable", f"{where}: other input comes from {sorted(sources)}, not a clamp "
-                         f"enable (the slice's {group} copy of the pass bit, forced by test_mode)")
-                enable_flop[(slice_name, group)] |= flops
+                         "enable (one sequencer flop forced by test_mode)")
+                enable_flop[(slice_name, kind)] |= flops
                 clamps[load] = (kind, other_pin(load_pin), slice_name)
 
-    # One enable flop per slice and clamp group, never shared between slices
+    # One control bit per slice and clamp kind, never shared between slices
     owners = defaultdict(set)
-    for (slice_name, group), flops in sorted(enable_flop.items()):
+    for (slice_name, kind), flops in sorted(enable_flop.items()):
         if len(flops) > 1:
-            fail("clamp enable", f"{slice_name}: {group} clamps take {len(flops)} different enable flops")
+            fail("clamp enable", f"{slice_name}: {kind} clamps take {len(flops)} different sequencer flops")
         for flop in flops:
             owners[flop].add(slice_name)
     for flop, names in owners.items():
@@ -180,8 +177,8 @@ def main():
     low = sum(1 for clamp in clamps.values() if clamp[0] == "low")
     print(f"slices: {len(slices)}, slice outputs: {outputs}, clamps: {len(clamps)} ({low} to 0, "
           f"{len(clamps) - low} to 1), supplies {'read from ' + args.def_path if args.def_path else 'not read'}")
-    for (slice_name, group), flops in sorted(enable_flop.items()):
-        print(f"{slice_name} {group} clamps: {', '.join(sorted(flops)) or 'none'}")
+    for (slice_name, kind), flops in sorted(enable_flop.items()):
+        print(f"{slice_name} {kind} clamps: {', '.join(sorted(flops)) or 'none'}")
     for name in unloaded:
         print(f"note: {name} has no load in the top")
     for _, message in errors:

@@ -28,10 +28,8 @@ set_domain_supply_net PD_SLICE -primary_power_net VDD_SW -primary_ground_net VSS
 # switch is created here.
 
 # Slice output clamps
-# The clamps are already instantiated in the top's RTL as kit AND2 and OR2 cells on VDD. These
-# strategies describe them and must not add cells. Each slice's request clamps, in the strip
-# under it, take their enable from one flop there, and its other clamps, in the row over its
-# north edge, from a second flop. Both flops hold the same value.
+# The clamps are already instantiated in the top's RTL as kit AND2 and OR2 cells on VDD, one set
+# per slice with its own control bit. These strategies describe them and must not add cells.
 # Timing repair resizes the clamps and changes their threshold voltage, so every AND2 and OR2 of
 # drive 2 to 6 counts as a clamp. The control signals are the RTL's nets, which the final netlist
 # buffers under other names.
@@ -45,32 +43,23 @@ foreach drive {2 4 6} {
 }
 
 foreach slice {0 1 2 3} {
-  set clamps "g_clamps\[$slice\]/u_clamps"
-
   set_isolation ISO_SLICE${slice}_LOW -domain PD_SLICE \
     -elements [list u_slice${slice}] \
     -applies_to outputs \
     -isolation_power_net VDD -isolation_ground_net VSS \
     -clamp_value 0 \
-    -isolation_signal "$clamps/north_pass" -isolation_sense low \
-    -location parent
-
-  set_isolation ISO_SLICE${slice}_REQUEST -domain PD_SLICE \
-    -elements [list u_slice${slice}/mem_req_valid u_slice${slice}/mem_req_addr u_slice${slice}/mem_req_tag] \
-    -isolation_power_net VDD -isolation_ground_net VSS \
-    -clamp_value 0 \
-    -isolation_signal "$clamps/mem_req_pass" -isolation_sense low \
+    -isolation_signal "clamp_pass\[$slice\]" -isolation_sense low \
     -location parent
 
   set_isolation ISO_SLICE${slice}_IDLE -domain PD_SLICE \
     -elements [list u_slice${slice}/idle] \
     -isolation_power_net VDD -isolation_ground_net VSS \
     -clamp_value 1 \
-    -isolation_signal "$clamps/north_clamp" -isolation_sense high \
+    -isolation_signal "clamp_set\[$slice\]" -isolation_sense high \
     -location parent
 
   use_interface_cell CLAMP_LOW${slice} -domain PD_SLICE \
-    -strategy [list ISO_SLICE${slice}_LOW ISO_SLICE${slice}_REQUEST] -lib_cells $clamp_low_cells
+    -strategy [list ISO_SLICE${slice}_LOW] -lib_cells $clamp_low_cells
   use_interface_cell CLAMP_HIGH${slice} -domain PD_SLICE \
     -strategy [list ISO_SLICE${slice}_IDLE] -lib_cells $clamp_high_cells
 }

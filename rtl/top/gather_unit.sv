@@ -133,7 +133,8 @@ module gather_unit (
   logic                  slices_on;
   logic [2:0]            power_state;
   logic [3:0]            slice_rst_n;
-  logic [3:0]            pass_next;
+  logic [3:0]            clamp_pass;
+  logic [3:0]            clamp_set;
   logic [3:0]            slice_idle;
   logic [3:0]            stall_pulse;
   logic [3:0]            drop_pulse;
@@ -352,7 +353,8 @@ module gather_unit (
     .intake_ready (idx_ready),
     .slice_idle   (slice_idle),
     .slice_rst_n  (slice_rst_n),
-    .pass_next    (pass_next),
+    .clamp_pass   (clamp_pass),
+    .clamp_set    (clamp_set),
     .intake_open  (intake_open),
     .power_state  (power_state)
   );
@@ -647,10 +649,8 @@ module gather_unit (
   // Clamps on every slice output
   for (genvar slice = 0; slice < 4; slice++) begin : g_clamps
     slice_clamps u_clamps (
-      .clk                   (clk),
-      .rst_n                 (rst_sync_n),
-      .pass_next             (pass_next[slice]),
-      .test_mode             (test_mode),
+      .pass                  (clamp_pass[slice]),
+      .clamp                 (clamp_set[slice]),
       .req_ready             (slice_req_ready[slice]),
       .rel_valid             (slice_rel_valid[slice]),
       .rel_slot              (slice_rel_slot[slice]),
@@ -683,12 +683,6 @@ module gather_unit (
     // open.
     request_low_around_clamp_change: assert property (@(posedge clk) disable iff (!rst_sync_n || !reset_seen || test_mode)
       $changed(u_power_seq.pass_q[slice]) || $changed($past(u_power_seq.pass_q[slice])) |-> !slice_mem_req_valid[slice]);
-
-    // The enable copies beside the clamps hold the sequencer's pass bit in every cycle
-    strip_pass_copy: assert property (@(posedge clk) disable iff (!reset_seen)
-      u_clamps.u_mem_req_pass.pass_q == u_power_seq.pass_q[slice]);
-    north_pass_copy: assert property (@(posedge clk) disable iff (!reset_seen)
-      u_clamps.u_north_pass.pass_q == u_power_seq.pass_q[slice]);
   end
 
   // The top's own chains are stitched after synthesis

@@ -19,7 +19,8 @@ module power_seq (
   input  logic [3:0] slice_idle,
 
   output logic [3:0] slice_rst_n,
-  output logic [3:0] pass_next,
+  output logic [3:0] clamp_pass,
+  output logic [3:0] clamp_set,
   output logic       intake_open,
   output logic [2:0] power_state
 );
@@ -110,6 +111,7 @@ module power_seq (
       timer <= 5'd0;
       pwr_req_q <= 1'b0;
       slice_rst_n <= 4'd0;
+      pass_q <= 4'd0;
       intake_open <= 1'b0;
     end else begin
       case (power_state)
@@ -131,6 +133,9 @@ module power_seq (
           if (ack_seen && (timer == 5'd15)) begin
             slice_rst_n <= 4'hF;
           end
+          if (ack_seen && (timer == 5'd17)) begin
+            pass_q <= 4'hF;
+          end
           if (ack_seen && (timer == 5'd19)) begin
             intake_open <= 1'b1;
             power_state <= ON;
@@ -148,6 +153,7 @@ module power_seq (
           if (drained && ack) begin
             pwr_req_q <= 1'b0;
             slice_rst_n <= 4'd0;
+            pass_q <= 4'd0;
             power_state <= POWERING_DOWN;
           end
         end
@@ -161,29 +167,10 @@ module power_seq (
     end
   end
 
-  // Clamp enable
-  // Each slice's clamps take their enable from copies of pass_q beside them, which load
-  // pass_next as pass_q does. Scan test forces them open after those flops.
-  always_comb begin
-    pass_next = pass_q;
-    if ((power_state == POWERING_UP) && ack_seen && (timer == 5'd17)) begin
-      pass_next = 4'hF;
-    end
-    if ((power_state == DRAINING) && drained && ack) begin
-      pass_next = 4'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pass_q <= 4'd0;
-    end else begin
-      pass_q <= pass_next;
-    end
-  end
-
-  // Scan test forces the supply on after the flip-flop
+  // Scan test forces the supply on and the clamps open after the flip-flops
   assign pwr_req = pwr_req_q || test_mode;
+  assign clamp_pass = pass_q | {4{test_mode}};
+  assign clamp_set = ~clamp_pass;
 
   // The checks wait for the first reset, because the state is unknown or random before it. Only
   // the checks read the flag, so synthesis drops it. The edge checks also skip the first edge

@@ -28,10 +28,7 @@ on, a change to `rtl/` needs a reason from a report, a review or a failing test,
 commit message. Since then the memory-port strip was registered (the top's sign-off report
 on run 35), the strip's spare stage left the ready's fan-out (the ECO report of run 38), and
 three slice arrays were packed, with the same function proved by equivalence, because the
-sign-off RTL check's reader ran out of memory on them. Each slice's clamps then took their
-enable from two copies of the sequencer's pass bit beside them, one in the strip and one over
-the north edge (run 40's placement report, -118.4 ps from the sequencer through the clamps);
-no layout has read that change yet.
+sign-off RTL check's reader ran out of memory on them.
 
 ## Targets and results
 
