@@ -4047,6 +4047,260 @@ module gather_unit_tb;
     ports_reset_in_transfer();
   endtask
 
+  // Power sequences under slow acknowledges, held requests and writes of SLICES_ON
+  longint unsigned sequence_far_edge = 64'd1 << 40;
+
+  task automatic sequence_power_off();
+    ahb_write(REG_CTRL, 32'h0);
+    last_polled_state = -1;
+    wait_power_state(STATE_OFF);
+  endtask
+
+  task automatic sequence_push_fresh(int groups);
+    for (int g = 0; g < groups; g++) begin
+      push_group(pack(index_to(0, fresh_line(), g), index_to(1, fresh_line(), g + 4), index_to(2, fresh_line(), g + 8),
+                      index_to(3, fresh_line(), g + 12)), 4'hF);
+    end
+  endtask
+
+  // SLICES_ON 0 written at each point of a power-up, with a group offered while the intake is
+  // closed. The power-up runs to on before the power-down starts, so pwr_req falls no sooner than
+  // 22 cycles after pwr_ack rose (2 of synchronizer, 16 of slice reset, 2 to the clamps and 2 to
+  // the intake).
+  task automatic sequence_off_in_power_up();
+    int offsets [12] = '{5, 40, 59, 62, 65, 68, 71, 74, 77, 80, 82, 84};
+    longint unsigned start;
+    int shortest = 1000;
+
+    to_negedge();
+    memory_latency = 30;
+    power_rise_min = 60;
+    power_rise_max = 60;
+    power_fall_min = 6;
+    power_fall_max = 6;
+    foreach (offsets[i]) begin
+      sequence_power_off();
+      ahb_write(REG_CTRL, 32'h1);
+      while (pwr_req !== 1'b1) begin
+        @(negedge clk);
+      end
+      start = pwr_req_rise_cycle;
+      sequence_push_fresh(1);
+      wait_until_cycle(start + longint'(offsets[i]));
+      ahb_write(REG_CTRL, 32'h0);
+      while (pwr_req === 1'b1) begin
+        @(negedge clk);
+      end
+      check(ack_high_edges >= 22, $sformatf("sequence: SLICES_ON 0 at %0d cycles into a power-up, pwr_req fell %0d cycles after pwr_ack rose",
+                                            offsets[i], ack_high_edges));
+      if (ack_high_edges < shortest) begin
+        shortest = ack_high_edges;
+      end
+      wait_power_state(STATE_OFF);
+      ahb_write(REG_CTRL, 32'h1);
+      wait_powered_on();
+      wait_drained();
+    end
+    report($sformatf("sequence: SLICES_ON 0 written at 12 points of a power-up, from before pwr_ack to the intake opening, is taken once the state is on (pwr_req fell at least %0d cycles after pwr_ack rose), and the group offered meanwhile is delivered",
+                     shortest));
+  endtask
+
+  // pwr_ack 300 cycles late in both directions, with SLICES_ON writes and rst_n in the waits
+  task automatic sequence_slow_acknowledge();
+    int state;
+    bit intake_open;
+    bit empty;
+    logic [3:0] idle;
+    longint unsigned start;
+
+    to_negedge();
+    power_rise_min = 300;
+    power_rise_max = 300;
+    power_fall_min = 300;
+    power_fall_max = 300;
+
+    // Slow fall: SLICES_ON 1 and 0 again in the wait change nothing until pwr_ack has fallen
+    sequence_push_fresh(4);
+    wait_cycles(20);
+    ahb_write(REG_CTRL, 32'h0);
+    while (pwr_req === 1'b1) begin
+      @(negedge clk);
+    end
+    start = cycle;
+    ahb_write(REG_CTRL, 32'h1);
+    while (pwr_ack === 1'b1) begin
+      read_status(state, intake_open, empty, idle);
+      if (pwr_ack === 1'b1) begin
+        check(state == STATE_POWERING_DOWN && !intake_open && idle == 4'hF && pwr_req === 1'b0,
+              $sformatf("sequence: waiting for pwr_ack to fall, POWER_STATE %0d, INTAKE_OPEN %b, SLICE_IDLE %b, pwr_req %b",
+                        state, intake_open, idle, pwr_req));
+      end
+      if (cycle > start + 150 && cycle < start + 160) begin
+        ahb_write(REG_CTRL, 32'h0);
+        ahb_write(REG_CTRL, 32'h1);
+      end
+    end
+    check(cycle >= start + 290, $sformatf("sequence: pwr_ack fell %0d cycles after pwr_req", cycle - start));
+
+    // Slow rise: the sequence waits with the slices in reset and clamped
+    while (pwr_req !== 1'b1) begin
+      @(negedge clk);
+    end
+    start = cycle;
+    while (pwr_ack !== 1'b1) begin
+      read_status(state, intake_open, empty, idle);
+      if (pwr_ack !== 1'b1) begin
+        check(state == STATE_POWERING_UP && !intake_open && idle == 4'hF,
+              $sformatf("sequence: waiting for pwr_ack to rise, POWER_STATE %0d, INTAKE_OPEN %b, SLICE_IDLE %b", state, intake_open, idle));
+      end
+    end
+    wait_powered_on();
+    check(ack_high_edges >= 22, $sformatf("sequence: the intake opened %0d cycles after a slow pwr_ack rose", ack_high_edges));
+    sequence_push_fresh(8);
+    wait_drained();
+    report("sequence: pwr_ack 300 cycles late to fall and to rise holds the slices clamped and in reset, and SLICES_ON written in the wait is taken after it");
+
+    // rst_n in the middle of each wait
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 0) begin
+        sequence_power_off();
+        ahb_write(REG_CTRL, 32'h1);
+        while (pwr_req !== 1'b1) begin
+          @(negedge clk);
+        end
+      end else begin
+        sequence_push_fresh(2);
+        ahb_write(REG_CTRL, 32'h0);
+        while (pwr_req === 1'b1) begin
+          @(negedge clk);
+        end
+      end
+      wait_cycles(150);
+      reset_unit();
+      check(pwr_req === 1'b0, "sequence: pwr_req is not 0 after rst_n in a slow acknowledge");
+      last_polled_state = -1;
+      wait_power_state(STATE_ON, 2000);
+      sequence_push_fresh(4);
+      wait_drained();
+    end
+    report("sequence: rst_n in a slow power-up and in a slow power-down, then the unit powers up by itself");
+    power_rise_min = 2;
+    power_rise_max = 40;
+    power_fall_min = 2;
+    power_fall_max = 40;
+  endtask
+
+  // A power-down written while the strip's skid buffers hold one or two requests, or two with
+  // more behind them in the slice. The drain lasts while any request waits at the pins, through
+  // single transfers that leave only the spare entry, and SLICES_ON 1 written meanwhile is taken
+  // after the power-down.
+  task automatic sequence_held_requests();
+    int state;
+    bit intake_open;
+    bit empty;
+    logic [3:0] idle;
+    bit waiting;
+    longint unsigned taken [4];
+
+    default_traffic_settings();
+    memory_latency = 30;
+    power_rise_min = 4;
+    power_rise_max = 12;
+    power_fall_min = 4;
+    power_fall_max = 12;
+    for (int groups = 1; groups <= 3; groups++) begin
+      for (int p = 0; p < 4; p++) begin
+        ready_pulse_edge[p] = sequence_far_edge;
+      end
+      sequence_push_fresh(groups);
+      wait_cycles(30);
+      for (int p = 0; p < 4; p++) begin
+        check(mem_req_valid[p] === 1'b1, $sformatf("sequence: port %0d holds no request before the power-down", p));
+      end
+      ahb_write(REG_CTRL, 32'h0);
+      if (groups == 2) begin
+        ahb_write(REG_CTRL, 32'h1);
+      end
+
+      // One transfer a port at a time, the drain waiting after each
+      for (int round = 0; round < groups; round++) begin
+        wait_cycles(40);
+        read_status(state, intake_open, empty, idle);
+        check(state == STATE_DRAINING && pwr_req === 1'b1,
+              $sformatf("sequence: %0d groups, round %0d, POWER_STATE %0d and pwr_req %b with requests held at the pins",
+                        groups, round, state, pwr_req));
+        to_negedge();
+        for (int p = 0; p < 4; p++) begin
+          taken[p] = requests_accepted[p];
+          ready_pulse_edge[p] = cycle + 2;
+        end
+        wait_cycles(3);
+        for (int p = 0; p < 4; p++) begin
+          check(requests_accepted[p] == taken[p] + 1,
+                $sformatf("sequence: port %0d took %0d requests in one ready pulse", p, requests_accepted[p] - taken[p]));
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        ready_pulse_edge[p] = 0;
+      end
+      waiting = 1'b1;
+      while (waiting) begin
+        read_status(state, intake_open, empty, idle);
+        waiting = state != STATE_OFF;
+        for (int p = 0; p < 4; p++) begin
+          check(mem_req_valid[p] !== 1'b1 || (state == STATE_DRAINING && pwr_req === 1'b1),
+                $sformatf("sequence: port %0d request at the pins in power state %0d", p, state));
+        end
+      end
+      if (groups == 2) begin
+        wait_power_state(STATE_ON);
+      end else begin
+        ahb_write(REG_CTRL, 32'h1);
+        wait_powered_on();
+      end
+      wait_drained();
+    end
+    report("sequence: power-down with one, two and three requests a port in the strip and the slice waits for every transfer, SLICES_ON 1 in the drain is taken after off");
+  endtask
+
+  // test_mode raised while pwr_ack is slow to fall forces pwr_req to 1, and rst_n after the test
+  // restarts the sequence
+  task automatic sequence_test_mode();
+    to_negedge();
+    power_fall_min = 200;
+    power_fall_max = 200;
+    sequence_push_fresh(2);
+    ahb_write(REG_CTRL, 32'h0);
+    while (pwr_req === 1'b1) begin
+      @(negedge clk);
+    end
+    wait_cycles(50);
+    test_mode = 1'b1;
+    @(negedge clk);
+    check(pwr_req === 1'b1, "sequence: pwr_req is not 1 at once when test_mode rises in a power-down");
+    wait_cycles(400);
+    check(pwr_ack === 1'b1, "sequence: the power controller did not turn the supply back on under test_mode");
+    test_mode = 1'b0;
+    reset_unit();
+    last_polled_state = -1;
+    wait_powered_on();
+    sequence_push_fresh(4);
+    wait_drained();
+    power_fall_min = 2;
+    power_fall_max = 40;
+    report("sequence: test_mode in a slow power-down holds pwr_req at 1, and rst_n after it powers the slices up again");
+  endtask
+
+  task automatic test_sequence();
+    watchdog_cycle = 40000;
+    start_unit();
+    default_traffic_settings();
+    sequence_off_in_power_up();
+    sequence_slow_acknowledge();
+    sequence_held_requests();
+    sequence_test_mode();
+  endtask
+
   // Run
   function automatic void read_settings();
     void'($value$plusargs("test=%s", test_name));
@@ -4087,6 +4341,7 @@ module gather_unit_tb;
       "registers": test_registers();
       "bist": test_bist();
       "ports": test_ports();
+      "sequence": test_sequence();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);
