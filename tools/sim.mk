@@ -1,7 +1,7 @@
 # Testbench runs: Poppy for single tests, Verilator for the whole set as sign-off builds it
 
 SIM_BUILD := $(BUILD)/sim
-SIM_TESTS := workload latency races protocol random resets reset_crossing power registers bist ports
+SIM_TESTS := workload latency races protocol random resets reset_crossing power registers bist ports sequence
 SIM_PERIOD_NS := 0.714
 SIM_THREADS ?= 4
 TEST ?= workload
