@@ -72,7 +72,8 @@
       "+test=power",
       "+test=registers",
       "+test=bist",
-      "+test=ports"
+      "+test=ports",
+      "+test=sequence"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

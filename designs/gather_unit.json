@@ -84,7 +84,8 @@
       "+test=power",
       "+test=registers",
       "+test=bist",
-      "+test=ports"
+      "+test=ports",
+      "+test=sequence"
     ],
     "timescale": "1ns/1ps"
   },
