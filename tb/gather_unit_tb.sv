@@ -3057,6 +3057,10 @@ module gather_unit_tb;
     wait_powered_on();
     counter_limit_banks("resets: after rst_n with 15 lines held on one counter of each bank");
     resets_filter_cleared();
+    resets_first_cycle_write();
+    resets_slice_in_traffic();
+    resets_slice_first_access();
+    resets_minimum_together();
   endtask
 
   // Resets in each cycle of the run and done crossings
@@ -3224,6 +3228,307 @@ module gather_unit_tb;
     reset_tap();
     check_idcode("after the crossing tests");
     check_traffic_after("the last memory test");
+    crossing_done_fall(done_seen);
+  endtask
+
+  // Slice resets and the done crossing's fall
+
+  // Stray response beats on every port while the slices are switched off. They are driven at the
+  // falling edge, so the memory model's own assignment at the next rising edge ends each one.
+  longint unsigned stray_lines_while_off [4] = '{4{64'd0}};
+
+  task automatic stray_beats_while_off();
+    while (pwr_req !== 1'b1) begin
+      @(negedge clk);
+      for (int p = 0; p < 4; p++) begin
+        if ($urandom_range(3) == 0 && outstanding_count[p] == 0) begin
+          mem_rsp_valid[p] = 1'b1;
+          mem_rsp_tag[p] = 6'($urandom);
+          mem_rsp_last[p] = 1'($urandom);
+          mem_rsp_data[p] = {8{$urandom}};
+          if (mem_rsp_last[p]) begin
+            stray_lines_while_off[p]++;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_pwr_req(logic value, string what);
+    longint unsigned start;
+    start = cycle;
+    while (pwr_req !== value) begin
+      @(negedge clk);
+      if (cycle > start + 3000) begin
+        fail($sformatf("%s: pwr_req not %b within 3000 cycles", what, value));
+        end_run();
+      end
+    end
+  endtask
+
+  // The slice reset alone in mid-traffic. Element groups pile up in the output buffer while the
+  // slices drain, so they leave while the slices are held in reset, and groups offered during the
+  // power cycle wait at the closed intake.
+  task automatic resets_slice_in_traffic();
+    logic [31:0] drops_before [4];
+    logic [31:0] drops_after [4];
+    longint unsigned delivered_before;
+    longint unsigned delivered_off;
+
+    default_traffic_settings();
+    memory_latency = 40;
+    latency_spread = 30;
+    beat_gap_max = 3;
+    interleave = 1'b1;
+    power_rise_min = 2;
+    power_rise_max = 12;
+    power_fall_min = 2;
+    power_fall_max = 12;
+    read_counts(REG_DROP_COUNT, drops_before);
+    stray_lines_while_off = '{4{64'd0}};
+    for (int round = 0; round < 2; round++) begin
+      elem_ready_percent = 0;
+      push_random_groups(120, 50);
+      wait_cycles(60 + random_between(0, 40));
+      ahb_write(REG_CTRL, 32'h0);
+      push_random_groups(30, 50);
+      wait_pwr_req(1'b0, "slice reset in traffic");
+      elem_ready_percent = 60;
+      delivered_before = groups_delivered;
+      wait_power_state(STATE_OFF);
+      fork
+        stray_beats_while_off();
+        ahb_write(REG_CTRL, 32'h1);
+      join
+      delivered_off = groups_delivered - delivered_before;
+      check(delivered_off > 0, "slice reset in traffic: no element group left while the slices were held in reset");
+      wait_powered_on();
+      wait_drained();
+      check_counters($sformatf("slice reset in traffic, round %0d", round));
+      report($sformatf("resets: slice reset alone in traffic, %0d element groups left while the slices were held in reset", delivered_off));
+    end
+    read_counts(REG_DROP_COUNT, drops_after);
+    for (int p = 0; p < 4; p++) begin
+      check(drops_after[p] - drops_before[p] <= 32'(stray_lines_while_off[p]),
+            $sformatf("slice reset in traffic: DROP_COUNT %0d moved by %0d for %0d stray lines", p,
+                      drops_after[p] - drops_before[p], stray_lines_while_off[p]));
+    end
+    default_traffic_settings();
+    power_rise_min = 2;
+    power_rise_max = 40;
+    power_fall_min = 2;
+    power_fall_max = 40;
+  endtask
+
+  // The shortest slice reset the sequence gives, with a power controller that answers in 2 cycles,
+  // and an index group waiting at the intake. The group is taken in the first cycle that the
+  // power-up allows: 2 cycles of synchronizer, 16 of slice reset, 2 to the clamps and 2 to the
+  // intake after pwr_ack rises, counted from the edge at which the bench drives it, and up to 4
+  // more for the registers at either end that the specification does not count. A stray second
+  // beat on every port at each edge from 4 before that cycle to 1 after it is dropped, and counted
+  // once the slices are on.
+  localparam int FIRST_ACCEPT_EARLIEST = 22;
+  localparam int FIRST_ACCEPT_LATEST = 26;
+
+  task automatic resets_slice_first_access();
+    logic [31:0] drops_before [4];
+    logic [31:0] drops_after [4];
+    logic [127:0] data;
+    longint unsigned ack_cycle;
+    longint unsigned accept_delay;
+    longint unsigned groups_before;
+    longint unsigned beat_cycle;
+    int measured;
+
+    default_traffic_settings();
+    memory_latency = 20;
+    power_rise_min = 2;
+    power_rise_max = 2;
+    power_fall_min = 2;
+    power_fall_max = 2;
+    measured = FIRST_ACCEPT_LATEST;
+    for (int offset = -5; offset <= 1; offset++) begin
+      ahb_write(REG_CTRL, 32'h0);
+      wait_power_state(STATE_OFF);
+      read_counts(REG_DROP_COUNT, drops_before);
+      for (int s = 0; s < 4; s++) begin
+        data[32*s +: 32] = index_to(s, fresh_line(), 4 * s + 3);
+      end
+      groups_before = groups_accepted;
+      push_group(data, 4'hF);
+      ahb_write(REG_CTRL, 32'h1);
+      while (pwr_ack !== 1'b1) begin
+        @(negedge clk);
+      end
+      ack_cycle = cycle;
+
+      // The first pass only measures
+      beat_cycle = ack_cycle + longint'(measured + offset);
+      while (groups_accepted == groups_before) begin
+        @(negedge clk);
+        if (offset > -5 && cycle + 1 == beat_cycle) begin
+          for (int p = 0; p < 4; p++) begin
+            mem_rsp_valid[p] = 1'b1;
+            mem_rsp_tag[p] = 6'($urandom);
+            mem_rsp_last[p] = 1'b1;
+          end
+        end
+        if (cycle > ack_cycle + 200) begin
+          fail("slice first access: the waiting group was not taken within 200 cycles of pwr_ack");
+          end_run();
+        end
+      end
+      accept_delay = last_accept_cycle - ack_cycle;
+      if (offset == -5) begin
+        measured = int'(accept_delay);
+      end
+      check(accept_delay >= FIRST_ACCEPT_EARLIEST && accept_delay <= FIRST_ACCEPT_LATEST,
+            $sformatf("slice first access: the waiting group was taken %0d cycles after pwr_ack rose, expected %0d to %0d",
+                      accept_delay, FIRST_ACCEPT_EARLIEST, FIRST_ACCEPT_LATEST));
+      while (cycle < beat_cycle + 1) begin
+        @(negedge clk);
+        if (offset > -5 && cycle + 1 == beat_cycle) begin
+          for (int p = 0; p < 4; p++) begin
+            mem_rsp_valid[p] = 1'b1;
+            mem_rsp_tag[p] = 6'($urandom);
+            mem_rsp_last[p] = 1'b1;
+          end
+        end
+      end
+      wait_drained();
+      if (offset > -5) begin
+        read_counts(REG_DROP_COUNT, drops_after);
+        for (int p = 0; p < 4; p++) begin
+          if (offset >= 0) begin
+            check(drops_after[p] == drops_before[p] + 1,
+                  $sformatf("slice first access: stray beat %0d edges after the first accept moved DROP_COUNT %0d by %0d", offset, p,
+                            drops_after[p] - drops_before[p]));
+          end else begin
+            check(drops_after[p] - drops_before[p] <= 1,
+                  $sformatf("slice first access: stray beat %0d edges before the first accept moved DROP_COUNT %0d by %0d", -offset, p,
+                            drops_after[p] - drops_before[p]));
+          end
+        end
+      end
+    end
+    report($sformatf("resets: shortest slice reset, a waiting group taken %0d cycles after pwr_ack, stray beats from 4 edges before to 1 after",
+                     measured));
+    power_rise_max = 40;
+    power_fall_max = 40;
+  endtask
+
+  // Every reset together at its minimum length from a random start, the slice reset at the
+  // shortest that the power sequence gives, then the slice reset alone at that length
+  task automatic resets_minimum_together();
+    random_start(20);
+    power_rise_min = 2;
+    power_rise_max = 2;
+    power_fall_min = 2;
+    power_fall_max = 2;
+    reset_both();
+    $asserton(0, dut);
+    default_traffic_settings();
+    memory_latency = 30;
+    check_idcode("after every reset together from a random start");
+    wait_powered_on();
+    push_random_groups(40, 50);
+    wait_drained();
+    check_counters("after every reset together from a random start");
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_write(REG_CTRL, 32'h1);
+    wait_pwr_req(1'b0, "shortest power cycle");
+    wait_powered_on();
+    push_random_groups(40, 50);
+    wait_drained();
+    check_counters("after the shortest slice reset alone");
+    power_rise_max = 40;
+    power_fall_max = 40;
+    report("resets: rst_n, trst_n and the slice reset together at minimum length from a random start, then the slice reset alone");
+  endtask
+
+  // A register write in the first cycle after rst_n acts: SLICES_ON 0 keeps the slices off, and a
+  // new base forms the addresses of the next groups
+  task automatic resets_first_cycle_write();
+    int state;
+    bit intake_open;
+    bit empty;
+    logic [3:0] idle;
+
+    assert_rst_n();
+    release_rst_n();
+    while (reset_high_edges < 1) begin
+      @(negedge clk);
+    end
+    index_count_base = indices_accepted;
+    element_count_base = elements_delivered;
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_write(REG_BASE_LO, 32'h0004_5670);
+    expect_register(REG_CTRL, 32'h0, "CTRL written in the first cycle after rst_n");
+    expect_register(REG_BASE_LO, 32'h0004_5670, "BASE_LO written in the first cycle after rst_n");
+
+    // The sequence may already have left off when the write takes effect, and then powers down
+    // once it is on
+    wait_power_state(STATE_OFF);
+    wait_cycles(60);
+    read_status(state, intake_open, empty, idle);
+    check(state == STATE_OFF && pwr_req === 1'b0,
+          $sformatf("SLICES_ON written 0 in the first cycle after rst_n: POWER_STATE %0d, pwr_req %b", state, pwr_req));
+    ahb_write(REG_CTRL, 32'h1);
+    wait_powered_on();
+    push_random_groups(20, 50);
+    wait_drained();
+    write_address_registers('0, 1'b0);
+    report("resets: writes of CTRL and BASE_LO in the first cycle after rst_n act");
+  endtask
+
+  // rst_n and trst_n in each cycle of RUN's fall after DONE: the run bit's crossing into clk, which
+  // clears DONE, and DONE's fall through the synchronizer on tck. RUN falls a tck cycle after the
+  // capture that first saw DONE in the whole test before, and the first pass of each reset reads
+  // DONE there to show that it is 1.
+  task automatic crossing_done_fall(longint unsigned done_seen);
+    int offsets [7] = '{0, 1, 2, 3, 4, 28, 56};
+    string reset_names [2] = '{"rst_n", "trst_n"};
+    longint unsigned run_cycle;
+    bit done;
+
+    watchdog_cycle += 40000;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int i = 0; i < 7; i++) begin
+        write_run(1'b1);
+        run_cycle = update_cycle;
+        if (i == 0) begin
+          tap_instruction(IR_BIST_STATUS);
+          wait_until_cycle(run_cycle + done_seen);
+          read_done(done);
+          check(done, $sformatf("crossing: DONE is 0 %0d cycles after RUN", cycle - run_cycle));
+        end else begin
+          wait_until_cycle(run_cycle + done_seen + 28);
+        end
+        fork
+          write_run(1'b0);
+          begin
+            @(update_event);
+            wait_cycles(offsets[i]);
+            if (kind == 0) begin
+              assert_rst_n();
+              release_rst_n();
+            end else begin
+              pulse_trst_n();
+            end
+          end
+        join
+        if (kind == 0) begin
+          wait_out_of_reset();
+          wait_powered_on();
+        end else begin
+          tap_reset_by_tms();
+        end
+        tap_instruction(IR_BIST_STATUS);
+        read_done(done);
+        check(!done, $sformatf("DONE is 1 after RUN 0 and %s %0d cycles later", reset_names[kind], offsets[i]));
+        check_traffic_after($sformatf("%s %0d cycles after RUN 0 with DONE 1", reset_names[kind], offsets[i]));
+      end
+    end
   endtask
 
   // Power
