@@ -18,15 +18,20 @@ $(SIM_BUILD)/files.f: $(SIM_SOURCES) Makefile tools/sim.mk
 	mkdir -p $(SIM_BUILD)
 	printf '%s\n' $(KIT_CELL_MODELS) $(SIM_SOURCES) > $@
 
-# One test: make sim TEST=name SEED=n
+# One test: make sim TEST=name SEED=n, and START=random for every register and memory of the
+# design drawn from the seed at time 0 instead of unknown
+START ?= unknown
+SIM_START_OPTIONS := $(if $(filter random,$(START)),--two-state=random:$(SEED) --two-state-module $(TOP))
+SIM_LOG = $(SIM_BUILD)/poppy/$(TEST)$(if $(filter random,$(START)),_random$(SEED)).log
+
 sim: $(SIM_BUILD)/files.f
 	mkdir -p $(SIM_BUILD)/poppy
 	poppy sim -f $< --top gather_unit_tb --timescale 1ns/1ps -nospecify --seed $(SEED) \
-		--threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache \
+		--threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache $(SIM_START_OPTIONS) \
 		+test=$(TEST) +seed=$(SEED) +period_ns=$(SIM_PERIOD_NS) \
-		| tee $(SIM_BUILD)/poppy/$(TEST).log
-	grep -q '^BENCH PASS$$' $(SIM_BUILD)/poppy/$(TEST).log
-	! grep -q 'BENCH FAIL' $(SIM_BUILD)/poppy/$(TEST).log
+		| tee $(SIM_LOG)
+	grep -q '^BENCH PASS$$' $(SIM_LOG)
+	! grep -q 'BENCH FAIL' $(SIM_LOG)
 
 sim-all: $(SIM_BUILD)/files.f
 	status=0; \
