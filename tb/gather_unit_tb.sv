@@ -3482,18 +3482,21 @@ module gather_unit_tb;
   endtask
 
   // rst_n and trst_n in each cycle of RUN's fall after DONE: the run bit's crossing into clk, which
-  // clears DONE, and DONE's fall through the synchronizer on tck. RUN falls a tck cycle after the
-  // capture that first saw DONE in the whole test before, and the first pass of each reset reads
-  // DONE there to show that it is 1.
+  // clears DONE, and DONE's fall through the synchronizer on tck. rst_n goes in each clk cycle of
+  // the first and in the first two tck cycles of the second. trst_n goes in each tck cycle of the
+  // second only, since RUN is already 0 when it comes. RUN falls a tck cycle after the capture
+  // that first saw DONE in the whole test before, and the first pass of each reset reads DONE
+  // there to show that it is 1.
   task automatic crossing_done_fall(longint unsigned done_seen);
-    int offsets [7] = '{0, 1, 2, 3, 4, 28, 56};
+    int offsets [2][7] = '{'{0, 1, 2, 3, 4, 28, 56}, '{0, 28, 56, 0, 0, 0, 0}};
+    int offset_count [2] = '{7, 3};
     string reset_names [2] = '{"rst_n", "trst_n"};
     longint unsigned run_cycle;
     bit done;
 
-    watchdog_cycle += 40000;
+    watchdog_cycle += 30000;
     for (int kind = 0; kind < 2; kind++) begin
-      for (int i = 0; i < 7; i++) begin
+      for (int i = 0; i < offset_count[kind]; i++) begin
         write_run(1'b1);
         run_cycle = update_cycle;
         if (i == 0) begin
@@ -3508,7 +3511,7 @@ module gather_unit_tb;
           write_run(1'b0);
           begin
             @(update_event);
-            wait_cycles(offsets[i]);
+            wait_cycles(offsets[kind][i]);
             if (kind == 0) begin
               assert_rst_n();
               release_rst_n();
@@ -3525,8 +3528,8 @@ module gather_unit_tb;
         end
         tap_instruction(IR_BIST_STATUS);
         read_done(done);
-        check(!done, $sformatf("DONE is 1 after RUN 0 and %s %0d cycles later", reset_names[kind], offsets[i]));
-        check_traffic_after($sformatf("%s %0d cycles after RUN 0 with DONE 1", reset_names[kind], offsets[i]));
+        check(!done, $sformatf("DONE is 1 after RUN 0 and %s %0d cycles later", reset_names[kind], offsets[kind][i]));
+        check_traffic_after($sformatf("%s %0d cycles after RUN 0 with DONE 1", reset_names[kind], offsets[kind][i]));
       end
     end
   endtask
