@@ -3159,9 +3159,10 @@ module gather_unit_tb;
       end
     end
 
-    // rst_n and trst_n in each clk cycle of the run bit's fall in mid-test
+    // rst_n in each clk cycle of the run bit's fall in mid-test, and trst_n once, since RUN is
+    // already 0 when it comes and trst_n leaves the clk domain alone
     for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = 0; offset < 5; offset++) begin
+      for (int offset = 0; offset < (kind == 0 ? 5 : 1); offset++) begin
         write_run(1'b1);
         wait_cycles(40);
         fork
@@ -3482,19 +3483,19 @@ module gather_unit_tb;
   endtask
 
   // rst_n and trst_n in each cycle of RUN's fall after DONE: the run bit's crossing into clk, which
-  // clears DONE, and DONE's fall through the synchronizer on tck. rst_n goes in each clk cycle of
-  // the first and in the first two tck cycles of the second. trst_n goes in each tck cycle of the
-  // second only, since RUN is already 0 when it comes. RUN falls a tck cycle after the capture
-  // that first saw DONE in the whole test before, and the first pass of each reset reads DONE
-  // there to show that it is 1.
+  // clears DONE, and DONE's fall through the synchronizer on tck. Each reset goes in each cycle of
+  // its own clock, rst_n in the first and trst_n in the second, since RUN is already 0 when trst_n
+  // comes and rst_n leaves the tck domain alone. RUN falls a tck cycle after the capture that
+  // first saw DONE in the whole test before, and the first pass of each reset reads DONE there to
+  // show that it is 1.
   task automatic crossing_done_fall(longint unsigned done_seen);
-    int offsets [2][7] = '{'{0, 1, 2, 3, 4, 28, 56}, '{0, 28, 56, 0, 0, 0, 0}};
-    int offset_count [2] = '{7, 3};
+    int offsets [2][5] = '{'{0, 1, 2, 3, 4}, '{0, 28, 56, 0, 0}};
+    int offset_count [2] = '{5, 3};
     string reset_names [2] = '{"rst_n", "trst_n"};
     longint unsigned run_cycle;
     bit done;
 
-    watchdog_cycle += 30000;
+    watchdog_cycle += 25000;
     for (int kind = 0; kind < 2; kind++) begin
       for (int i = 0; i < offset_count[kind]; i++) begin
         write_run(1'b1);
