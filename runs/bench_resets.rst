@@ -1,0 +1,216 @@
+Reset tests and mutant survivors
+================================
+
+We held the testbench's ``resets`` and ``reset_crossing`` runs against the reset rules of the
+interface specification (sections Resets, Power and Test access). Each reset must be tested
+alone in mid-traffic, with an access in the first cycle after it ends, at its minimum length
+alone and together from a random start, and in each cycle of every transfer between ``clk``
+and ``tck``, and no port may take a transfer while the logic behind it is in reset. The slice
+reset comes only from the power sequence, so its tests run through ``CTRL.SLICES_ON`` and the
+power controller model.
+
+Coverage before and after
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Covered before
+     - Added
+   * - ``rst_n`` alone in mid-traffic
+     - ``resets`` (mid-traffic, each cycle of a line's flight), ``ports`` (each of 8 cycles after a transfer)
+     -
+   * - ``trst_n`` alone in mid-traffic
+     - ``resets`` (mid-traffic), ``bist`` (in mid-test)
+     -
+   * - Slice reset alone in mid-traffic
+     - ``power`` (power cycle in mid-workload, element stream always ready)
+     - element groups piled up in the output buffer leave while the slices are held in reset, groups wait at the closed intake, a reordering memory, stray beats while off (``resets``)
+   * - Access in the first cycle after ``rst_n``
+     - ``resets`` (index group and ``ID`` read), ``registers`` (``STATUS`` read)
+     - writes of ``CTRL`` and ``BASE_LO`` in that cycle act (``resets``)
+   * - Access in the first cycle after ``trst_n``
+     - ``resets`` and ``bist`` (the port moves at the first ``tck`` edge, ``IDCODE`` read)
+     -
+   * - Access in the first cycle after the slice reset
+     - none
+     - a waiting group is taken when the intake opens, and stray second beats from 4 edges before that to 1 after are dropped and counted once the slices are on (``resets``)
+   * - ``rst_n`` and ``trst_n`` at minimum length, alone and together, from a random start
+     - ``resets``
+     - the same runs from a random register and memory state (``make sim START=random``)
+   * - Slice reset at its minimum length, alone and together
+     - none
+     - the shortest power sequence (a controller answering in 2 cycles), with ``rst_n`` and ``trst_n`` from a random start and then alone (``resets``)
+   * - Each cycle of the run bit's rise and of its fall in mid-test
+     - ``reset_crossing``, ``rst_n`` and ``trst_n`` in each of 5 ``clk`` cycles
+     -
+   * - Each cycle of ``DONE``'s rise into ``tck``
+     - ``reset_crossing``, both resets in each ``tck`` cycle from the last capture without ``DONE`` to the first with it
+     -
+   * - Each cycle of ``RUN``'s fall after ``DONE`` and ``DONE``'s fall into ``tck``
+     - none
+     - ``rst_n`` in each of 5 ``clk`` cycles, ``trst_n`` in each of 3 ``tck`` cycles (``reset_crossing``)
+   * - No transfer during reset
+     - every cycle: ``idx_ready``, ``elem_valid`` and every ``memN_req_valid`` at 0 during ``rst_n``, ``idx_ready`` and requests at 0 with the slices off; register writes and response beats during ``rst_n`` ignored
+     - response beats during the slice reset change nothing but ``DROP_COUNT``
+
+The new slice-reset tests use the pins alone. We cannot put a slice into a random state between
+two power cycles at RTL without reaching into the design, so the slice reset from a random
+start is tested together with ``rst_n`` only. The specification does not say whether a beat
+dropped in the two cycles between the slice reset's release and the clamps' release is
+counted, so the test allows 0 or 1 there and asks for exactly 1 from the first open cycle of
+the intake on. The waiting group was taken 25 cycles after the edge at which the bench raised
+``pwr_ack``, against 22 from the specification's figures (2, 16, 2 and 2 cycles). The test
+allows 22 to 26 for the synchronizer's output and ready registers, which the specification does
+not count.
+
+In ``reset_crossing``, ``trst_n`` now goes only once in the run bit's fall in mid-test, where
+it went in each of 5 ``clk`` cycles. ``RUN`` is already 0 at the update, and ``trst_n`` leaves
+the ``clk`` domain alone, so the five passes were the same test. This takes 3,800 cycles off
+and pays for part of the new sweep.
+
+Results
+-------
+
+Every run passes on commit cc2853e: ``make sim-all`` (the simulator, seed 1),
+``make sim-verilator``, ``make sim TEST=reset_crossing START=random`` with seeds 5 and 6, and
+the sign-off bench check of the top. ``make sim TEST=resets START=random`` passes with seeds 2
+to 5, on commits whose ``resets`` run is that of cc2853e. No test misses on the design. Two of the new checks failed on the way, on faults of
+the bench: the first-access window was first set 3 cycles early, and the counters' base was not
+taken again after a reset.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 90 s
+
+Bench time
+----------
+
+Times are each run's wall time in the sign-off bench check of the top, before (commit 3a8da6c)
+and after (commit cc2853e). The two checks ran at different load on the shared machine, so the
+cycle counts are the better comparison. The figure ``rtl_simulation_s`` read 23.0 s before and
+25.1 s after, against the 40 s that sign-off asks for. ``make sim-verilator`` builds slower code
+than sign-off does and read 42.0 s before and 48.1 s after, the second at a load average of
+about 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Time before (s)
+     - Time after (s)
+   * - workload
+     - 7,550
+     - 7,550
+     - 1.1
+     - 1.1
+   * - latency
+     - 1,235
+     - 1,235
+     - 0.1
+     - 0.1
+   * - races
+     - 14,847
+     - 14,847
+     - 2.0
+     - 1.8
+   * - protocol
+     - 28,900
+     - 28,900
+     - 3.9
+     - 4.0
+   * - random
+     - 4,259
+     - 4,259
+     - 0.6
+     - 0.6
+   * - resets
+     - 30,334
+     - 34,412
+     - 4.0
+     - 4.1
+   * - reset_crossing
+     - 45,175
+     - 63,116
+     - 5.6
+     - 7.3
+   * - power
+     - 11,137
+     - 11,137
+     - 1.5
+     - 1.8
+   * - registers
+     - 2,147
+     - 2,147
+     - 0.3
+     - 0.3
+   * - bist
+     - 22,205
+     - 22,205
+     - 2.5
+     - 2.7
+   * - ports
+     - 8,920
+     - 8,920
+     - 1.2
+     - 1.2
+   * - total
+     - 176,709
+     - 198,728
+     - 23.0
+     - 25.1
+
+Mutant survivors
+----------------
+
+The slice's mutant check on commit 970757e caught 28 of 30 and 19 of 20 in control logic, with
+the same three survivors as in CI on commit 6bcb406, whose RTL and bench are those that this
+work started from.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 398 s
+           note: survivor 14 (all): rtl/common/clock_gate.sv:9: u_release.g_register[0].g_half[0].u_gate.test_enable stuck at 0 at pin SE of u_release.g_register[0].g_half[1].u_gate.u_icg
+           note: survivor 17 (all): rtl/slice/bloom_filter.sv:92: '!up_select[index]' stuck at 1 in 'down_select[index] && !up_select[index]', in the logic of u_filter.g_bank[0].g_counter[262].down_only
+           note: survivor 100 (control): rtl/common/march_engine.sv:83: bit 0 of the value after 'running <= 1'b1;' stuck at 1 in 'if (!rst_n || !run) begin', in the logic of u_march.finishing (Yosys's $mux, pin A, bit 0 of 2)
+
+Survivor 100 is equal to the design at the ports. The stuck bit sets ``finishing`` to 1 in the
+cycle the engine starts and keeps bit 0 at 1, but ``finishing`` is read only when ``running``
+is 0, and ``done`` still rises in the same cycle. After that the mutant's ``finishing`` stays
+at 3 and holds ``done`` at 1, as the design's 0 does. The proof in
+``tests/cases/march_finishing_mutant`` compares the slice's engine with the mutated copy in a
+miter, with every register at its reset value of 0 and ``rst_n``, ``run`` and the compare
+inputs free. It was run by ``sby -f equal.sby`` (Yosys with its built-in ``read_slang``, and
+ABC's property-directed reachability), which gave PASS. The same proof with bit 1 stuck
+instead fails at step 1,282, where ``done`` would rise.
+
+Survivor 14 is not equal to the design, but it shows only while ``test_mode`` is 1, when every
+clock gate is open. The RTL has no scan chains (its ``scan_out`` is 0), so a shift at RTL shows
+nothing. Traffic with ``test_mode`` at 1 has no outcome in the specification, and it stops the
+design itself: in a run of 400 workload groups and 600 random groups with ``test_mode`` at 1,
+the design and the mutant gave the same log, with the top's own assertions failing in
+``slice_dispatch``. No test from the specification can catch it at RTL. A netlist with that
+gate's test enable tied low would fail the scan shift check, whose chains pass through the
+half register behind it. It stays a survivor.
+
+Survivor 17, which the notes did not name, is a real fault. An insert and a delete of bank 0's
+counter 262 in one cycle take 2 off it, where the specification (section Miss merging) leaves
+it unchanged. The counter family test in ``protocol`` is meant to make such meetings, but a
+monitor in a copy of the filter outside the repository counted none over the whole run. At one
+new line every four cycles a slice fills its memory port's beat rate, so every return commit
+falls on one phase of the allocations. With two families interleaved the monitor counted one.
+No test was added for it.
+
+Open
+----
+
+- Survivor 17 needs a test in which returns commit in the cycle of an allocation on the same
+  counter for every counter, at a line rate below the port's beat rate.
+- Survivor 14 stays, as above.
+- Whether a beat dropped while the clamps are still active after the slice reset is counted is
+  not given by the specification.
+- The top's mutant check was not run. Its last run (run 35) listed eight survivors, among them
+  ones in ``release_collect``, the clamps and ``event_counter``, which were not examined here.
