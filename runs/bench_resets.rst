@@ -76,7 +76,8 @@ Results
 Every run passes on commit cc2853e: ``make sim-all`` (the simulator, seed 1),
 ``make sim-verilator``, ``make sim TEST=reset_crossing START=random`` with seeds 5 and 6, and
 the sign-off bench check of the top. ``make sim TEST=resets START=random`` passes with seeds 2
-to 5, on commits whose ``resets`` run is that of cc2853e. No test misses on the design. Two of the new checks failed on the way, on faults of
+to 5, on commits whose ``resets`` run is that of cc2853e. In four states, ``resets`` also
+passes with seeds 2, 3, 4 and 7, and ``reset_crossing`` with seeds 2 and 3. No test misses on the design. Two of the new checks failed on the way, on faults of
 the bench: the first-access window was first set 3 cycles early, and the counters' base was not
 taken again after a reset.
 
