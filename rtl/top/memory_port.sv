@@ -36,7 +36,12 @@ module memory_port (
   logic [39:0]  spare_addr;
   logic [5:0]   spare_tag;
   logic         in_take;
-  logic         out_open;
+  logic [39:0]  next_addr;
+  logic [5:0]   next_tag;
+  logic [39:0]  stall_addr;
+  logic [5:0]   stall_tag;
+  logic         stall_spare;
+  logic         open_valid;
   logic         beat_valid;
   logic [1:0]   held_valid;
   logic [5:0]   held_tag [2];
@@ -44,34 +49,34 @@ module memory_port (
   logic         drop_delay;
 
   assign in_take = slice_req_valid && slice_req_ready;
-  assign out_open = !req_valid || req_ready;
+
+  // Next state of both stages
+  // memN_req_ready arrives late in the cycle (465 ps of input delay), so it enters each
+  // register's cone through a single gate at the end, with the rest computed from registers.
+  // The stall terms below are the skid buffer's usual ones written around it.
+  assign next_addr = spare_valid ? spare_addr : slice_req_addr;
+  assign next_tag = spare_valid ? spare_tag : slice_req_tag;
+  assign stall_addr = req_valid ? req_addr : next_addr;
+  assign stall_tag = req_valid ? req_tag : next_tag;
+  assign stall_spare = req_valid && (spare_valid || in_take);
+  assign open_valid = spare_valid || in_take;
+  assign spare_next = !req_ready && stall_spare;
 
   // Output stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
-    end else if (out_open) begin
-      req_valid <= spare_valid || in_take;
+    end else begin
+      req_valid <= open_valid || (req_valid && !req_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_open) begin
-      req_addr <= spare_valid ? spare_addr : slice_req_addr;
-      req_tag <= spare_valid ? spare_tag : slice_req_tag;
-    end
+    req_addr <= req_ready ? next_addr : stall_addr;
+    req_tag <= req_ready ? next_tag : stall_tag;
   end
 
   // Spare stage, filled when the pins stall
-  always_comb begin
-    spare_next = spare_valid;
-    if (!out_open && in_take) begin
-      spare_next = 1'b1;
-    end else if (out_open) begin
-      spare_next = 1'b0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
@@ -91,7 +96,21 @@ module memory_port (
     end
   end
 
-  assign busy = req_valid || spare_valid;
+  // The spare stage fills only behind a valid output stage, so req_valid alone tells that a
+  // request is held. busy then leaves the strip straight from a register.
+  assign busy = req_valid;
+
+  // The check waits for the first reset, because the state is unknown or random before it. Only
+  // the check reads the flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) spare_valid |-> req_valid);
 
   // Response beats
   // The held requests are copied at the edge that samples a beat and compared on the way to
