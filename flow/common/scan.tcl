@@ -483,8 +483,11 @@ proc port_strips {} {
 # A cell outside the group may not stand in the strip, so an inverter or a repair buffer
 # between a strip register and the slice pin above it went to the nearest channel, up to
 # 60 um away, and both its wires broke the slew limit. A cell whose every net reaches only
-# one strip's cells, its slice or its memory port's pins joins that strip.
-proc strip_attach {strips} {
+# one strip's cells, its slice or its memory port's pins joins that strip. A net with more
+# than wide_net loads (the synchronized reset) reaches every part of the die and binds no cell
+# to the band; a gate that joined the reset with a skid buffer's next state stood in a channel
+# 80 um from its register on run 42.
+proc strip_attach {strips {wide_net 64}} {
   set block [ord::get_db_block]
   set owner {}
   foreach strip $strips {
@@ -520,7 +523,7 @@ proc strip_attach {strips} {
       set ok 1
       foreach iterm [$cell getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > $wide_net} continue
         foreach other [$net getITerms] {
           set other_name [[$other getInst] getName]
           if {$other_name eq $name} continue

@@ -226,6 +226,21 @@ dict for {port cells} $strip_groups {
   puts "mem$port strip: [llength $cells] cells"
 }
 
+# Registers behind the memory ready pins
+# memN_req_ready leaves about 160 ps at SS for its port buffer, the logic and the register's
+# setup, and the RVT flop's setup took 39 ps of it on run 41, so every register that the
+# ready reaches takes the SLVT flop of the same drive.
+set fast_registers 0
+foreach port {0 1 2 3} {
+  foreach pin [get_fanout -from [get_ports mem${port}_req_ready] -endpoints_only] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![regexp {^(DFFHQNx[123]_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    incr fast_registers
+  }
+}
+puts "memory ready: $fast_registers registers moved to SLVT"
+
 # Other pins
 # The clock and the index stream at the middle of the north edge, the element stream
 # west of them, and the register bus, test access, power handshake and scan on the east
