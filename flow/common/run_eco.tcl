@@ -27,6 +27,13 @@ source $flow_dir/$level/clock.tcl
 read_db $build/$database.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# Hold margin at the memory inputs
+# A level may time the hold of some inputs against a lower minimum input delay, because
+# sign-off's own extraction read them that much shorter of hold at FF than this flow did.
+if {[info exists eco_input_hold_margin]} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$eco_input_hold_margin}] \
+    [get_ports -filter "direction == input" $eco_input_hold_ports]
+}
 set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -244,9 +251,14 @@ proc hold_trials {pin} {
 if {$round in {fast typical}} {
   set file [open $reports/eco_${corner}_hold_trials.txt w]
   set count 0
-  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count $eco_hold_ends -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[$block findITerm [get_full_name $pin]] eq "NULL"} continue
+  # Ends by name, because each trial changes the netlist, which makes the timer's path
+  # objects stale, which stopped the first try of run 47
+  set names [lmap path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count $eco_hold_ends -endpoint_path_count 1] {
+    get_full_name [get_property $path endpoint]
+  }]
+  foreach name $names {
+    if {[$block findITerm $name] eq "NULL"} continue
+    set pin [get_pins $name]
     foreach trial [hold_trials $pin] {
       puts $file [list [get_full_name $pin] {*}$trial]
     }

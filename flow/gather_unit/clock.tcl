@@ -15,6 +15,14 @@ set route_setup_margin 5
 set route_hold_margin 3
 set eco_setup_margin 4
 set eco_hold_margin 2
+# On run 43 sign-off read the strips' memory inputs 7.8 ps further short of hold at FF than
+# this flow's final timing did (-8.1 against -0.3 ps), and the registers to registers 12.5 ps
+# better in setup at SS (+3.9 against -8.6 ps). With the ECO timing the memory inputs' hold
+# 8 ps short of their budget, its own check still read -3.0 and -2.6 ps against that margin
+# (runs 44 and 46) where sign-off read -2.6 and -4.5 ps, so the margin is 14 ps. The setup
+# margin stays.
+set eco_input_hold_margin 14
+set eco_input_hold_ports mem*
 # Every response register of the strips can be short of hold at FF (1,024 data bits), and
 # at 200 the ECO of the first build on the registered ready left 415 ps of hold TNS there.
 set eco_hold_ends 2000
@@ -191,10 +199,17 @@ set branch_delay_buffer BUFx4_ASAP7_75t_SL
 # Leaves drive at most the fanout limit of 32 (at 40, seven leaves drove 38 each)
 set branch_leaf_fanout 32
 set branch_step 80.0
-# From the clock tree to the final extraction the strips came out 14 ps earlier against the
-# mean at SS (run 37), so they are balanced that much late, which also gives the memory ready
-# input its setup back.
-set branch_target 12.0
+# From the clock tree to the final extraction each strip comes out earlier against the mean,
+# by an amount of its own that repeated within 2 ps in runs 43 and 44: the strips fed down
+# the west channel 14 to 17 ps at SS and 11 to 13 ps at FF, the east ones 7 ps and 5 to 6 ps.
+# Each branch is balanced that much late at each corner (the mean of the two runs).
+set branch_target {
+  0 {slow 13.8 fast 11.0}
+  1 {slow 16.8 fast 12.8}
+  2 {slow 7.3 fast 6.2}
+  3 {slow 6.9 fast 4.9}
+}
+set branch_fine_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
 # Every fifth register clock pin, macros and branch registers included. Sign-off measures
 # the port registers' skew from the mean over every register, and the port budgets count
@@ -213,6 +228,11 @@ proc sink_pins {} {
 # Delay buffers at a branch's head
 # They go in while the worse of the branch's offsets from the mean over every register, at
 # the slow and fast corners, keeps falling; the call returns the count and the offsets.
+proc branch_error {offsets target} {
+  lassign $offsets slow fast
+  expr {max(abs($slow - [dict get $target slow]), abs($fast - [dict get $target fast]))}
+}
+
 proc balance_strip_branch {branch head delay_cell target} {
   set sample {}
   set count 0
@@ -236,8 +256,8 @@ proc balance_strip_branch {branch head delay_cell target} {
     estimate_parasitics -placement
     set previous $offsets
     set offsets [branch_offsets $sample [sink_pins] slow fast]
-    set before [tcl::mathfunc::max {*}[lmap offset $previous {expr {abs($offset - $target)}}]]
-    set after [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset - $target)}}]]
+    set before [branch_error $previous $target]
+    set after [branch_error $offsets $target]
     if {$after >= $before} {
       set output [[$delay findITerm Y] getNet]
       [$head findITerm A] connect [[$delay findITerm A] getNet]
@@ -250,6 +270,56 @@ proc balance_strip_branch {branch head delay_cell target} {
       break
     }
   }
+
+  # Finer steps
+  # One BUFx4 adds about 20 ps at SS, so the loop above left branches up to 10 ps either side
+  # of the target (run 43: 0.8 to 20.5 ps at SS). Each delay buffer then tries the other
+  # sizes, and one more buffer is tried as well, keeping whatever brings the worse corner
+  # closest to the target.
+  set block [ord::get_db_block]
+  set error [branch_error $offsets $target]
+  for {set index 1} {$index <= $added + 1} {incr index} {
+    set name [$head getName]_delay_$index
+    set delay [$block findInst $name]
+    set new_buffer 0
+    if {$delay eq "NULL"} {
+      set input [[$head findITerm A] getNet]
+      set box [$head getBBox]
+      set delay [clock_buffer $delay_cell $name $input "" [$box xMin] [$box yMin]]
+      [$head findITerm A] connect [[$delay findITerm Y] getNet]
+      detailed_placement
+      estimate_parasitics -placement
+      set new_buffer 1
+      set best ""
+    } else {
+      set best [[$delay getMaster] getName]
+    }
+    foreach cell $::branch_fine_cells {
+      if {$cell eq [[$delay getMaster] getName] && !$new_buffer} continue
+      $delay swapMaster [[ord::get_db] findMaster $cell]
+      set trial [branch_offsets $sample [sink_pins] slow fast]
+      set trial_error [branch_error $trial $target]
+      if {$trial_error < $error} {
+        set error $trial_error
+        set best $cell
+        set offsets $trial
+      }
+    }
+    if {$best ne ""} {
+      $delay swapMaster [[ord::get_db] findMaster $best]
+    } else {
+      set output [[$delay findITerm Y] getNet]
+      [$head findITerm A] connect [[$delay findITerm A] getNet]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+    }
+    if {$new_buffer && $best ne ""} {
+      incr added
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set offsets [branch_offsets $sample [sink_pins] slow fast]
   list $added {*}$offsets
 }
 
@@ -309,7 +379,7 @@ proc build_register_branches {branch_pins} {
   # The memory inputs into the strip registers count their budgets from that mean, and
   # sign-off holds every port register within 5% of the period of it at each corner.
   dict for {branch pins} $branch_pins {
-    set added [balance_strip_branch $branch [dict get $heads $branch] $branch_delay_buffer $branch_target]
+    set added [balance_strip_branch $branch [dict get $heads $branch] $branch_delay_buffer [dict get $branch_target $branch]]
     puts [format "clock branch %s: %d delay buffers, branch minus every register %.1f ps at the slow corner and %.1f ps at the fast corner" \
       $branch {*}$added]
   }
