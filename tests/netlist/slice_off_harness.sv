@@ -8,6 +8,8 @@ module slice_off_harness;
   gather_unit_tb tb ();
 
   `include "slice_forces.svh"
+  `include "clamp_monitor.svh"
+  `include "power_probes.svh"
 
   localparam int OUTPUT_BITS = 1 + 1 + 256 + 4 + 4 * (1 + 40 + 6) + 1 + 1 + 32 + 1 + 1 + 36;
 
@@ -58,13 +60,32 @@ module slice_off_harness;
     return names;
   endfunction
 
+  // A period runs from the supply leaving on to POWER_UP_TAIL cycles after every clamp is open
+  localparam int POWER_UP_TAIL = 32;
+  localparam logic [2:0] SEQUENCER_DRAINING = 3'd3;
+
   bit forced = 1'b1;
+  bit in_period = 1'b1;
   bit snapshot_taken = 1'b0;
+  int open_cycles = 0;
   int off_periods = 0;
   longint unsigned forced_cycles = 0;
+  longint unsigned power_up_cycles = 0;
   int leaks = 0;
+  longint unsigned first_leak = 0;
+  longint unsigned last_leak = 0;
   int excused_bits = 0;
   logic [OUTPUT_BITS-1:0] unknown_at_off = '0;
+  logic [2:0] sequencer_before = '0;
+  int drains = 0;
+  int drains_with_spare = 0;
+  int drains_with_output = 0;
+  int spare_at_drains = 0;
+  int skid_drains_wanted = 0;
+  string fault = "";
+  int fail_bit = -1;
+  bit dropping = 1'b0;
+  bit dropped = 1'b0;
 
   function automatic logic [OUTPUT_BITS-1:0] unknown_bits();
     logic [OUTPUT_BITS-1:0] bits;
@@ -75,6 +96,20 @@ module slice_off_harness;
   endfunction
 
   initial force_slice_outputs();
+
+  // Planted faults, only when a run names one
+  initial begin
+    void'($value$plusargs("skid_drains=%d", skid_drains_wanted));
+    if ($value$plusargs("fault=%s", fault) && fault != "drop_element") begin
+      plant_sram_fault(fault, fail_bit);
+      if (fail_bit < 0) begin
+        $display("ERROR unknown fault %s", fault);
+        leaks++;
+      end else begin
+        $display("FAULT %s planted, BIST_STATUS must read FAIL %b", fault, 28'(1) << fail_bit);
+      end
+    end
+  end
 
   // The bench's scan segment was written for the RTL, whose flops have no chains, and checks
   // traffic while it drives scan_en. The netlist gets scan_en held at 0, so the segment checks
@@ -87,6 +122,7 @@ module slice_off_harness;
   always @(negedge tb.clk) begin
     bit slices_off;
     logic [OUTPUT_BITS-1:0] unknown;
+    logic [2:0] sequencer;
     slices_off = tb.supply_state != tb.SUPPLY_ON && tb.test_mode !== 1'b1;
     if (!slices_off && forced) begin
       release_slice_outputs();
@@ -96,7 +132,41 @@ module slice_off_harness;
       forced = 1'b1;
     end
 
-    if (!forced || !tb.checks_on) begin
+    if (slices_off) begin
+      in_period = 1'b1;
+      open_cycles = 0;
+    end else if (in_period) begin
+      if (tb.test_mode === 1'b1) begin
+        in_period = 1'b0;
+      end else if (closed_clamps() == 0) begin
+        open_cycles++;
+        in_period = open_cycles <= POWER_UP_TAIL;
+      end
+    end
+
+    // Requests held in the strips as each drain begins
+    sequencer = sequencer_state();
+    if (tb.checks_on && sequencer == SEQUENCER_DRAINING && sequencer_before != SEQUENCER_DRAINING) begin
+      drains++;
+      spare_at_drains += strip_spare_requests();
+      drains_with_spare += strip_spare_requests() > 0;
+      drains_with_output += strip_output_requests() > 0;
+    end
+    sequencer_before = sequencer;
+
+    // drop_element: the first release of slice 1 in a drain never reaches the top
+    if (dropping) begin
+      free_drop_clamp();
+      dropping = 1'b0;
+      dropped = 1'b1;
+      $display("FAULT drop_element: a release of slice 1 dropped behind its clamp at cycle %0d, in drain %0d",
+               tb.cycle - 1, drains);
+    end else if (fault == "drop_element" && !dropped && sequencer == SEQUENCER_DRAINING && drop_clamp_output() === 1'b1) begin
+      hold_drop_clamp();
+      dropping = 1'b1;
+    end
+
+    if (!in_period || !tb.checks_on) begin
       snapshot_taken = 1'b0;
     end else begin
       if (!snapshot_taken) begin
@@ -109,21 +179,34 @@ module slice_off_harness;
                    leak_names(unknown_at_off));
         end
       end
-      forced_cycles++;
+      if (forced) begin
+        forced_cycles++;
+      end else begin
+        power_up_cycles++;
+      end
       unknown = unknown_bits() & ~unknown_at_off;
       if (unknown != '0) begin
         leaks++;
+        first_leak = first_leak == 0 ? tb.cycle : first_leak;
+        last_leak = tb.cycle;
         if (leaks <= 20) begin
-          $display("ERROR cycle %0d: top outputs unknown with the slices off:%s", tb.cycle, leak_names(unknown));
+          $display("ERROR cycle %0d: top outputs unknown %s:%s", tb.cycle,
+                   forced ? "with the slices off" : "in the power-up after the slices were off", leak_names(unknown));
         end
       end
     end
   end
 
   final begin
-    $display("SLICE OFF %0d periods with the slices off, %0d cycles with their outputs forced unknown, %0d cycles with a top output unknown, %0d data bits already unknown when a period began",
-             off_periods, forced_cycles, leaks, excused_bits);
-    if (off_periods > 0 && forced_cycles > 0 && leaks == 0) begin
+    $display("SLICE OFF %0d periods with the slices off, %0d cycles with their outputs forced unknown, %0d cycles checked in the power-ups after them, %0d cycles with a top output unknown, %0d data bits already unknown when a period began",
+             off_periods, forced_cycles, power_up_cycles, leaks, excused_bits);
+    if (leaks > 0) begin
+      $display("SLICE OFF top outputs unknown from cycle %0d to cycle %0d", first_leak, last_leak);
+    end
+    $display("SLICE OFF %0d drains, %0d begun with a request in a strip's spare stage (%0d requests), %0d with one in an output stage, %0d wanted with a spare stage held",
+             drains, drains_with_spare, spare_at_drains, drains_with_output, skid_drains_wanted);
+    if (off_periods > 0 && forced_cycles > 0 && power_up_cycles > 0 && leaks == 0
+        && drains_with_spare >= skid_drains_wanted) begin
       $display("SLICE OFF PASS");
     end else begin
       $display("SLICE OFF FAIL");
