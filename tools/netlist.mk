@@ -1,5 +1,5 @@
 # Checks on the final netlists: scan shift, unknown outputs after reset, slice outputs forced
-# unknown with the slices off, the clamp structure, and the testbench's power and bist runs.
+# unknown with the slices off, the clamp structure, and the testbench's power, bist and ports runs.
 # Poppy runs the simulations, openroad writes netlists from DEF before the final stage exists.
 
 TOP_NETLIST ?= $(BUILD_TOP)/final.v
@@ -9,7 +9,10 @@ SLICE_VIEW_LEF ?= $(BUILD_SLICE)/views/$(SLICE).lef
 NETLIST_BUILD ?= $(BUILD)/netlist_checks
 NETLIST_SEED ?= 1
 NETLIST_THREADS ?= 4
-NETLIST_TESTS := power bist
+NETLIST_TIMEOUT ?= 900
+NETLIST_TESTS := power bist ports
+# Drains that must begin with a request held in a strip's spare stage, by test
+NETLIST_SKID_DRAINS_ports := 1
 
 .PHONY: netlist-checks scan-check xcheck clamp-check netlist-sim netlist-from-def
 
@@ -39,14 +42,17 @@ netlist_need = @for file in $(1); do [ -f $$file ] || { echo "missing: $$file"; 
 POPPY_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --seed $(NETLIST_SEED) --threads $(NETLIST_THREADS) \
 	--cache $(NETLIST_BUILD)/poppy/cache +incdir+$(NETLIST_BUILD)
 
-# Enables of the clamps and the slices' outputs, for the simulations
+# Enables of the clamps and the slices' outputs, the slices' sequential cells, the strips' skid
+# buffers and the planted faults, for the simulations
 netlist_probes = PYTHONDONTWRITEBYTECODE=1 scripts/clamp_check.py --probes-only --monitor $(NETLIST_BUILD)/clamp_monitor.svh \
-	--forces $(NETLIST_BUILD)/slice_forces.svh $(TOP_NETLIST) $(NETLIST_LEFS) $(SLICE_VIEW_LEF) > $(NETLIST_BUILD)/probes.log
+	--forces $(NETLIST_BUILD)/slice_forces.svh $(TOP_NETLIST) $(NETLIST_LEFS) $(SLICE_VIEW_LEF) > $(NETLIST_BUILD)/probes.log && \
+	PYTHONDONTWRITEBYTECODE=1 scripts/power_probes.py $(TOP_NETLIST) $(SLICE_NETLIST) $(NETLIST_BUILD)/power_probes.svh \
+	>> $(NETLIST_BUILD)/probes.log
 
 # Recipes run under -e and pipefail: a failing step is caught with ||, and only a verdict line
 # of a log passes a check.
 netlist_show = { grep '^ERROR' $(2) | head -n 12; grep -E '$(1)' $(2); } || true
-netlist_simulate = $(POPPY_NETLIST) -f $(1) --top $(2) $(3) > $(4) 2>&1 || echo "simulator exit $$?" >> $(4)
+netlist_simulate = timeout $(NETLIST_TIMEOUT) $(POPPY_NETLIST) -f $(1) --top $(2) $(3) > $(4) 2>&1 || echo "simulator exit $$?" >> $(4)
 
 # Clamp structure of the top's netlist, with the clamps' supplies from its DEF
 clamp-check:
@@ -82,7 +88,8 @@ xcheck: $(NETLIST_CELL_MODELS)
 	@$(call netlist_show,^(XCHECK|simulator),$(NETLIST_BUILD)/xcheck.log)
 	@grep -q '^XCHECK PASS$$' $(NETLIST_BUILD)/xcheck.log
 
-# The testbench's power and bist runs, with the slices' outputs unknown while they are off
+# The testbench's power, bist and ports runs, with the slices' outputs unknown while they are
+# off. A run that does not end within NETLIST_TIMEOUT seconds fails.
 netlist-sim: $(NETLIST_CELL_MODELS)
 	$(call netlist_need,$(TOP_NETLIST) $(SLICE_NETLIST) $(SLICE_VIEW_LEF))
 	@$(netlist_probes)
@@ -90,7 +97,8 @@ netlist-sim: $(NETLIST_CELL_MODELS)
 	@status=0; \
 	for test in $(NETLIST_TESTS); do \
 		log=$(NETLIST_BUILD)/bench_$$test.log; \
-		$(call netlist_simulate,$(NETLIST_BUILD)/bench.f,slice_off_harness,+test=$$test +seed=$(NETLIST_SEED) +period_ns=$(SIM_PERIOD_NS),$$log); \
+		case $$test in ports) skid=$(NETLIST_SKID_DRAINS_ports);; *) skid=0;; esac; \
+		$(call netlist_simulate,$(NETLIST_BUILD)/bench.f,slice_off_harness,+test=$$test +seed=$(NETLIST_SEED) +period_ns=$(SIM_PERIOD_NS) +skid_drains=$$skid $(NETLIST_PLUSARGS),$$log); \
 		grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log || status=1; \
 		grep -q '^SLICE OFF PASS$$' $$log || status=1; \
 		echo "$$test: $$(grep -E '^(BENCH|SLICE OFF) (PASS|FAIL)|^simulator' $$log | tr '\n' ' ')"; \
