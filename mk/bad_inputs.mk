@@ -2,12 +2,12 @@
 # on the planted fault and the failure names it. Faults live in copies of the top's netlist and
 # in plusargs of the harness, never in the design or the default runs.
 
-.PHONY: netlist-bad-inputs bad-clamp-removed bad-buffer-before-clamp bad-slice-output-unclamped \
-	bad-sram-slice bad-sram-buffer bad-element-dropped
+.PHONY: netlist-bad-inputs bad-clamp-removed bad-buffer-before-clamp bad-clamp-on-switched-supply \
+	bad-slice-output-unclamped bad-sram-slice bad-sram-buffer bad-element-dropped
 
 NETLIST_BAD = $(BUILD)/netlist_checks/bad
-BAD_INPUTS := bad-clamp-removed bad-buffer-before-clamp bad-slice-output-unclamped bad-sram-slice \
-	bad-sram-buffer bad-element-dropped
+BAD_INPUTS := bad-clamp-removed bad-buffer-before-clamp bad-clamp-on-switched-supply \
+	bad-slice-output-unclamped bad-sram-slice bad-sram-buffer bad-element-dropped
 
 netlist-bad-inputs:
 	@status=0; \
@@ -19,6 +19,10 @@ netlist-bad-inputs:
 $(NETLIST_BAD)/%.v: $(TOP_NETLIST) scripts/netlist_fault.py
 	@mkdir -p $(@D)
 	PYTHONDONTWRITEBYTECODE=1 scripts/netlist_fault.py $* $(TOP_NETLIST) $@
+
+$(NETLIST_BAD)/%.def: $(TOP_NETLIST_DEF) scripts/netlist_fault.py
+	@mkdir -p $(@D)
+	PYTHONDONTWRITEBYTECODE=1 scripts/netlist_fault.py $* $(TOP_NETLIST_DEF) $@
 
 # One run: $(1) name, $(2) target and settings, $(3) log of the check, $(4) what the failure must show
 define bad_input
@@ -39,6 +43,9 @@ bad-clamp-removed: $(NETLIST_BAD)/clamp_removed.v
 
 bad-buffer-before-clamp: $(NETLIST_BAD)/buffer_before_clamp.v
 	$(call bad_input,buffer_before_clamp,clamp-check TOP_NETLIST=$<,clamp_check.log,fault_buffer|buffer before the clamp: 1$$)
+
+bad-clamp-on-switched-supply: $(NETLIST_BAD)/clamp_on_switched_supply.def
+	$(call bad_input,clamp_on_switched_supply,clamp-check TOP_NETLIST_DEF=$<,clamp_check.log,u_mem_req_valid.g_bit.0..u_clamp is on VDD_SW)
 
 bad-slice-output-unclamped: $(NETLIST_BAD)/clamp_removed.v
 	$(call bad_input,slice_output_unclamped,netlist-sim TOP_NETLIST=$< NETLIST_TESTS=power,bench_power.log,with the slices off:.* mem1_req_valid)
