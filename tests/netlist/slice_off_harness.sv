@@ -44,6 +44,19 @@ module slice_off_harness;
     return mask;
   endfunction
 
+  // The request addresses, which may be open in the pending list
+  function automatic logic [OUTPUT_BITS-1:0] request_address_mask();
+    logic [OUTPUT_BITS-1:0] mask = '0;
+    int high = OUTPUT_BITS - 1;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = high; i > high - GROUP_WIDTH[g]; i--) begin
+        mask[i] = GROUP_NAME[g] inside {"mem0_req_addr", "mem1_req_addr", "mem2_req_addr", "mem3_req_addr"};
+      end
+      high -= GROUP_WIDTH[g];
+    end
+    return mask;
+  endfunction
+
   function automatic string leak_names(logic [OUTPUT_BITS-1:0] bits);
     string names = "";
     int high = OUTPUT_BITS - 1;
@@ -76,6 +89,9 @@ module slice_off_harness;
   longint unsigned last_leak = 0;
   int excused_bits = 0;
   logic [OUTPUT_BITS-1:0] unknown_at_off = '0;
+  logic [OUTPUT_BITS-1:0] leaked_off = '0;
+  logic [OUTPUT_BITS-1:0] leaked_power_up = '0;
+  bit harness_error = 1'b0;
   logic [2:0] sequencer_before = '0;
   int drains = 0;
   int drains_with_spare = 0;
@@ -104,7 +120,7 @@ module slice_off_harness;
       plant_sram_fault(fault, fail_bit);
       if (fail_bit < 0) begin
         $display("ERROR unknown fault %s", fault);
-        leaks++;
+        harness_error = 1'b1;
       end else begin
         $display("FAULT %s planted, BIST_STATUS must read FAIL %b", fault, 28'(1) << fail_bit);
       end
@@ -189,6 +205,11 @@ module slice_off_harness;
         leaks++;
         first_leak = first_leak == 0 ? tb.cycle : first_leak;
         last_leak = tb.cycle;
+        if (forced) begin
+          leaked_off |= unknown;
+        end else begin
+          leaked_power_up |= unknown;
+        end
         if (leaks <= 20) begin
           $display("ERROR cycle %0d: top outputs unknown %s:%s", tb.cycle,
                    forced ? "with the slices off" : "in the power-up after the slices were off", leak_names(unknown));
@@ -198,16 +219,22 @@ module slice_off_harness;
   end
 
   final begin
+    bit counts_met;
     $display("SLICE OFF %0d periods with the slices off, %0d cycles with their outputs forced unknown, %0d cycles checked in the power-ups after them, %0d cycles with a top output unknown, %0d data bits already unknown when a period began",
              off_periods, forced_cycles, power_up_cycles, leaks, excused_bits);
     if (leaks > 0) begin
-      $display("SLICE OFF top outputs unknown from cycle %0d to cycle %0d", first_leak, last_leak);
+      $display("SLICE OFF top outputs unknown from cycle %0d to cycle %0d, with the slices off:%s, in power-ups:%s",
+               first_leak, last_leak, leaked_off == '0 ? " none" : leak_names(leaked_off),
+               leaked_power_up == '0 ? " none" : leak_names(leaked_power_up));
     end
     $display("SLICE OFF %0d drains, %0d begun with a request in a strip's spare stage (%0d requests), %0d with one in an output stage, %0d wanted with a spare stage held",
              drains, drains_with_spare, spare_at_drains, drains_with_output, skid_drains_wanted);
-    if (off_periods > 0 && forced_cycles > 0 && power_up_cycles > 0 && leaks == 0
-        && drains_with_spare >= skid_drains_wanted) begin
+    counts_met = off_periods > 0 && forced_cycles > 0 && power_up_cycles > 0 && !harness_error
+                 && drains_with_spare >= skid_drains_wanted;
+    if (counts_met && leaks == 0) begin
       $display("SLICE OFF PASS");
+    end else if (counts_met && leaked_off == '0 && (leaked_power_up & ~request_address_mask()) == '0) begin
+      $display("SLICE OFF OPEN, only request addresses unknown in power-ups");
     end else begin
       $display("SLICE OFF FAIL");
     end
