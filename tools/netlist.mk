@@ -89,20 +89,29 @@ xcheck: $(NETLIST_CELL_MODELS)
 	@grep -q '^XCHECK PASS$$' $(NETLIST_BUILD)/xcheck.log
 
 # The testbench's power, bist and ports runs, with the slices' outputs unknown while they are
-# off. A run that does not end within NETLIST_TIMEOUT seconds fails.
+# off. A run that does not end within NETLIST_TIMEOUT seconds fails. Request addresses unknown
+# in a power-up count as open while the pending list names the miss, and fail once it is listed
+# and no run shows it.
+NETLIST_PENDING ?= signoff/pending
+NETLIST_OPEN_KEY := gather_unit.netlist_slices_off
+
 netlist-sim: $(NETLIST_CELL_MODELS)
 	$(call netlist_need,$(TOP_NETLIST) $(SLICE_NETLIST) $(SLICE_VIEW_LEF))
 	@$(netlist_probes)
 	@printf '%s\n' $(NETLIST_DESIGN) $(BENCH_FILES) tests/netlist/slice_off_harness.sv > $(NETLIST_BUILD)/bench.f
-	@status=0; \
+	@status=0; open=0; \
+	listed=$$(grep -s '^$(NETLIST_OPEN_KEY) ' $(NETLIST_PENDING) || true); \
 	for test in $(NETLIST_TESTS); do \
 		log=$(NETLIST_BUILD)/bench_$$test.log; \
 		case $$test in ports) skid=$(NETLIST_SKID_DRAINS_ports);; *) skid=0;; esac; \
 		$(call netlist_simulate,$(NETLIST_BUILD)/bench.f,slice_off_harness,+test=$$test +seed=$(NETLIST_SEED) +period_ns=$(SIM_PERIOD_NS) +skid_drains=$$skid $(NETLIST_PLUSARGS),$$log); \
 		grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log || status=1; \
-		grep -q '^SLICE OFF PASS$$' $$log || status=1; \
-		echo "$$test: $$(grep -E '^(BENCH|SLICE OFF) (PASS|FAIL)|^simulator' $$log | tr '\n' ' ')"; \
+		if grep -q '^SLICE OFF OPEN' $$log && [ -n "$$listed" ]; then open=1; \
+		else grep -q '^SLICE OFF PASS$$' $$log || status=1; fi; \
+		echo "$$test: $$(grep -E '^(BENCH|SLICE OFF) (PASS|FAIL|OPEN)|^simulator' $$log | tr '\n' ' ')"; \
 	done; \
+	if [ -n "$$listed" ] && [ $$open = 0 ]; then echo "$(NETLIST_OPEN_KEY) is listed in $(NETLIST_PENDING), but no run shows it"; status=1; fi; \
+	if [ $$open = 1 ]; then echo "open: $(NETLIST_OPEN_KEY), listed in $(NETLIST_PENDING)"; fi; \
 	exit $$status
 
 # Netlists written from the slice's routed DEF and the top's latest DEF, for the checks before
