@@ -1,13 +1,15 @@
 Netlist checks
 ==============
 
-The unit's final netlists are the top's, with its clamps, power sequencer and scan chains, and
-the slice's, which the top instantiates four times. Four short checks of our own run on them
-together with the SRAM models, because the sign-off command makes none of them. They cover the
-scan chains, unknown outputs after reset, the slices' outputs while the slices are off, and the
-clamp structure. The simulations run in four states from an unknown start, with the kit's cell
-models and without delays. The kit has models of its RVT cells only, so the LVT and SLVT cells
-are simulated with the RVT models under their own names, since their functions are the same.
+The unit's final netlists are the top's, with its clamps, power sequencer, memory-port strips
+and scan chains, and the slice's, which the top instantiates four times. Four short checks of
+our own run on them together with the SRAM models, because the sign-off command makes none of
+them. They cover the scan chains, unknown outputs after reset, the testbench's power, memory
+test and memory-port runs with the slices' outputs forced unknown while the slices are off,
+and the clamp structure. The simulations run in four states from an unknown start, with the
+kit's cell models and without delays. The kit has models of its RVT cells only, so the LVT and
+SLVT cells are simulated with the RVT models under their own names, since their functions are
+the same.
 
 .. list-table::
    :header-rows: 1
@@ -23,21 +25,25 @@ are simulated with the RVT models under their own names, since their functions a
    * - Outputs after reset
      - ``make xcheck``
      - no control output is unknown from the third clock edge of ``rst_n`` on
-   * - Slices off
+   * - Slices off, power cycles and memory test
      - ``make netlist-sim``
-     - the testbench's runs ``power`` and ``bist`` pass on the netlists, and no top output
-       becomes unknown while every slice output is forced unknown with the slices off
+     - the testbench's runs ``power``, ``bist`` and ``ports`` pass on the netlists, no top
+       output becomes unknown while every slice output is forced unknown with the slices off
+       or in the power-up after it, and at least one drain of ``ports`` begins with a request
+       in a strip's spare stage
    * - Clamp structure
      - ``make clamp-check``
      - every slice output drives only clamp inputs, each clamp's other input is its slice's
        enable from the power sequencer, and every clamp is on VDD
 
-``make netlist-checks`` runs all four. By default they read the final netlists and the top's
-final DEF, and a missing file fails the check that needs it. Before the final stage exists,
+``make netlist-checks`` runs all four, and ``make signoff`` runs it after the sign-off
+command at both levels. By default the checks read the final netlists and the top's final
+DEF, and a missing file fails the check that needs it, as does a simulation that crashes,
+prints no verdict or runs past 900 s (``NETLIST_TIMEOUT``). Before the final stage exists,
 ``make netlist-from-def`` writes netlists from the slice's routed DEF and the top's latest
 DEF, and the make variables ``TOP_NETLIST``, ``SLICE_NETLIST``, ``TOP_NETLIST_DEF`` and
-``SLICE_VIEW_LEF`` point the checks at them. The whole set takes under three minutes on 4
-threads.
+``SLICE_VIEW_LEF`` point the checks at them. The whole set takes about two minutes on 4
+threads. ``make netlist-bad-inputs`` runs each check on a bad input (section Bad inputs).
 
 Scan shift
 ----------
@@ -78,22 +84,51 @@ unknown cycles are only counted.
 Slices off
 ----------
 
-The testbench runs ``power`` and ``bist`` on the netlists inside a harness. While the
-testbench's power controller has the supply anywhere but on and ``test_mode`` is 0, the
+The testbench runs ``power``, ``bist`` and ``ports`` on the netlists inside a harness. While
+the testbench's power controller has the supply anywhere but on and ``test_mode`` is 0, the
 harness forces every output port of every slice instance unknown. The list of ports is
-written from the netlists, so no port is missed. In each such period every top output that
-was known when the period began must stay known, and every output other than data that no
-reset clears (``elem_data``, ``elem_keep``, ``ahb_hrdata`` and the top's own scan outputs) must
-be known throughout. The run ``power`` holds two power cycles in mid-workload, the power-down
-and power-up sweeps and a scan entry with the slices off, and the run ``bist`` holds the test
-of all 28 SRAMs through the test access port and a period with the slices off.
+written from the netlists, so no port is missed. A period starts when the supply leaves on
+and ends 32 cycles after the power sequencer has opened every clamp, so it holds the whole
+power-up that follows (the supply's rise, the slices' reset, the clamps and the intake). In
+each period every top output that was known when the period began must stay known, and every
+output other than data that no reset clears (``elem_data``, ``elem_keep``, ``ahb_hrdata`` and
+the top's own scan outputs) must be known throughout. The run ``power`` holds two power
+cycles in mid-workload, the power-down and power-up sweeps and a scan entry with the slices
+off, ``bist`` holds the test of all 28 SRAMs through the test access port and a period with
+the slices off, and ``ports`` holds power-downs with requests held at the memory pins and
+beats in flight.
 
 The harness changes two things, both for reasons of the testbench, not of the design. With
 ``test_mode`` at 1 the clamps are open by design (interface specification, section Power), so
-the slices' outputs are not forced then. The testbench's scan entry was written for the RTL,
-which has no chains, and checks traffic while it drives ``scan_en``. The harness holds the
-netlist's ``scan_en`` at 0 instead, so the entry checks what it checks on the RTL, and the
-shift itself is the scan check's.
+the slices' outputs are not forced then and a period ends. The testbench's scan entry was
+written for the RTL, which has no chains, and checks traffic while it drives ``scan_en``. The
+harness holds the netlist's ``scan_en`` at 0 instead, so the entry checks what it checks on
+the RTL, and the shift itself is the scan check's.
+
+Power cycles in mid-workload
+----------------------------
+
+The testbench's scoreboard compares every element group with the expected group in the order
+of the indices, so an element that is lost, duplicated or out of order fails the run, and a
+slot that never fills stops the drain and fails the wait for it. Its power-controller model
+answers ``pwr_req`` after a random 2 to 40 cycles each way (2 to 10 in the power-down sweep,
+12 to fall in the power-up sweep). The model of the same name among the netlist tests, with
+fixed times of 20 and 12 cycles, serves only the scan and reset checks.
+
+A request that the strip has taken is already sent as far as its slice is concerned, so a
+request held in the strip's two-entry skid buffer (the output stage at the pins and the spare
+stage behind it) when a drain begins must still reach memory and its elements must still
+drain. The harness reads the strips' ``spare_valid`` and ``req_valid`` flops and the
+sequencer's state in the netlist and counts, as each drain begins, the strips holding a
+request. The run ``ports`` holds the memory's ready low before its first power-down, and the
+check fails unless one of its drains begins with a spare stage held.
+
+Memory test
+-----------
+
+The run ``bist`` starts the March test through the test access port twice, reads
+``BIST_STATUS`` and expects ``DONE`` with every ``FAIL`` bit 0, then serves traffic. The
+``FAIL`` bits name the SRAMs as the interface specification gives them (section Test access).
 
 Clamp structure
 ---------------
@@ -108,63 +143,110 @@ flop, and no flop serves two slices. The top's DEF gives each cell's supply, and
 must be on VDD and every slice on VDD_SW. The same walk writes the list of clamp enables and
 slice outputs that the simulations use.
 
+Bad inputs
+----------
+
+``make netlist-bad-inputs`` runs each check once on a bad input and passes only when the check
+fails and its log names the fault. The netlist and DEF faults are written into copies by
+``scripts/netlist_fault.py``, and the simulation faults are planted by the harness only when a
+run names them (``+fault=NAME``), so neither the design nor the default runs hold them. Each
+run writes its logs under ``netlist_checks/bad/NAME`` in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Fault
+     - Check
+     - The failure must show
+   * - ``bad-clamp-removed``
+     - slice 1's ``mem_req_valid`` clamp deleted from the top's netlist, its output net tied
+       to the slice pin
+     - clamp structure
+     - an error on ``u_slice1/mem_req_valid``
+   * - ``bad-buffer-before-clamp``
+     - a buffer between slice 3's ``mem_req_addr[5]`` and its clamp
+     - clamp structure
+     - one buffer before a clamp
+   * - ``bad-clamp-on-switched-supply``
+     - slice 1's ``mem_req_valid`` clamp moved to VDD_SW in a copy of the top's DEF
+     - clamp structure
+     - that clamp on VDD_SW
+   * - ``bad-slice-output-unclamped``
+     - the netlist of ``bad-clamp-removed``
+     - slices off, run ``power``
+     - ``mem1_req_valid`` unknown with the slices off
+   * - ``bad-sram-slice``
+     - write data bit 0 of slice 2's line buffer beat 0 SRAM held at 0
+     - memory test, run ``bist``
+     - ``FAIL`` reading bit 21 alone
+   * - ``bad-sram-buffer``
+     - write data bit 0 of output-buffer bank 1 half 0 held at 0
+     - memory test, run ``bist``
+     - ``FAIL`` reading bit 2 alone
+   * - ``bad-element-dropped``
+     - the first release of slice 1 in a drain held at 0 behind its clamp for one cycle
+     - power cycles, run ``power``
+     - the testbench's failure
+
 Results
 -------
 
-The figures come from the run record Netlist checks, on two sets of netlists written from
-DEF, since neither level had a final netlist when the checks were written. Set 1 is the
-slice's routed DEF with the top's clock-tree DEF built against it, set 2 the next build of
-both on the RTL of that day. Neither is the final netlist, and the top was not routed in
-either.
+The figures come from the run record Netlist checks, on the final netlists of run 41.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Set 1
-     - Set 2
+     - Run 41
+     - Its bad input
    * - Scan chains traced
-     - pass, 13,087 top flops in 4 chains, 16,173 slice flops in 8
-     - pass, 14,147 and 16,181
+     - pass, 14,591 top flops in 4 chains, 16,181 slice flops in 8
+     - not rerun (set 1 of the run record)
    * - Scan shift
-     - pass, all 36 chains at their traced lengths (2,021 to 3,272 flops)
-     - pass, 4,049 shift cycles
+     - pass, all 36 chains, 4,160 shift cycles
+     - not rerun (set 1 of the run record)
    * - Outputs after reset
      - pass, 465 cycles checked
-     - pass, 465 cycles checked
-   * - Run ``power`` with the slices off
-     - pass, 59 periods off, no output became unknown
-     - fails, element lanes 0 and 3 read unknown; no output became unknown while off
-   * - Run ``bist`` with the slices off
-     - pass, all 28 SRAMs pass their test
-     - fails, all 28 SRAMs pass their test but traffic reads lanes 0 and 3 unknown
+     - not rerun (set 1 of the run record)
+   * - Slices off
+     - fails, ``memN_req_addr`` unknown in the 31 cycles after the clamps open in the
+       power-up after ``rst_n``, in each run; no output unknown while the slices are off
+     - fails, ``mem1_req_valid`` unknown from cycle 40
+   * - Power cycles in mid-workload
+     - pass, no element lost, duplicated or out of order, 57 drains in ``power`` of which 12
+       began with a spare stage held (42 requests), and one of the 2 drains in ``ports``
+     - fails, the drain never ends
+   * - Memory test of 28 SRAMs
+     - pass, twice in ``bist``
+     - fails, ``FAIL`` reads bit 21 and bit 2
    * - Clamp structure
-     - fails, 140 buffers before clamps, 8 outputs whose clamp was merged into a larger gate
-     - fails, 34 and 1
+     - pass, 560 slice outputs, 560 clamps on VDD
+     - fails on all three faults
 
 Open misses
 -----------
 
-The clamp structure fails on both sets, while the top's synthesized netlist passes. The top's
-timing repair inserts buffers between slice outputs and their clamps (instances named
-``rebuffer`` and ``load_slew``) and merges some clamps with the gate behind them into an AND3
-or AND4 (``remap``). Every slice output is still clamped in function, which the slices-off
-runs show, but the buffers on VDD see floating inputs while the slices are off, and a merged
-clamp is no longer a clamp cell. Keeping the repair away from the clamps and the nets
-between them and the slice pins should clear both.
-
-On set 2 the testbench fails in both runs because the SRAMs of output-buffer banks 0 and 3
-are clocked from a gated clock. The clock-tree script gives each SRAM a clock buffer fed from
-the input net of the nearest leaf buffer, and for these four SRAMs that leaf lay below a
-clock gate of the release collector or of the dispatch queues. Set 1 had every SRAM buffer on
-the main tree.
+The slices-off check fails on the final netlists. In the power-up after ``rst_n`` the
+``memN_req_addr`` pins of all four ports read unknown from the cycle after the clamps open
+until the slices' first requests, while ``memN_req_valid`` is 0. The strip's output stage
+takes the slice's request address in every cycle in which it holds no request, and the
+slice's request register is not cleared by reset, so the pins show whatever that register
+holds. In the simulation the later power-ups keep the slices' state and the pins keep the last
+address, but silicon loses that state at every power-off. Loading the output stage only on a
+transfer, or clearing the slice's request register at reset, would clear the miss. It is
+listed in the pending list as ``gather_unit.netlist_slices_off``. While it is listed, a run
+whose only unknown outputs are request addresses in a power-up ends ``SLICE OFF OPEN`` and
+``make netlist-sim`` reports it as open. Any other unknown output still fails, and so does the
+row once no run shows the miss.
 
 Limits
 ------
 
 The simulations have no delays, so they check function and not timing, and the shift through
-the clock tree showed no race in either set. A slice that is off is modelled only by its
-outputs, not by the loss of its state. With ``test_mode`` at 1 and the slices still off, the
+the clock tree showed no race. A slice that is off is modelled only by its outputs. Its flops
+and SRAMs keep their contents across a period with the slices off, so only the power-up after
+``rst_n`` starts the slices from unknown. With ``test_mode`` at 1 and the slices still off, the
 clamps are open and the memory-request valids and the slices' scan outputs read unknown until
 ``pwr_ack`` rises, which the scan procedure of the integration notes allows for by waiting for
 ``pwr_ack``. Capture with ``scan_en`` at 0 is not simulated.

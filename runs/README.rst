@@ -519,7 +519,9 @@ slice's packed arrays and the via resistances (commit 1edc94f), and run 39 both 
 commit fbafee1, whose slice had its own full sign-off run and whose top was read by
 sign-off's slack and electrical checks.
 
-The equivalence of the last netlists, and its failures on bad inputs, is recorded in
+The netlist checks on run 41's final netlists, and their failures on bad inputs, are recorded
+in `Netlist checks <netlist_checks.rst>`_. The equivalence of the last netlists, and its
+failures on bad inputs, is recorded in
 `Equivalence of the last netlists <equivalence_last_netlists.rst>`_. The floorplan and scan
 check is recorded in `Floorplan check on a bad input <floorplan_check_fails.rst>`_, and the early sign-off of run 5 in `Early sign-off on the
 placed levels <early_signoff.rst>`_.

@@ -164,10 +164,132 @@ because that period began with the output already unknown and the harness then t
 output unknown at a period's start as given. The harness now allows that only for data that
 no reset clears, and the same input then failed from cycle 39.
 
+Run 41, final netlists
+----------------------
+
+Run 41 is the first build with final netlists of both levels (``final.v`` of the slice and of
+the top, with the top's repair and ECO buffers, and the top's ``final.def``). We ran
+``make netlist-checks`` on them twice at 4 threads, first with the checks as above and then
+with these extensions:
+
+- the slices-off period now runs on through the power-up until 32 cycles after every clamp is
+  open, instead of ending when the supply is on
+- the testbench's run ``ports`` joins ``power`` and ``bist``, and the harness counts the
+  strips holding a request in the spare stage or the output stage as each drain begins, with
+  at least one such drain required in ``ports``
+- a simulation that runs past 900 s fails
+- ``make netlist-bad-inputs`` runs seven bad inputs on these netlists
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 41, first checks
+     - Run 41, extended checks
+   * - ``clamp-check``
+     - pass: 560 slice outputs, 560 clamps (556 to 0, 4 to 1), all on VDD
+     - pass, the same
+   * - ``scan-check``
+     - pass: 14,591 top flops, 16,181 slice flops, 36 chains, 4,160 shift cycles
+     - pass, the same
+   * - ``xcheck``
+     - pass: 465 cycles checked
+     - pass, the same
+   * - ``netlist-sim``, ``power``
+     - pass: 59 periods, 1,642 forced cycles
+     - bench pass; slices off fails: 55 periods, 1,642 forced cycles and 3,061 power-up
+       cycles, 31 cycles with ``memN_req_addr`` unknown
+   * - ``netlist-sim``, ``bist``
+     - pass: all 28 SRAMs pass twice, 2 periods, 3,537 forced cycles
+     - bench pass; slices off fails on the same 31 cycles
+   * - ``netlist-sim``, ``ports``
+     - not run
+     - bench pass; slices off fails on the same 31 cycles
+   * - wall time, 4 threads
+     - 1 min 17 s
+     - 1 min 45 s, and 1 min 36 s on the run with the miss listed
+
+The harness's lines for ``power`` read::
+
+    SLICE OFF 55 periods with the slices off, 1642 cycles with their outputs forced unknown, 3061 cycles checked in the power-ups after them, 31 cycles with a top output unknown, 261 data bits already unknown when a period began
+    SLICE OFF top outputs unknown from cycle 102 to cycle 132
+    SLICE OFF 57 drains, 12 begun with a request in a strip's spare stage (42 requests), 16 with one in an output stage, 0 wanted with a spare stage held
+
+and ``ports`` had 2 drains, one begun with all four spare stages held (4 requests). The
+testbench passed all three runs, so no element was lost, duplicated or out of order across
+the 57 drains of ``power``, two of them in mid-workload, and those of ``ports``.
+
+Request address unknown after power-up
+--------------------------------------
+
+Every run fails the extended slices-off check in the same 31 cycles::
+
+    ERROR cycle 102: top outputs unknown in the power-up after the slices were off: mem0_req_addr (40) mem1_req_addr (40) mem2_req_addr (40) mem3_req_addr (40)
+
+These are the cycles from the one after the clamps open to the end of the window, in the
+power-up that follows ``rst_n``, while every ``memN_req_valid`` is 0. The strip's output stage
+loads ``req_addr`` from the slice in every cycle in which it holds no request, and the slice's
+request register is not cleared by its reset. The first power-up starts the slices from
+unknown, so the pins carry the unknown register until the first request. Later power-ups in
+the simulation keep the slices' state, so the pins keep the last address and the check does
+not see it, although silicon loses that state at every power-off. No output became unknown
+while the slices were off. The design was not changed here. Loading the output stage only on
+a transfer, or clearing the slice's request register at reset, should clear the miss, which
+is listed in the pending list as ``gather_unit.netlist_slices_off``. With the row in place
+the three runs end ``SLICE OFF OPEN, only request addresses unknown in power-ups`` and
+``make netlist-checks`` exits 0 with the line
+``open: gather_unit.netlist_slices_off, listed in signoff/pending``. Without any run to show
+the miss, the listed row fails the check.
+
+Bad inputs on run 41
+--------------------
+
+``make netlist-bad-inputs`` ran in 1 min 36 s at 4 threads, with the miss listed, and every
+check failed on its bad input. The netlist and DEF faults were written into copies of run 41's top, and the SRAM and
+release faults were planted by the harness.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Check
+     - What the check printed
+   * - Slice 1's ``mem_req_valid`` clamp removed
+     - ``clamp-check``
+     - ``ERROR u_slice1/mem_req_valid -> _47653_/B: other input comes from ['u_memory_port1.slice_req_ready$_SDFF_PP0_'], not a clamp enable``
+   * - A buffer before slice 3's ``mem_req_addr[5]`` clamp
+     - ``clamp-check``
+     - ``ERROR u_slice3/mem_req_addr[5] passes fault_buffer (BUFx2_ASAP7_75t_R) before g_clamps[3]...u_clamp/A``
+   * - Slice 1's ``mem_req_valid`` clamp on VDD_SW in the DEF
+     - ``clamp-check``
+     - ``ERROR clamp g_clamps[1].u_clamps.u_mem_req_valid.g_bit[0].u_clamp is on VDD_SW, not VDD``
+   * - The same clamp removed, slice output left unclamped
+     - ``netlist-sim``, ``power``
+     - ``ERROR cycle 40: top outputs unknown with the slices off: mem1_req_valid (1)``, and the
+       address and tag from cycle 42
+   * - Slice 2's line buffer beat 0 SRAM, write data bit 0 at 0
+     - ``netlist-sim``, ``bist``
+     - ``first test: DONE 1 FAIL 0000001000000000000000000000`` (bit 21), both tests, and 3
+       element groups with one data bit wrong
+   * - Output-buffer bank 1 half 0, write data bit 0 at 0
+     - ``netlist-sim``, ``bist``
+     - ``first test: DONE 1 FAIL 0000000000000000000000000100`` (bit 2), both tests
+   * - A release of slice 1 dropped in the first mid-workload drain (cycle 528)
+     - ``netlist-sim``, ``power``
+     - ``ERROR cycle 4528: power state 0 not reached within 4000 cycles (it is 3)``, then
+       ``BENCH FAIL``
+
+The dropped release leaves slice 1's count of indices in flight at one, so the sequencer
+never leaves draining. The same fault in steady traffic would stop the in-order drain at the
+empty slot instead.
+
 Not run
 -------
 
-No final netlist existed for either level, so these results are on netlists written from
-the slice's routed DEF and the top's unrouted clock-tree DEF. The simulations have no delays.
-The LVT and SLVT cells ran on the kit's RVT models under their names. Capture with
-``scan_en`` at 0 was not simulated, and neither was an unpowered slice's loss of state.
+Sets 1 and 2 had no final netlist for either level, so their results are on netlists written
+from the slice's routed DEF and the top's unrouted clock-tree DEF. Run 41's results are on the
+final netlists. The simulations have no delays. The LVT and SLVT cells ran on the kit's RVT
+models under their names. Capture with ``scan_en`` at 0 was not simulated, and neither was an
+unpowered slice's loss of state, so only the power-up after ``rst_n`` starts the slices from
+unknown. The bad inputs of the scan and reset checks were run on set 1 and not again on run
+41. Each simulation ran with seed 1 only.

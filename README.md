@@ -51,10 +51,12 @@ full sign-off runs read it.
 | SLVT share | at most 25% of cells | slice 10.1%, top 12.4%, unit 10.5% | `make slvt-check`, run 35 |
 | Coverage of the RTL by the bench | 90% of lines and branches | passes at both levels | sign-off coverage check, run 35 |
 | Mutants caught | 85% of 30, 70% of 20 in control | both levels pass, each with survivors the bench misses; at the top the search for equivalent survivors ran out of memory | sign-off mutant check |
-| Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps, pass | `make clamp-check`, run 35 |
-| Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,049 shift cycles, no error | `make scan-check`, run 35 |
-| No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 35 |
-| Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off | `make netlist-sim`, run 35 |
+| Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps on VDD, pass | `make clamp-check`, run 41 |
+| Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,160 shift cycles, no error | `make scan-check`, run 41 |
+| No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 41 |
+| Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | fails: none while off, but `memN_req_addr` unknown for 31 cycles after the clamps open in the power-up after `rst_n` | `make netlist-sim`, run 41 |
+| Power cycle in mid-workload | no element lost, duplicated or out of order | pass, 57 drains, 12 begun with requests in a strip's skid buffer | `make netlist-sim`, run 41 |
+| Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off; planted faults in slice 2 and the output buffer reported | `make netlist-sim`, `make netlist-bad-inputs`, run 41 |
 | Sign-off at both levels in every mode | SIGNOFF PASS | slice FAIL on run 39 (electrical: two scan outputs without a port buffer; drc and lvs did not run); top not run in full since run 35 (FAIL there) | full sign-off, runs 35 and 39 |
 
 The run records are in [runs/](runs/README.rst).
