@@ -219,6 +219,11 @@ and ``ports`` had 2 drains, one begun with all four spare stages held (4 request
 testbench passed all three runs, so no element was lost, duplicated or out of order across
 the 57 drains of ``power``, two of them in mid-workload, and those of ``ports``.
 
+With seeds 2 and 3 (``make netlist-sim NETLIST_TESTS="power ports" NETLIST_SEED=N``, 49 s and
+60 s) both runs passed the testbench again, with 13 of 57 drains in ``power`` begun with a
+spare stage held (41 and 45 requests) and the same open miss, 31 cycles from cycle 106 and
+from cycle 103.
+
 Request address unknown after power-up
 --------------------------------------
 
@@ -291,5 +296,8 @@ from the slice's routed DEF and the top's unrouted clock-tree DEF. Run 41's resu
 final netlists. The simulations have no delays. The LVT and SLVT cells ran on the kit's RVT
 models under their names. Capture with ``scan_en`` at 0 was not simulated, and neither was an
 unpowered slice's loss of state, so only the power-up after ``rst_n`` starts the slices from
-unknown. The bad inputs of the scan and reset checks were run on set 1 and not again on run
-41. Each simulation ran with seed 1 only.
+unknown. We tried to model that loss on run 41 by setting every flop, latch and clock gate of
+the slices unknown at each power-up, through the kit models' timing-check inputs, and the
+simulation then slowed so far that ``power`` did not pass cycle 123 in 30 minutes, so it was
+stopped and left out. The bad inputs of the scan and reset checks were run on set 1 and not
+again on run 41. ``bist`` ran with seed 1 only, ``power`` and ``ports`` with seeds 1 to 3.
