@@ -84,13 +84,31 @@ def main():
             out.write(f"    fail_bit = {fail_bit};\n  end\n")
         out.write("endtask\n")
 
+        # drop_request empties a strip's spare stage for one edge: the kit's scan flop stores
+        # the complement, so its internal next value is held at 1
+        for name in spare:
+            if not top[name].startswith("SDF"):
+                sys.exit(f"error: {name} is a {top[name]}, not a kit scan flop")
+        for verb, action in (("empty", "force"), ("free", "release")):
+            out.write(f"task automatic {verb}_spare_stage(int strip);\n  case (strip)\n")
+            for strip, name in enumerate(spare):
+                value = " = 1'b1" if action == "force" else ""
+                out.write(f"    {strip}: {action} `NETLIST_DUT.{escaped(name)}.int_fwire_d{value};\n")
+            out.write("  endcase\nendtask\n")
+        out.write("function automatic logic [3:0] spare_stages_held();\n")
+        bits = ", ".join(true_value(name, top[name]) for name in reversed(spare))
+        out.write(f"  return {{{bits}}};\nendfunction\n")
+        out.write("function automatic logic [3:0] output_stages_held();\n")
+        bits = ", ".join(true_value(name, top[name]) for name in reversed(held))
+        out.write(f"  return {{{bits}}};\nendfunction\n")
+
         # drop_element takes one release of slice 1 away behind its clamp
         clamp = f"`NETLIST_DUT.{escaped(find(top, DROP_CLAMP, 'slice 1 release valid clamp'))}"
         out.write(f"function automatic logic drop_clamp_output();\n  return {clamp}.Y;\nendfunction\n")
         out.write(f"task automatic hold_drop_clamp();\n  force {clamp}.Y = 1'b0;\nendtask\n")
         out.write(f"task automatic free_drop_clamp();\n  release {clamp}.Y;\nendtask\n")
 
-    print(f"{len(spare)} strips, the sequencer, faults {', '.join(SRAM_FAULTS)} and drop_element written to {args.output}")
+    print(f"{len(spare)} strips, the sequencer, faults {', '.join(SRAM_FAULTS)}, drop_request and drop_element written to {args.output}")
     return 0
 
 

@@ -102,6 +102,7 @@ module slice_off_harness;
   int fail_bit = -1;
   bit dropping = 1'b0;
   bit dropped = 1'b0;
+  int emptied_strip = -1;
 
   function automatic logic [OUTPUT_BITS-1:0] unknown_bits();
     logic [OUTPUT_BITS-1:0] bits;
@@ -116,7 +117,7 @@ module slice_off_harness;
   // Planted faults, only when a run names one
   initial begin
     void'($value$plusargs("skid_drains=%d", skid_drains_wanted));
-    if ($value$plusargs("fault=%s", fault) && fault != "drop_element") begin
+    if ($value$plusargs("fault=%s", fault) && !(fault inside {"drop_element", "drop_request"})) begin
       plant_sram_fault(fault, fail_bit);
       if (fail_bit < 0) begin
         $display("ERROR unknown fault %s", fault);
@@ -139,6 +140,8 @@ module slice_off_harness;
     bit slices_off;
     logic [OUTPUT_BITS-1:0] unknown;
     logic [2:0] sequencer;
+    logic [3:0] spare_held;
+    logic [3:0] output_held;
     slices_off = tb.supply_state != tb.SUPPLY_ON && tb.test_mode !== 1'b1;
     if (!slices_off && forced) begin
       release_slice_outputs();
@@ -169,6 +172,25 @@ module slice_off_harness;
       drains_with_output += strip_output_requests() > 0;
     end
     sequencer_before = sequencer;
+
+    // drop_request: a request held in a strip's spare stage behind a stalled output stage as a
+    // drain begins is lost at the next edge
+    if (emptied_strip >= 0) begin
+      free_spare_stage(emptied_strip);
+      $display("FAULT drop_request: the request in strip %0d's spare stage dropped at cycle %0d, as drain %0d began",
+               emptied_strip, tb.cycle, drains);
+      emptied_strip = -2;
+    end else if (fault == "drop_request" && emptied_strip == -1 && sequencer == SEQUENCER_DRAINING) begin
+      spare_held = spare_stages_held();
+      output_held = output_stages_held();
+      for (int p = 0; p < 4; p++) begin
+        if (emptied_strip == -1 && spare_held[p] === 1'b1 && output_held[p] === 1'b1
+            && tb.mem_req_ready_in[p] === 1'b0) begin
+          empty_spare_stage(p);
+          emptied_strip = p;
+        end
+      end
+    end
 
     // drop_element: the first release of slice 1 in a drain never reaches the top
     if (dropping) begin
