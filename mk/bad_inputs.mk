@@ -3,11 +3,11 @@
 # in plusargs of the harness, never in the design or the default runs.
 
 .PHONY: netlist-bad-inputs bad-clamp-removed bad-buffer-before-clamp bad-clamp-on-switched-supply \
-	bad-slice-output-unclamped bad-sram-slice bad-sram-buffer bad-element-dropped
+	bad-slice-output-unclamped bad-sram-slice bad-sram-buffer bad-element-dropped bad-request-dropped
 
 NETLIST_BAD = $(BUILD)/netlist_checks/bad
 BAD_INPUTS := bad-clamp-removed bad-buffer-before-clamp bad-clamp-on-switched-supply \
-	bad-slice-output-unclamped bad-sram-slice bad-sram-buffer bad-element-dropped
+	bad-slice-output-unclamped bad-sram-slice bad-sram-buffer bad-element-dropped bad-request-dropped
 
 netlist-bad-inputs:
 	@status=0; \
@@ -58,3 +58,6 @@ bad-sram-buffer:
 
 bad-element-dropped:
 	$(call bad_input,element_dropped,netlist-sim NETLIST_TESTS=power NETLIST_PLUSARGS=+fault=drop_element,bench_power.log,^FAULT drop_element|power state 0 not reached|^BENCH FAIL)
+
+bad-request-dropped:
+	$(call bad_input,request_dropped,netlist-sim NETLIST_TESTS=ports NETLIST_PLUSARGS=+fault=drop_request,bench_ports.log,^FAULT drop_request|not reached|^BENCH FAIL)
