@@ -188,6 +188,11 @@ run writes its logs under ``netlist_checks/bad/NAME`` in the build folder.
      - the first release of slice 1 in a drain held at 0 behind its clamp for one cycle
      - power cycles, run ``power``
      - the testbench's failure
+   * - ``bad-request-dropped``
+     - the request in a strip's spare stage, behind a stalled output stage as a drain begins,
+       lost at the next edge
+     - power cycles, run ``ports``
+     - the testbench's failure
 
 Results
 -------
@@ -216,7 +221,8 @@ The figures come from the run record Netlist checks, on the final netlists of ru
    * - Power cycles in mid-workload
      - pass, no element lost, duplicated or out of order, 57 drains in ``power`` of which 12
        began with a spare stage held (42 requests), and one of the 2 drains in ``ports``
-     - fails, the drain never ends
+     - fails on a dropped release and on a request lost from a spare stage, since the drain
+       never ends
    * - Memory test of 28 SRAMs
      - pass, twice in ``bist``
      - fails, ``FAIL`` reads bit 21 and bit 2

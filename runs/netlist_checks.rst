@@ -178,7 +178,7 @@ with these extensions:
   strips holding a request in the spare stage or the output stage as each drain begins, with
   at least one such drain required in ``ports``
 - a simulation that runs past 900 s fails
-- ``make netlist-bad-inputs`` runs seven bad inputs on these netlists
+- ``make netlist-bad-inputs`` runs eight bad inputs on these netlists
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,7 @@ with these extensions:
      - bench pass; slices off fails on the same 31 cycles
    * - wall time, 4 threads
      - 1 min 17 s
-     - 1 min 45 s, and 1 min 36 s on the run with the miss listed
+     - 1 min 16 s to 1 min 45 s over four runs
 
 The harness's lines for ``power`` read::
 
@@ -249,7 +249,7 @@ the miss, the listed row fails the check.
 Bad inputs on run 41
 --------------------
 
-``make netlist-bad-inputs`` ran in 1 min 36 s at 4 threads, with the miss listed, and every
+``make netlist-bad-inputs`` ran in 1 min 45 s at 4 threads, with the miss listed, and every
 check failed on its bad input. The netlist and DEF faults were written into copies of run 41's top, and the SRAM and
 release faults were planted by the harness.
 
@@ -281,12 +281,19 @@ release faults were planted by the harness.
      - ``first test: DONE 1 FAIL 0000000000000000000000000100`` (bit 2), both tests
    * - A release of slice 1 dropped in the first mid-workload drain (cycle 528)
      - ``netlist-sim``, ``power``
-     - ``ERROR cycle 4528: power state 0 not reached within 4000 cycles (it is 3)``, then
+     - ``ERROR cycle 4528 (3233.349 ns): power state 0 not reached within 4000 cycles (it is 3)``, then
+       ``BENCH FAIL``
+
+   * - The request in strip 0's spare stage lost as the first drain of ``ports`` began
+       (cycle 5,937)
+     - ``netlist-sim``, ``ports``
+     - ``ERROR cycle 10038 (7167.489 ns): power state 0 not reached within 4000 cycles (it is 3)``, then
        ``BENCH FAIL``
 
 The dropped release leaves slice 1's count of indices in flight at one, so the sequencer
 never leaves draining. The same fault in steady traffic would stop the in-order drain at the
-empty slot instead.
+empty slot instead. The lost request never reaches memory, so its line never returns and its
+slice never reports idle, which holds the drain in the same way.
 
 Not run
 -------
@@ -298,6 +305,6 @@ models under their names. Capture with ``scan_en`` at 0 was not simulated, and n
 unpowered slice's loss of state, so only the power-up after ``rst_n`` starts the slices from
 unknown. We tried to model that loss on run 41 by setting every flop, latch and clock gate of
 the slices unknown at each power-up, through the kit models' timing-check inputs, and the
-simulation then slowed so far that ``power`` did not pass cycle 123 in 30 minutes, so it was
+simulation then slowed so far that ``power`` printed nothing after cycle 123 in 30 minutes, so it was
 stopped and left out. The bad inputs of the scan and reset checks were run on set 1 and not
 again on run 41. ``bist`` ran with seed 1 only, ``power`` and ``ports`` with seeds 1 to 3.
