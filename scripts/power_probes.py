@@ -11,10 +11,24 @@ SLICES = 4
 
 # Planted faults: a write-data bit of one SRAM held at 0, and the FAIL bit that must report it
 # (interface specification, section Test access)
-SRAM_FAULTS = {
-    "sram_slice": ("u_slice2", r"u_lines\.g_half\[0\]\.u_beat\.u_ram$", "wd_in[0]", 8 + 5 * 2 + 3),
-    "sram_buffer": (None, r"u_output_buffer\.g_bank\[1\]\.g_half\[0\]\.u_ram\.u_ram$", "wdata_in[0]", 2),
-}
+SLICE_SRAMS = [
+    (r"u_waiters\.u_entry_store\.u_ram$", "wdata_in[0]"),
+    (r"u_waiters\.g_record\[0\]\.u_waiter_store\.u_ram$", "wdata_in[0]"),
+    (r"u_waiters\.g_record\[1\]\.u_waiter_store\.u_ram$", "wdata_in[0]"),
+    (r"u_lines\.g_half\[0\]\.u_beat\.u_ram$", "wd_in[0]"),
+    (r"u_lines\.g_half\[1\]\.u_beat\.u_ram$", "wd_in[0]"),
+]
+SRAM_FAULTS = {}
+for bank in range(4):
+    for half in range(2):
+        SRAM_FAULTS[f"sram_{2 * bank + half}"] = (
+            None, rf"u_output_buffer\.g_bank\[{bank}\]\.g_half\[{half}\]\.u_ram\.u_ram$", "wdata_in[0]", 2 * bank + half)
+for slice_index in range(SLICES):
+    for position, (pattern, pin) in enumerate(SLICE_SRAMS):
+        fail_bit = 8 + 5 * slice_index + position
+        SRAM_FAULTS[f"sram_{fail_bit}"] = (f"u_slice{slice_index}", pattern, pin, fail_bit)
+SRAM_FAULTS["sram_slice"] = SRAM_FAULTS["sram_21"]
+SRAM_FAULTS["sram_buffer"] = SRAM_FAULTS["sram_2"]
 DROP_CLAMP = r"g_clamps\[1\]\.u_clamps\.u_rel_valid\.g_bit\[0\]\.u_clamp"
 
 
@@ -108,7 +122,7 @@ def main():
         out.write(f"task automatic hold_drop_clamp();\n  force {clamp}.Y = 1'b0;\nendtask\n")
         out.write(f"task automatic free_drop_clamp();\n  release {clamp}.Y;\nendtask\n")
 
-    print(f"{len(spare)} strips, the sequencer, faults {', '.join(SRAM_FAULTS)}, drop_request and drop_element written to {args.output}")
+    print(f"{len(spare)} strips, the sequencer, {len(SRAM_FAULTS)} SRAM faults, drop_request and drop_element written to {args.output}")
     return 0
 
 
