@@ -73,6 +73,7 @@ def main():
     spare = [find(top, rf"^u_memory_port{p}\.spare_valid\$", f"strip {p} spare stage") for p in range(SLICES)]
     held = [find(top, rf"^u_memory_port{p}\.req_valid\$", f"strip {p} output stage") for p in range(SLICES)]
     state = [find(top, rf"^u_power_seq\.power_state\[{b}\]\$", f"sequencer state bit {b}") for b in range(3)]
+    run = find(top, r"^u_bist_control\.u_run_sync\.q\$", "memory-test run bit")
 
     with open(args.output, "w") as out:
         out.write("// Written by scripts/power_probes.py from the netlists under test\n")
@@ -86,6 +87,8 @@ def main():
         out.write("function automatic logic [2:0] sequencer_state();\n")
         bits = ", ".join(true_value(name, top[name]) for name in reversed(state))
         out.write(f"  return {{{bits}}};\nendfunction\n")
+
+        out.write(f"function automatic logic memory_test_run();\n  return {true_value(run, top[run])};\nendfunction\n")
 
         # Faults, planted only by name
         out.write("task automatic plant_sram_fault(string name, output int fail_bit);\n  fail_bit = -1;\n")

@@ -103,6 +103,7 @@ module slice_off_harness;
   bit dropping = 1'b0;
   bit dropped = 1'b0;
   int emptied_strip = -1;
+  string fault_from = "";
 
   function automatic logic [OUTPUT_BITS-1:0] unknown_bits();
     logic [OUTPUT_BITS-1:0] bits;
@@ -117,7 +118,14 @@ module slice_off_harness;
   // Planted faults, only when a run names one
   initial begin
     void'($value$plusargs("skid_drains=%d", skid_drains_wanted));
+    void'($value$plusargs("fault_from=%s", fault_from));
     if ($value$plusargs("fault=%s", fault) && !(fault inside {"drop_element", "drop_request"})) begin
+      // +fault_from=run plants the fault once RUN reaches the clk domain, so that traffic
+      // before the first memory test still drains
+      if (fault_from == "run") begin
+        wait (memory_test_run() === 1'b1);
+        $display("FAULT planted at cycle %0d, when RUN reached the clk domain", tb.cycle);
+      end
       plant_sram_fault(fault, fail_bit);
       if (fail_bit < 0) begin
         $display("ERROR unknown fault %s", fault);
