@@ -61,3 +61,24 @@ bad-element-dropped:
 
 bad-request-dropped:
 	$(call bad_input,request_dropped,netlist-sim NETLIST_TESTS=ports NETLIST_PLUSARGS=+fault=drop_request,bench_ports.log,^FAULT drop_request|not reached|^BENCH FAIL)
+
+# Every one of the 28 SRAMs in turn, each with its own FAIL bit alone, the fault planted once
+# RUN reaches the clk domain, since a waiter store's fault stops the traffic before the first
+# test; on demand only, for its time (about 20 s a memory)
+.PHONY: bad-sram-each
+bad-sram-each:
+	@mkdir -p $(NETLIST_BAD)/sram_each
+	@status=0; \
+	for bit in $$(seq 0 27); do \
+	  expected=$$(python3 -c "print(format(1 << $$bit, '028b'))"); \
+	  $(MAKE) --no-print-directory netlist-sim NETLIST_TESTS=bist NETLIST_PLUSARGS="+fault=sram_$$bit +fault_from=run" \
+	    NETLIST_BUILD=$(NETLIST_BAD)/sram_each > $(NETLIST_BAD)/sram_each/make.log 2>&1 || true; \
+	  log=$(NETLIST_BAD)/sram_each/bit_$$bit.log; \
+	  cp $(NETLIST_BAD)/sram_each/bench_bist.log $$log; \
+	  if grep -q "first test: DONE 1 FAIL $$expected$$" $$log; then \
+	    echo "sram_$$bit: PASS, reported alone at FAIL bit $$bit"; \
+	  else \
+	    echo "sram_$$bit: FAIL, $$(grep -o 'first test: DONE . FAIL [01]*' $$log || echo 'no status line')"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
