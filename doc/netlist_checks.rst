@@ -150,7 +150,10 @@ Bad inputs
 fails and its log names the fault. The netlist and DEF faults are written into copies by
 ``scripts/netlist_fault.py``, and the simulation faults are planted by the harness only when a
 run names them (``+fault=NAME``), so neither the design nor the default runs hold them. Each
-run writes its logs under ``netlist_checks/bad/NAME`` in the build folder.
+run writes its logs under ``netlist_checks/bad/NAME`` in the build folder. ``bad-sram-each``
+takes about ten minutes, so ``make netlist-bad-inputs`` leaves it out. It plants each fault
+only once the memory test starts, because a stuck bit in a waiter store stops the traffic
+that the run ``bist`` serves before its first test.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +191,11 @@ run writes its logs under ``netlist_checks/bad/NAME`` in the build folder.
      - the first release of slice 1 in a drain held at 0 behind its clamp for one cycle
      - power cycles, run ``power``
      - the testbench's failure
+   * - ``bad-sram-each``
+     - write data bit 0 of each of the 28 SRAMs in turn held at 0, from the moment ``RUN``
+       reaches the ``clk`` domain
+     - memory test, run ``bist``
+     - ``FAIL`` reading that SRAM's bit alone
    * - ``bad-request-dropped``
      - the request in a strip's spare stage, behind a stalled output stage as a drain begins,
        lost at the next edge
@@ -225,7 +233,7 @@ The figures come from the run record Netlist checks, on the final netlists of ru
        never ends
    * - Memory test of 28 SRAMs
      - pass, twice in ``bist``
-     - fails, ``FAIL`` reads bit 21 and bit 2
+     - fails, ``FAIL`` reads bit 21 and bit 2, and each SRAM's own bit in turn
    * - Clamp structure
      - pass, 560 slice outputs, 560 clamps on VDD
      - fails on all three faults

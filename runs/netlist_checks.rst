@@ -178,7 +178,8 @@ with these extensions:
   strips holding a request in the spare stage or the output stage as each drain begins, with
   at least one such drain required in ``ports``
 - a simulation that runs past 900 s fails
-- ``make netlist-bad-inputs`` runs eight bad inputs on these netlists
+- ``make netlist-bad-inputs`` runs eight bad inputs on these netlists, and
+  ``make bad-sram-each`` a fault in each of the 28 SRAMs
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +284,6 @@ release faults were planted by the harness.
      - ``netlist-sim``, ``power``
      - ``ERROR cycle 4528 (3233.349 ns): power state 0 not reached within 4000 cycles (it is 3)``, then
        ``BENCH FAIL``
-
    * - The request in strip 0's spare stage lost as the first drain of ``ports`` began
        (cycle 5,937)
      - ``netlist-sim``, ``ports``
@@ -294,6 +294,17 @@ The dropped release leaves slice 1's count of indices in flight at one, so the s
 never leaves draining. The same fault in steady traffic would stop the in-order drain at the
 empty slot instead. The lost request never reaches memory, so its line never returns and its
 slice never reports idle, which holds the drain in the same way.
+
+``make bad-sram-each`` then planted the write-data fault in each of the 28 SRAMs in turn, in
+8 min 10 s, and ``BIST_STATUS`` read that SRAM's ``FAIL`` bit alone every time, in the order of
+the interface specification. Its first version planted the faults from the start of the run,
+and the faults in waiter store 0 of slices 0, 1 and 2 (bits 9, 14 and 19) then stopped the
+traffic that ``bist`` drains before its first test::
+
+    ERROR cycle 10211 (7290.654 ns): 93 element groups not delivered within 6000 cycles (0 groups queued, 0 lines outstanding)
+
+so no status was read. That sweep also stopped at bit 21 when the machine's disk filled. The
+faults are now planted once ``RUN`` reaches the ``clk`` domain (cycle 4,940 of ``bist``).
 
 Not run
 -------

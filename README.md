@@ -56,7 +56,7 @@ full sign-off runs read it.
 | No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 41 |
 | Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | fails: none while off, but `memN_req_addr` unknown for 31 cycles after the clamps open in the power-up after `rst_n` | `make netlist-sim`, run 41 |
 | Power cycle in mid-workload | no element lost, duplicated or out of order | pass, 57 drains, 12 begun with requests in a strip's skid buffer | `make netlist-sim`, run 41 |
-| Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off; planted faults in slice 2 and the output buffer reported | `make netlist-sim`, `make netlist-bad-inputs`, run 41 |
+| Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off; a planted fault in each of the 28 reported at its own bit | `make netlist-sim`, `make bad-sram-each`, run 41 |
 | Sign-off at both levels in every mode | SIGNOFF PASS | slice FAIL on run 39 (electrical: two scan outputs without a port buffer; drc and lvs did not run); top not run in full since run 35 (FAIL there) | full sign-off, runs 35 and 39 |
 
 The run records are in [runs/](runs/README.rst).
