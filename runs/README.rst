@@ -494,6 +494,106 @@ below the table give the cause and fix for each run that decided something.
      - 0
      - 10,286
      - `Registered memory ports and the strips' clock <memory_port_strip.rst>`_
+   * - 40
+     - top
+     - ECO, filled, GDS
+     - -14.2
+     - not read
+     - -2.7
+     - 0
+     - 0
+     - not read
+     - `Registered memory ports and the strips' clock <memory_port_strip.rst>`_
+   * - 41
+     - slice
+     - ECO, filled, GDS
+     - 24.0
+     - 0.0
+     - 6.7
+     - 0
+     - 0
+     - 12,482
+     - `Registered memory ports and the strips' clock <memory_port_strip.rst>`_
+   * - 41
+     - top
+     - ECO, filled, GDS
+     - -15.6
+     - -16.5
+     - 2.0
+     - 0
+     - 0
+     - 10,431
+     - `Registered memory ports and the strips' clock <memory_port_strip.rst>`_
+   * - 42
+     - top
+     - ECO (placed at -88.3)
+     - -24.7
+     - -1,659.3
+     - -2.9
+     - 0
+     - 0
+     - 10,654 (routed)
+     - `Memory ready into the strips <memory_port_ready.rst>`_
+   * - 43
+     - top
+     - ECO, filled, GDS
+     - -8.6
+     - -8.6
+     - 1.0
+     - 0
+     - 0
+     - not read
+     - `Memory ready into the strips <memory_port_ready.rst>`_
+   * - 44
+     - top
+     - ECO, filled, GDS
+     - 0.5
+     - 0.0
+     - -3.0
+     - 0
+     - 0
+     - 10,430
+     - `Memory ready into the strips <memory_port_ready.rst>`_
+   * - 45
+     - top
+     - clock tree (placed at -95.6)
+     - -30.3
+     - not read
+     - 0.8
+     - not run
+     - not run
+     - not read
+     - `Memory ready into the strips <memory_port_ready.rst>`_
+   * - 46
+     - top
+     - ECO, filled, GDS
+     - 2.2
+     - 0.0
+     - -2.6
+     - 0
+     - 0
+     - 10,416
+     - `Memory ready into the strips <memory_port_ready.rst>`_
+   * - 47
+     - top
+     - ECO, filled, GDS
+     - -0.1
+     - -0.2
+     - -2.8
+     - 0
+     - 0
+     - 10,446
+     - `Memory ready into the strips <memory_port_ready.rst>`_
+   * - 48
+     - top
+     - global route (placed at -156.7)
+     - -31.2
+     - not read
+     - -11.1
+     - 0
+     - not run
+     - not read
+     - `Memory ready into the strips <memory_port_ready.rst>`_
 
 Hold is reported but not repaired before the clock tree; negative hold at placement is
 expected there. Run 10 stopped at the gate after global routing. Run 11 gives the slack of
@@ -518,6 +618,15 @@ and the fixed scan-enable tree (commit 6631cf6), run 38 both levels from synthes
 slice's packed arrays and the via resistances (commit 1edc94f), and run 39 both levels on
 commit fbafee1, whose slice had its own full sign-off run and whose top was read by
 sign-off's slack and electrical checks.
+
+Run 40 is the build of commit da473cf and run 41 that of commit 6bcb406, as CI made it. Runs
+42 to 48 are the top on the memory-port work of this record's last entry. Run 42's new strip
+logic stood in the channels, run 45 placed the clamp-enable copies and run 48 a change to the
+strip's output stage, and each read far worse at placement than runs 43, 44, 46 and 47, which
+all placed at +26.2 ps. Runs 45 and 48 were stopped there. Run 47 is the build of the commit
+that carries this table, with its top's GDS merged again with run 41's slice GDS, which
+differs from a fresh merge only in its timestamps (its database, netlist, SPEF and views are
+identical), so that the slice's full sign-off on run 41 stands for the top's run.
 
 The netlist checks on run 41's final netlists, and their failures on bad inputs, are recorded
 in `Netlist checks <netlist_checks.rst>`_. The equivalence of the last netlists, and its
