@@ -38,8 +38,8 @@ signoff_step() {
 run_step lock signoff lock
 run_step design_files scripts/design_files.py --check
 
-# Mutants run at the slice alone: at the top the command's proof step does not fit in memory
-# (signoff/pending).
+# Mutants run at the slice alone: the top's mutant check passed in its full sign-off runs but
+# took 112 minutes (run 35), far beyond the half hour that CI aims at.
 signoff_step function_gather_slice signoff/gather_slice.toml -j "$threads" \
   --only lock,design,bench,coverage,mutants --out "$out/gather_slice.function"
 signoff_step function_gather_unit signoff/gather_unit.toml -j "$threads" \
