@@ -12,49 +12,52 @@ switched supply (VDD_SW), clamped in the always-on top.
 ![The top placed in run 35: four slices on the south edge, the memory-port strips under them, and the top's band with its eight output-buffer SRAMs across the north](runs/gather_unit_place.png)
 
 The design is **not signed off**. Both levels reach GDS from a clean checkout, each with a
-timing ECO on its routed database, and the memory ports are registered in the top's strips.
-The build of this commit (run 41, as CI makes it) reads +24.0 ps of setup and +6.7 ps of hold
-in the slice after its ECO, and -15.6 ps of setup at SS (memN_req_ready into one skid
-buffer's spare_valid flop) and +2.0 ps of hold in the top.
-The sign-off runs of this session read run 39, the build just before it: the slice passed
-every check but electrical (two scan outputs without a port buffer, which run 41 adds), drc
-and lvs (which found no GDS while a build rewrote it), and the top met setup in every mode
-and corner, missed hold at FF by 3.5 ps and had two pins at the slew limit. Run 39's floorplan
-stage was rebuilt while it ran, and a clean build does not reproduce its top exactly. The open items are in
-[signoff/pending](signoff/pending), and the run records in [runs/](runs/README.rst).
+timing ECO on its routed database. The slice passes its full sign-off (SIGNOFF PASS, run 41's
+layout, which the present commit leaves unchanged). The top's full sign-off on run 47, the
+build of the present commit, passes every check but slack, electrical and ir (the list below
+names each run's result), and the top's own exit checks fail on one case, the memory request
+addresses being unknown for 31 cycles in the power-up after reset. The misses, with their
+figures, are in [signoff/pending](signoff/pending), and the run records in
+[runs/](runs/README.rst). The memory-port work of runs 42 to 49 is in
+[runs/memory_port_ready.rst](runs/memory_port_ready.rst), and the top's drop in
+[runs/top_ir_drop.rst](runs/top_ir_drop.rst).
 
-RTL freeze is declared at commit 66e07d4, the RTL that both full sign-off runs read. From there
+RTL freeze is declared at commit 66e07d4, the RTL that run 35's full sign-off runs read. From there
 on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
 commit message. Since then the memory-port strip was registered (the top's sign-off report
 on run 35), the strip's spare stage left the ready's fan-out (the ECO report of run 38), and
 three slice arrays were packed, with the same function proved by equivalence, because the
-sign-off RTL check's reader ran out of memory on them.
+sign-off RTL check's reader ran out of memory on them. The strip's next state was rewritten
+so that the memory ready enters each register through one gate, with busy taken from
+req_valid alone (run 41's ready-path table), proved equal by induction.
 
 ## Targets and results
 
-Figures come from the runs named beside them. Run 35 is the flow on commit 1e5441c, and the
-full sign-off runs read it.
+Figures come from the runs named beside them. Run 47 is the build of the present commit (the
+slice of run 41, unchanged since), read by the top's full sign-off; run 41's slice was read by
+the slice's full sign-off. Run 35 is the flow on commit 1e5441c.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Index rate, sustained workload | at least 4.0 a cycle | 4.00 | sign-off bench check at the slice, run 35 |
 | Element rate, sustained workload | at least 4.0 a cycle | 4.00 | the same run |
 | Index to line request, uncontended | at most 12 cycles | 8 | sign-off bench check at the top, commit 90165a2 |
-| Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,633 after synthesis, 82,107 after the ECO | run 41 |
-| Top cells | about 35,000 (estimate) | 41,350 after synthesis, 61,934 routed | run 35 |
+| Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,318 after synthesis, 82,112 in the final netlist: 73,069 logic and registers, 4,509 repair, 2,841 hold, 782 scan enable and scan out, 587 clock tree, 324 port buffers | run 41 |
+| Unit cells | about 310,000 (estimate) | 391,081 placed (four slices and the top), 340,500 after synthesis; the rest is hold, repair, port, clock-tree and scan-enable cells, and synthesis gave the slice 5,300 cells and the top 8,200 cells over their estimates | run 47 |
+| Top cells | about 35,000 (estimate) | 43,228 after synthesis, 62,633 in the final netlist: 42,495 logic and registers, 8,806 hold, 7,298 repair, 1,700 port buffers, 1,252 clock tree, 1,082 scan enable and scan out (by instance name) | run 47 |
 | Slice outline and utilization | 62% | 114.5 x 229.0 um; 62% at the floorplan, 64.9% routed | run 35 |
 | Die | | 511.1 x 293.8 um | run 35 |
-| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF on run 39 (sign-off); the flow's ECO reads +24.0 ps setup and +6.7 ps hold on run 41 | slice sign-off, run 39; flow, run 41 |
-| Setup and hold at 714 ps, top | no negative slack in any mode and corner | run 39: setup met in every mode and corner, hold at FF -3.5 ps (TNS -70.6 ps over 51 ends) on memory response beats into the strips (sign-off); run 41: -15.6 ps setup at SS (memN_req_ready into a skid buffer) and +2.0 ps hold (flow) | sign-off slack check, run 39; flow, run 41 |
+| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF (sign-off: +24.9 ps setup, +6.6 ps hold) | slice full sign-off, run 41 |
+| Setup and hold at 714 ps, top | no negative slack in any mode and corner | fails: hold at FF 1.1 ps short on one memory response input, setup at SS 2.9 ps short in slices_off on 19 of port 0's response inputs; func setup met at SS, TT and FF (sign-off; the flow's ECO reads -0.1 ps and, against its 14 ps input margin, -2.8 ps) | top full sign-off, run 47 |
 | Flat timing across the hierarchy | no negative slack | func SS -15.1 / -5.0 ps, FF hold -11.9 ps (TNS -1,020 ps) on run 35; not run on run 39 | `make flat-timing`, run 35 |
-| Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32% (VDD), 0.31% (VSS); top VDD 2.48%, VSS 2.26% (fails; SRAM powers are estimates, and VDD_SW carries no slice current in the top's analysis) | sign-off ir check, run 35 |
-| SLVT share | at most 25% of cells | slice 10.1%, top 12.4%, unit 10.5% | `make slvt-check`, run 35 |
+| Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32%; top VDD 2.47%, VSS 2.67% (fail), VDD_SW 1.66% with the slices' current; a grid not in the flow read 1.99%, 1.81% and 1.84% on run 41's netlist; SRAM powers are estimates | slice sign-off, run 41; top sign-off, run 47 |
+| SLVT share | at most 25% of cells | slice 9.5%, top 19.2%, unit 11.1% | `make slvt-check`, run 47 |
 | Coverage of the RTL by the bench | 90% of lines and branches | passes at both levels | sign-off coverage check, run 35 |
 | Mutants caught | 85% of 30, 70% of 20 in control | both levels pass, each with survivors the bench misses; at the top the search for equivalent survivors ran out of memory | sign-off mutant check |
-| Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps on VDD, pass | `make clamp-check`, run 41 |
-| Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,160 shift cycles, no error | `make scan-check`, run 41 |
-| No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 41 |
-| Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | fails: none while off, but `memN_req_addr` unknown for 31 cycles after the clamps open in the power-up after `rst_n` | `make netlist-sim`, run 41 |
+| Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps on VDD, pass | `make clamp-check`, run 47 |
+| Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,160 shift cycles, no error | `make scan-check`, run 47 |
+| No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 47 |
+| Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | fails: none while off, but `memN_req_addr` unknown for 31 cycles after the clamps open in the power-up after `rst_n` | `make netlist-sim`, runs 41 and 47 |
 | Power cycle in mid-workload | no element lost, duplicated or out of order | pass, 57 drains, 12 begun with requests in a strip's skid buffer | `make netlist-sim`, run 41 |
 | Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off; a planted fault in each of the 28 reported at its own bit | `make netlist-sim`, `make bad-sram-each`, run 41 |
 | Sign-off at both levels in every mode | SIGNOFF PASS | slice FAIL on run 39 (electrical: two scan outputs without a port buffer; drc and lvs did not run); top not run in full since run 35 (FAIL there) | full sign-off, runs 35 and 39 |
@@ -71,8 +74,9 @@ router violations against the open items, the equivalence with the RTL of each s
 netlist and each ECO database, the netlist checks (clamps, scan chains and shift, unknowns
 after reset, BIST and power sequence) and the SLVT check. `make signoff` builds every level
 from a clean build folder to GDS, runs the full sign-off command at each level, one at a time,
-and then the netlist, SLVT and flat timing checks; it is kept out of CI for its time (about 50
-minutes a level). `make handoff RUN=N` gathers the views for chip integration (GDS, LEF, Liberty, netlists,
+and then the netlist, SLVT and flat timing checks; it is kept out of CI for its time (the
+slice's full sign-off took 45 minutes at 4 cores on run 41, the top's over 2 hours on run 47,
+most of it in the mutant check, which CI runs at the slice alone). `make handoff RUN=N` gathers the views for chip integration (GDS, LEF, Liberty, netlists,
 SPEF, SDC and UPF) of the current build into `build/handoff`, and the integration notes in
 `doc/` describe them. Other targets are listed by
 `make help`. `make model` runs the protocol model checks and is kept out of CI.
