@@ -153,6 +153,18 @@ $(BUILD)/%/reports/place.png: $(BUILD)/%/place.odb flow/common/picture.tcl
 	$(PICTURE) -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/$*/reports/picture.log 2>&1 || { tail -20 $(BUILD)/$*/reports/picture.log; exit 1; }
 	@convert $@ -resize $(SMALL_WIDTH_$*)x -colors 32 $(@D)/place_small.png
 
+# The same picture of each level's final database, routed and filled
+.PHONY: picture-final
+picture-final:
+	@$(MAKE) --no-print-directory $(BUILD_SLICE)/reports/final.png $(BUILD_TOP)/reports/final.png
+
+$(BUILD)/%/reports/final.png: $(BUILD)/%/final.odb flow/common/picture.tcl
+	@echo "$(PICTURE): $@"
+	@LEF_FILES="$(if $(filter $(TOP),$*),$(TOP_LEFS),$(SLICE_LEFS))" DEF=$(BUILD)/$*/final.def IMAGE=$@ ROUTED=1 \
+	WIDTH=$(PICTURE_WIDTH_$*) QT_QPA_PLATFORM=offscreen \
+	$(PICTURE) -threads $(THREADS) -exit flow/common/picture.tcl > $(BUILD)/$*/reports/picture_final.log 2>&1 || { tail -20 $(BUILD)/$*/reports/picture_final.log; exit 1; }
+	@convert $@ -resize $(SMALL_WIDTH_$*)x -colors 32 $(@D)/final_small.png
+
 # Floorplan and scan check of the placed levels, read by openroad from their DEF
 
 FLOORPLAN_CHECK = LEVEL=$(1) LEF_FILES="$(2)" DEF=$(3) \
