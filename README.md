@@ -9,7 +9,7 @@ spreads the indices over the slices and drains a 1,024-slot output buffer in ord
 is ASAP7 at 1.4 GHz (714 ps) at SS, 0.63 V, 100 C. The slices are hardened partitions on a
 switched supply (VDD_SW), clamped in the always-on top.
 
-![The top placed in run 35: four slices on the south edge, the memory-port strips under them, and the top's band with its eight output-buffer SRAMs across the north](runs/gather_unit_place.png)
+![The top of run 47, routed: four slices on the south edge, the memory-port strips under them, the channels between them, and the top's band with its eight output-buffer SRAMs across the north, drawn by make picture-final](runs/gather_unit_final.png)
 
 The design is **not signed off**. Both levels reach GDS from a clean checkout, each with a
 timing ECO on its routed database. The slice passes its full sign-off (SIGNOFF PASS, run 41's
