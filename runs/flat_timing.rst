@@ -1,6 +1,27 @@
 Flat timing of the top and its slices
 =====================================
 
+Run 47
+------
+
+On run 47's final netlists and SPEF, the flat check fails only on 1.2 ps of setup at SS in
+func mode (TNS -9.3 ps), on the top's own paths. Every path through a slice's boundary meets
+timing with at least 37.5 ps to spare, and hold at FF reads +6.7 ps, where run 35 read
+-11.9 ps.
+
+.. code-block:: text
+
+   mode        corner  setup_wns  setup_tns  hold_wns  hold_tns  crossing_setup  crossing_hold  own_setup  own_hold
+   func        slow         -1.2       -9.3      20.8       0.0            47.3           90.9       -0.2      24.7
+   func        fast         93.6        0.0       6.7       0.0           280.6           37.5       97.6       5.8
+   slices_off  slow          1.8        0.0      20.8       0.0            67.0          120.1          -         -
+   slices_off  fast         93.4        0.0       6.7       0.0           291.3           37.9          -         -
+   shift       slow        193.6        0.0      20.8       0.0          2444.4           91.0          -         -
+   shift       fast        460.4        0.0       6.7       0.0          2666.6           37.5          -         -
+
+Earlier runs
+------------
+
 This is the first run of the flat timing check (``make flat-timing``, method in the
 constraints document, section Flat timing). Neither level had a final stage yet, so the run
 read the last layout of each level instead. The slice was its routed database, whose summary

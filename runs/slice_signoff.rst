@@ -1,6 +1,36 @@
 Slice sign-off
 ==============
 
+Run 41
+------
+
+The sign-off command ran in full on the slice of run 41 (commit 6bcb406, its layout unchanged
+since) with ``signoff run signoff/gather_slice.toml -j 4 --record``, and gave SIGNOFF PASS:
+28 checks passed, in 45 minutes. Setup slack is +24.9 ps and hold +6.6 ps at the worst mode
+and corner, the slice draws 91.5 mW in the top's workload, and its own drop passes the 0.4%
+share. An earlier run of the same layout that afternoon failed only on three pending rows
+(electrical, drc, lvs) under which nothing failed any more, which were then removed.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS gather_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slice's configuration lists the top's RTL for the bench that tests it, so the top's
+levels check found that run older than the memory-port change of run 47's commit, and the
+slice's run was made again on that commit.
+
+Run 35
+------
+
 The sign-off command ran in full on the slice of run 35 (commit 1e5441c), with
 ``signoff run signoff/gather_slice.toml -j 3 --record``, beside the top's own run. It took 69
 minutes, and its largest process used 26.2 GB. Every check passed but one, the RTL check, whose

@@ -1,6 +1,87 @@
 Top sign-off
 ============
 
+Run 47
+------
+
+The sign-off command ran in full on the top of run 47 (the build of commit 16c2029, whose
+layout the later commits leave unchanged), with ``signoff run signoff/gather_unit.toml -j 4
+--record``, in 100 minutes. Its slice is run 41's, unchanged, with the slice's GDS of run 41
+(a fresh merge of the same database differs only in its timestamps). The run ended with
+SIGNOFF FAIL: 23 checks passed, gatesim and clocks failed only because their pending rows
+were still listed (both pass every item), and slack, electrical, ir and levels stayed open.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 119 s
+   PASS  crossings    11 of 11 items passed, 182 s
+   PASS  lvs          7 of 7 items passed, 972 s
+   PASS  coverage     3 of 3 items passed, 981 s
+   PASS  bench        16 of 16 items passed, 988 s
+   OPEN  electrical   22 of 28 items passed, 1580 s
+           fail slew/func/SS: 34 pins over; worst _067631_/B2 0.3345 ns (at most 0.2), scan_out_buffer_0/A 0.3213 ns (at most 0.2)
+   OPEN  slack        59 of 63 items passed, 1583 s
+           fail hold/func/FF: -0.001132 ns (at least 0), mem2_rsp_tag[5] to u_memory_port2.slice_rsp_tag[5]$_DFF_P_/D; 1 of 31325 endpoints miss
+           fail setup/slices_off/SS: -0.002853 ns (at least 0), mem0_rsp_data[125] to u_memory_port0.slice_rsp_data[125]$_DFF_P_/D; 19 of 21803 endpoints miss, by 0.03836 ns in all
+   OPEN  ir           1 of 3 items passed, 1848 s
+           fail drop/VDD: 2.4694 % (at most 2), 17.3 mV at u_output_buffer.g_bank[1].g_half[0].u_ram.u_ram (190.372, 258.864)
+           fail drop/VSS: 2.6704 % (at most 2), 18.7 mV at u_output_buffer.g_bank[2].g_half[1].u_ram.u_ram (334.228, 258.48)
+   FAIL  gatesim      24 of 25 items passed, 2300 s
+           fail pending/*: nothing fails under the pending row gather_unit:gatesim: remove the row
+   FAIL  clocks       24 of 25 items passed, 4118 s
+           fail pending/*: nothing fails under the pending row gather_unit:clocks: remove the row
+   PASS  mutants      2 of 2 items passed, 5238 s
+   PASS  drc          3 of 3 items passed, 5986 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail gather_slice: build/signoff/gather_slice/report.json says PASS, but changed since: rtl/top/memory_port.sv
+
+.. list-table:: Slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - func
+     - SS
+     - +1.2 (``mem0_rsp_data`` into strip 0)
+     - +24.6
+   * - func
+     - TT
+     - +60.1
+     - +13.4
+   * - func
+     - FF
+     - +97.0
+     - -1.1 (one end, ``mem2_rsp_tag[5]``)
+   * - slices_off
+     - SS
+     - -2.9 (19 ends of ``mem0_rsp_data``, TNS -38.4)
+     - +24.6
+   * - slices_off
+     - FF
+     - +94.0
+     - -0.4 (the same end)
+   * - shift
+     - FF
+     - +602.6
+     - -1.1 (the same end)
+
+Port skew passes at every corner, the worst port register 17.8 ps from the mean at FF (limit
+35.7 ps), against 40.2 ps on run 35. The gate-level power test now passes, since the bench
+pauses its idx_ready check while the chains hold scan data. Of the slew misses, 16 are
+clock-gate SE pins of slice_dispatch's slice-1 queues (up to 218 ps), 15 others are 202 to
+223 ps and three are over 320 ps; the ECO repairs timing, not slew, and these came after it.
+The drop fails at the output-buffer SRAMs as on run 35, now with the slices' current (VDD_SW
+passes at 1.66%); the record Top static IR drop covers a grid that meets the share but is not
+yet in the flow. The levels check found that the slice's passing run had read the top's
+memory-port RTL from before its change in this commit, since the slice's configuration lists
+the top's RTL for its bench; the slice's run was made again on the present commit (record
+Slice sign-off).
+
+Run 35
+------
+
 The sign-off command ran in full on the top of run 35 (commit 1e5441c), with
 ``signoff run signoff/gather_unit.toml -j 3 --record``, beside the slice's own run for its
 first 35 minutes. The top reads the slices through their LEF, their timing views of each
