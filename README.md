@@ -49,18 +49,18 @@ the slice's full sign-off. Run 35 is the flow on commit 1e5441c.
 | Die | | 511.1 x 293.8 um | run 35 |
 | Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF (sign-off: +24.9 ps setup, +6.6 ps hold) | slice full sign-off, run 41 |
 | Setup and hold at 714 ps, top | no negative slack in any mode and corner | fails: hold at FF 1.1 ps short on one memory response input, setup at SS 2.9 ps short in slices_off on 19 of port 0's response inputs; func setup met at SS, TT and FF (sign-off; the flow's ECO reads -0.1 ps and, against its 14 ps input margin, -2.8 ps) | top full sign-off, run 47 |
-| Flat timing across the hierarchy | no negative slack | func SS -15.1 / -5.0 ps, FF hold -11.9 ps (TNS -1,020 ps) on run 35; not run on run 39 | `make flat-timing`, run 35 |
+| Flat timing across the hierarchy | no negative slack | fails: func SS setup -1.2 ps (TNS -9.3 ps) on the top's own paths; paths through a slice's boundary +47.3 ps setup and +37.5 ps hold; hold at FF +6.7 ps everywhere (-11.9 ps on run 35) | `make flat-timing`, run 47 |
 | Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32%; top VDD 2.47%, VSS 2.67% (fail), VDD_SW 1.66% with the slices' current; a grid not in the flow read 1.99%, 1.81% and 1.84% on run 41's netlist; SRAM powers are estimates | slice sign-off, run 41; top sign-off, run 47 |
 | SLVT share | at most 25% of cells | slice 9.5%, top 19.2%, unit 11.1% | `make slvt-check`, run 47 |
-| Coverage of the RTL by the bench | 90% of lines and branches | passes at both levels | sign-off coverage check, run 35 |
-| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass, each with survivors the bench misses; at the top the search for equivalent survivors ran out of memory | sign-off mutant check |
+| Coverage of the RTL by the bench | 90% of lines and branches | passes at both levels | sign-off coverage check, slice run 41, top run 47 |
+| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass, each with survivors the bench misses (listed in the run records) | sign-off mutant check, slice run 41, top run 47 |
 | Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps on VDD, pass | `make clamp-check`, run 47 |
 | Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,160 shift cycles, no error | `make scan-check`, run 47 |
 | No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 47 |
 | Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | fails: none while off, but `memN_req_addr` unknown for 31 cycles after the clamps open in the power-up after `rst_n` | `make netlist-sim`, runs 41 and 47 |
 | Power cycle in mid-workload | no element lost, duplicated or out of order | pass, 57 drains, 12 begun with requests in a strip's skid buffer | `make netlist-sim`, run 41 |
 | Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off; a planted fault in each of the 28 reported at its own bit | `make netlist-sim`, `make bad-sram-each`, run 41 |
-| Sign-off at both levels in every mode | SIGNOFF PASS | slice FAIL on run 39 (electrical: two scan outputs without a port buffer; drc and lvs did not run); top not run in full since run 35 (FAIL there) | full sign-off, runs 35 and 39 |
+| Sign-off at both levels in every mode | SIGNOFF PASS | slice PASS (28 checks) on run 41; top FAIL on run 47 (23 passed; slack, electrical and ir open, levels open until the slice's run reads this commit's RTL, gatesim and clocks passing every item but listed as pending) | full sign-off, slice run 41, top run 47 |
 
 The run records are in [runs/](runs/README.rst).
 
