@@ -26,26 +26,25 @@ gather_slice,wire_length_um,416579
 gather_unit,bench_element_rate,4
 gather_unit,bench_element_rate_beat0,4
 gather_unit,bench_element_rate_beat1,4
-gather_unit,bench_element_rate_random,3.57
+gather_unit,bench_element_rate_random,3.56
 gather_unit,bench_index_rate,4
 gather_unit,bench_index_rate_beat0,4
 gather_unit,bench_index_rate_beat1,4
-gather_unit,bench_index_rate_random,3.56
-gather_unit,bench_request_latency,7
-gather_unit,bench_set_conflict_stalls,148
+gather_unit,bench_index_rate_random,3.76
+gather_unit,bench_request_latency,8
+gather_unit,bench_set_conflict_stalls,154
 gather_unit,bench_workload_window_end_ns,1510.1
 gather_unit,bench_workload_window_start_ns,796.1
-gather_unit,cell_area_um2,10112.6
+gather_unit,cell_area_um2,10220.5
 gather_unit,core_area_um2,148394
 gather_unit,die_area_um2,150128
-gather_unit,excepted_endpoints,854
-gather_unit,exceptions,22
-gather_unit,hold_slack_ns,-0.014099
+gather_unit,excepted_endpoints,478
+gather_unit,exceptions,20
+gather_unit,hold_slack_ns,-0.001132
 gather_unit,max_delays_ns,10.714
-gather_unit,multicycles,3
 gather_unit,period_ns,0.714
-gather_unit,power_mw,122.059
-gather_unit,setup_slack_ns,-0.014685
-gather_unit,synth_cells,41350
-gather_unit,timed_endpoints,83206
-gather_unit,wire_length_um,852227
+gather_unit,power_mw,486.722
+gather_unit,setup_slack_ns,-0.002853
+gather_unit,synth_cells,43216
+gather_unit,timed_endpoints,86130
+gather_unit,wire_length_um,723894

@@ -25,8 +25,10 @@ share. An earlier run of the same layout that afternoon failed only on three pen
    SIGNOFF PASS gather_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The slice's configuration lists the top's RTL for the bench that tests it, so the top's
-levels check found that run older than the memory-port change of run 47's commit, and the
-slice's run was made again on that commit.
+levels check found that run older than the memory-port change of run 47's commit. The
+slice's run was made again on commit 9862541 (same layout, 48 minutes) and gave SIGNOFF PASS
+with the same 28 checks, and the top's levels check then passed on run 47
+(``signoff run signoff/gather_unit.toml --only levels``).
 
 Run 35
 ------

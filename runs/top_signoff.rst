@@ -76,8 +76,8 @@ The drop fails at the output-buffer SRAMs as on run 35, now with the slices' cur
 passes at 1.66%); the record Top static IR drop covers a grid that meets the share but is not
 yet in the flow. The levels check found that the slice's passing run had read the top's
 memory-port RTL from before its change in this commit, since the slice's configuration lists
-the top's RTL for its bench; the slice's run was made again on the present commit (record
-Slice sign-off).
+the top's RTL for its bench. The slice's run made again on the present RTL passed, and the
+levels check, run alone afterwards, passed on run 47 (record Slice sign-off).
 
 Run 35
 ------

@@ -14,8 +14,8 @@ switched supply (VDD_SW), clamped in the always-on top.
 The design is **not signed off**. Both levels reach GDS from a clean checkout, each with a
 timing ECO on its routed database. The slice passes its full sign-off (SIGNOFF PASS, run 41's
 layout, which the present commit leaves unchanged). The top's full sign-off on run 47, the
-build of the present commit, passes every check but slack, electrical and ir (the list below
-names each run's result), and the top's own exit checks fail on one case, the memory request
+build of the present commit, passes every check but slack, electrical and ir (levels passed
+once the slice's run had read this commit's RTL; the list below names each run's result), and the top's own exit checks fail on one case, the memory request
 addresses being unknown for 31 cycles in the power-up after reset. The misses, with their
 figures, are in [signoff/pending](signoff/pending), and the run records in
 [runs/](runs/README.rst). The memory-port work of runs 42 to 49 is in
@@ -60,7 +60,7 @@ the slice's full sign-off. Run 35 is the flow on commit 1e5441c.
 | Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | fails: none while off, but `memN_req_addr` unknown for 31 cycles after the clamps open in the power-up after `rst_n` | `make netlist-sim`, runs 41 and 47 |
 | Power cycle in mid-workload | no element lost, duplicated or out of order | pass, 57 drains, 12 begun with requests in a strip's skid buffer | `make netlist-sim`, run 41 |
 | Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off; a planted fault in each of the 28 reported at its own bit | `make netlist-sim`, `make bad-sram-each`, run 41 |
-| Sign-off at both levels in every mode | SIGNOFF PASS | slice PASS (28 checks) on run 41; top FAIL on run 47 (23 passed; slack, electrical and ir open, levels open until the slice's run reads this commit's RTL, gatesim and clocks passing every item but listed as pending) | full sign-off, slice run 41, top run 47 |
+| Sign-off at both levels in every mode | SIGNOFF PASS | slice PASS (28 checks) on run 41's layout with this commit's RTL; top FAIL on run 47 (23 passed; slack, electrical and ir open; gatesim and clocks passed every item but failed on their stale pending rows, since removed; levels passed when run alone after the slice's run) | full sign-off, slice run 41, top run 47 |
 
 The run records are in [runs/](runs/README.rst).
 
