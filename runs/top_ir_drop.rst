@@ -1,0 +1,161 @@
+Top static IR drop
+==================
+
+The top's drop share is 2.0% of 0.70 V on each of VDD, VDD_SW and VSS (Floorplan section of
+the architecture), read by sign-off's ir check with the sustained workload's power and each
+slice at the power of its own sign-off run. The grid of run 41 read VDD 2.47% and VSS 2.26%
+with no slice current. This record covers the grid that now meets the share, on a top built
+in the build folder ir2 from run 41's netlist (commit 3a8da6c with the grid of this record),
+and judged with ``signoff run signoff/gather_unit.toml --only power,ir``.
+
+Cause
+-----
+
+Sign-off puts 10.7 mW on each output-buffer SRAM (7.7 mW from its Liberty at the workload's
+activity and the 3 mW of ``power.macro_mw``), so the eight SRAMs draw 122 mA of the top's
+171 mA on VDD, in four pairs of about 30 mA each. The worst pins of both rails were SRAM pins.
+
+.. code-block:: text
+
+   fail drop/VDD: 2.4747 % (at most 2), 17.3 mV at u_output_buffer.g_bank[1].g_half[0].u_ram.u_ram (190.372, 258.864)
+   fail drop/VSS: 2.2629 % (at most 2), 15.8 mV at u_output_buffer.g_bank[2].g_half[1].u_ram.u_ram (334.228, 258.48)
+
+We split the drop with a grid-only analysis in the router's own solver, fed with sign-off's
+instance powers and bump sources, changing one part of the grid at a time. This estimate read
+up to 0.2 points above sign-off in the band and 0.3 below it in the strip, so it served only
+to rank grids. Two causes stood out. At each SRAM the current climbed from its M4 rails
+through M5 straps 0.12 um wide and then ran up to 5 um along 0.288 um M6 straps to the mesh's
+M7 pairs, which stand 10.8 um apart. That local part alone was about 1.5% with a bump straight
+over the pair. The rest is the band's sideways run between bumps of one rail, which are 100 um
+apart, carried mostly by M8. With all ten bumps of the band's row on VDD the band read 1.46%,
+so neither the bump map nor the SRAMs alone could meet 2.0%. The pair under slice 1 sits 31 um
+from its nearest VDD bump, and the pair under slice 2 sits 45 um from its nearest VSS bump.
+
+The cluster of release-queue clock gates at (380, 260) um, which the earlier estimate at an
+activity of 0.2 showed as the worst VDD point, read 0.65% at sign-off with the workload's
+activity. Doubling the core's M5 straps, which gives every rail twice the vias, moved the
+band's worst pin by 0.03 points. Making M1 to V4 ideal lowered it far more, but an ideal layer
+also carries current along the band, so that figure does not isolate the rails. The cluster
+and the rails were therefore left as they are.
+
+Fix
+---
+
+The grid keeps M1 to M6 of the core as they were and changes the following:
+
+- Over each SRAM, M5 straps are 0.312 um wide (from 0.12) and M7 pairs of 0.544 um stand at
+  2.72 um, joined to M6 and M8. This took the pair under slice 1 from 1.46% to 1.14% in the
+  estimate with ten VDD bumps in the band.
+- M8 straps are 1.96 um wide at a 3.0 um step (from 1.44 um at 2.5 um), near the kit's 2 um
+  limit, and three of every five in the band carry VDD.
+- Over a slice, the M9 power straps under a channel's VDD pad carry VDD up to the pad's north
+  edge, so the strips get more VDD straps from the channels' south bumps.
+- The pair under slice 2 has a VDD bump over it, so the bump below it, over the slice's north
+  end, now carries VSS, and the slice's other bump in that row VDD_SW.
+
+Widening the core's M6 to 0.416 um gave the estimate another 0.1 points, but its first route
+stopped at the route stage's gate with setup at -100.1 ps after global-route repair (a BIST
+write into an SRAM of slice 1 through an AO21x1 with 256 ps of slew), so the core's M6 stayed at
+0.288 um. Moving bumps of row 0 to VDD for the strips, or the row under the band to VSS under
+every pair, fixed one rail and broke VSS or VDD_SW, and was not kept.
+
+Results
+-------
+
+.. list-table:: Sign-off drop, percent of 0.70 V (worst pin)
+   :header-rows: 1
+
+   * - Grid and sign-off run
+     - Slices' current
+     - VDD
+     - VDD_SW
+     - VSS
+   * - run 41's grid, ir2_so_1
+     - none
+     - 2.47 (SRAM, slice 1 pair)
+     - 0.00
+     - 2.26 (SRAM, slice 2 pair)
+   * - new grid without the VSS bump under slice 2's pair, ir2_so_4
+     - none
+     - 1.99 (strip 3, east end)
+     - 0.00
+     - 1.74
+   * - the same, ir2_so_5
+     - 4 x 91.55 mW
+     - 1.99
+     - 1.64
+     - 2.17 (SRAM, slice 2 pair)
+   * - new grid, ir2_so_6
+     - 4 x 91.55 mW
+     - 1.99 (strip 3, east end)
+     - 1.84 (slice 2)
+     - 1.81 (SRAM, slice 2 pair)
+
+.. code-block:: text
+
+   pass drop/VDD: 1.9853 % (at most 2), 13.9 mV at trunk_strip3_leaf_11 (489.618, 4.59)
+   pass drop/VDD_SW: 1.8407 % (at most 2), 12.9 mV at u_slice2 (315.576, 122.424)
+   pass drop/VSS: 1.8054 % (at most 2), 12.6 mV at u_output_buffer.g_bank[2].g_half[0].u_ram.u_ram (316.516, 258.48)
+   fail pending/*: nothing fails under the pending row gather_unit:ir: remove the row
+
+The slices' power comes from the slice's full sign-off run (SIGNOFF PASS, 91.55 mW, own drop
+0.32% against its 0.4% share), copied into ``build/signoff/gather_slice``. The top counted the
+slices at 0 W while ``build/gather_slice/final.gds`` was a copy that the flow had merged again
+(same layout, other bytes), and at 91.55 mW once it was the file that run had judged.
+
+.. list-table:: Top layout, run 41 against the new grid (same netlist; slack in ps)
+   :header-rows: 1
+
+   * - Stage
+     - Run 41
+     - New grid
+   * - global route overflow, first route and after repair
+     - 0, 0
+     - 0, 0
+   * - setup WNS at global route, before and after repair
+     - -118.4, -62.7
+     - -167.6, -76.5
+   * - setup WNS after detailed route
+     - -26.0
+     - -38.8
+   * - ECO setup WNS (TNS), hold WNS
+     - -15.6 (-16.5), +2.0
+     - -0.9 (-1.4), +0.9
+   * - final database setup WNS, hold WNS
+     - -19.2, -8.2
+     - -13.5, +6.8
+   * - router violations after the ECO
+     - 0
+     - 0
+
+The grid moved the placement (setup at placement -31.2 ps against -4.0 ps), as grid changes
+on M5 to M7 have done before. The tightest part of the global route stays at the slice 1
+pair, 126% of what detailed routing can fill over 2.3 um squares at (189, 245) um, against
+128% in run 41, and 1.3% of the die is above 100% in both. The route used 9.9% of M5, 26.5% of
+M6 and 3.8% of M7. Changes of M8 and M9 alone left the placement, the routes and every slack
+above unchanged.
+
+Drop maps of the new grid from ir2_so_6, drawn by ``flow/checks/drop_map.py``:
+
+.. image:: top_ir_drop_VDD.png
+.. image:: top_ir_drop_VDD_SW.png
+.. image:: top_ir_drop_VSS.png
+
+VDD_SW is read at the slices' pins alone, so its map colours each slice as a whole.
+
+Open
+----
+
+- VDD passes by 0.015 points, so any growth of the band's or the strip's power fails it.
+- The drop check passes only with the estimated SRAM power (3 mW of ``power.macro_mw`` on top
+  of Liberty's), so the figures are estimates.
+- ``signoff/pending`` still holds the row ``gather_unit:ir`` and the slice's rows for drc, lvs
+  and electrical, which its last full run passed; sign-off fails on each such row until it is
+  removed.
+- The strip under slice 3 is the worst VDD point at 1.99%, fed from the channel bump at its
+  west end only. The grid-only estimate reads that strip 0.3 points low, so a fix there
+  should be judged by sign-off.
+- Only power and ir were run on this top. Slack, electrical, drc (the wider M8, the M5 and M7
+  over the SRAMs), lvs and the rest of sign-off were not run on it.
+- The build was made from the grid script before a cleanup of its bump code that leaves the
+  bump map and the sign-off sources byte for byte the same, checked by the grid-only analysis.
