@@ -146,7 +146,7 @@ VDD_SW is read at the slices' pins alone, so its map colours each slice as a who
 The grid in the flow
 --------------------
 
-The grid of this record is not in the flow and stays on the branch ir2. Merged onto the memory-port work, its first full
+The grid of this record is not in the flow and is kept in the history (commit bd69267). Merged onto the memory-port work, its first full
 build (run 49) placed at +16.2 ps and routed with no overflow, but its ECO left hold 18.1 ps
 short at FF against the ECO's 14 ps margin on the memory inputs (1,252 ends short before
 the ECO, against 1,038 on run 47), on the response and ready inputs of port 1. No sign-off
