@@ -1,5 +1,6 @@
 # Port budgets of the gather unit, from the mean clock arrival at the port registers
-set_max_transition 200 [current_design]
+set max_transition 200
+set_max_transition $max_transition [current_design]
 set_max_fanout 32 [current_design]
 
 source /opt/signoff/sdc.tcl
@@ -19,9 +20,10 @@ set_output_delay {*}$clk_outside -max 320 [get_ports -filter "direction == outpu
 set_output_delay {*}$clk_outside -min 0 [get_ports -filter "direction == output" elem_*]
 
 # Memory ports
-set_input_delay {*}$clk_outside -max 465 [get_ports -filter "direction == input" mem*]
+set memory_port_delay 465
+set_input_delay {*}$clk_outside -max $memory_port_delay [get_ports -filter "direction == input" mem*]
 set_input_delay {*}$clk_outside -min 0 [get_ports -filter "direction == input" mem*]
-set_output_delay {*}$clk_outside -max 465 [get_ports -filter "direction == output" mem*]
+set_output_delay {*}$clk_outside -max $memory_port_delay [get_ports -filter "direction == output" mem*]
 set_output_delay {*}$clk_outside -min 0 [get_ports -filter "direction == output" mem*]
 
 # AHB-Lite

@@ -12,9 +12,16 @@
 # and typical corners and write the summary. Hold is timed at TT too, because sign-off read
 # the strips' response registers short of hold at TT on run 35 where the flow, timing SS
 # and FF alone, read them as met.
+# A level may run the fast, typical and slow rounds a second time on the ECO's own database
+# (round names second_fast and so on), because the slow round's setup repair can speed up
+# paths that met hold at the fast corner before it.
 set round $::env(ECO_ROUND)
+set database [dict get {fast route typical route slow route check eco check_typical eco} [string map {second_ {}} $round]]
+if {[string match second_* $round]} {
+  set round [string map {second_ {}} $round]
+  set database eco
+}
 set corner [dict get {fast fast typical typical slow slow check fast check_typical typical} $round]
-set database [dict get {fast route typical route slow route check eco check_typical eco} $round]
 
 define_corners $corner
 source [file join [file dirname [info script]] setup.tcl]
@@ -27,12 +34,16 @@ source $flow_dir/$level/clock.tcl
 read_db $build/$database.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-# Hold margin at the memory inputs
-# A level may time the hold of some inputs against a lower minimum input delay, because
-# sign-off's own extraction read them that much shorter of hold at FF than this flow did.
+# Margins at the memory inputs
+# A level may time some inputs against a lower minimum and a higher maximum input delay,
+# because sign-off counts their budgets from another register in another mode.
 if {[info exists eco_input_hold_margin]} {
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$eco_input_hold_margin}] \
     [get_ports -filter "direction == input" $eco_input_hold_ports]
+}
+if {[info exists eco_input_setup_margin]} {
+  set_input_delay {*}[at_mean_arrival clk] -max [expr {[set ::$eco_input_setup_budget] + $eco_input_setup_margin}] \
+    [get_ports -filter "direction == input" $eco_input_setup_ports]
 }
 set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
@@ -86,8 +97,16 @@ proc count_markers {file} {
   return $count
 }
 
-set_cut_resistance
-extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+# Clock nets as sign-off extracts them, where the level has them (clock_parasitics.tcl).
+# The clock nets are held through the ECO, so those of the routed database serve.
+proc extract {} {
+  set_cut_resistance
+  extract_parasitics -for_timing -ext_model_file $::kit/rcx_patterns.rules
+  if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
+  }
+}
+extract
 
 # Summary of the final database
 # The fast corner's figures are this session's and the slow corner's come from the slow
@@ -346,7 +365,63 @@ set instances_before [instance_records]
 set nets_before [net_pins]
 
 # Repair
+# A level may repair slew and load first. Its test controls are freed for it, because sign-off
+# reports the slew of nets that they hold constant too (the clock gates' test enables).
 global_route -start_incremental
+if {[info exists eco_slew_margin]} {
+  set held_ports [get_ports $eco_constant_ports]
+  unset_case_analysis $held_ports
+
+  # Only nets within the margin of the limit are repaired. Unbounded, repair also buffered a
+  # thousand nets into and over the slices for their edges, which no limit asks for.
+  set limit [set ::$eco_slew_limit]
+  set_max_transition [expr {$limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
+  with_output_to_variable near {report_check_types -max_slew -violators}
+  set_max_transition $limit [current_design]
+  set repaired {}
+  foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $near] {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set repaired [[$iterm getNet] getName] 1
+    }
+  }
+  set slew_held {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $repaired [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend slew_held $net
+    }
+  }
+  puts "eco: [dict size $repaired] nets within $eco_slew_margin% of the slew limit"
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  foreach net $slew_held {
+    $net setDoNotTouch 0
+  }
+
+  # Repair leaves held nets alone (the scan outputs), so their drivers go up a size at a
+  # time, to the margin
+  set_max_transition [expr {$limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
+  for {set step 0} {$step < 3} {incr step} {
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    set resized {}
+    foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $violators] {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch]
+          || [[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getNet] getFirstOutput] eq "NULL"} continue
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      if {[dict exists $resized [$driver getName]]} continue
+      dict set resized [$driver getName] 1
+      if {![regexp {^(.*x)(\d+)(_ASAP7_75t_.*)$} [[$driver getMaster] getName] -> stem size flavor]} continue
+      set bigger [[ord::get_db] findMaster $stem[expr {$size + 1}]$flavor]
+      if {$bigger ne "NULL"} {
+        puts "eco: [$driver getName] [[$driver getMaster] getName] to [$bigger getName] for the slew at $name"
+        $driver swapMaster $bigger
+      }
+    }
+  }
+  set_max_transition $limit [current_design]
+  set_case_analysis 0 $held_ports
+}
 repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 foreach object $end_objects {
   $object setDoNotTouch 0
@@ -513,8 +588,7 @@ write_db $build/eco.odb
 write_def $build/eco.def
 
 # Timing on extracted wires
-set_cut_resistance
-extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+extract
 report_stage $stage
 append_summary $stage [list "router_violations $drc" {*}[corner_lines $corner] \
   "eco_cells_changed [llength $changed]" "eco_cells_removed $removed" "eco_nets_routed [dict size $touched]"]

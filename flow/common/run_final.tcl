@@ -40,6 +40,11 @@ write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R {*}$fillers] $build/final.
 set_cut_resistance
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/final.spef
+# The slack reads the clock nets as sign-off extracts them, where the level has them; the
+# SPEF keeps the flow's own.
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+}
 report_stage final
 set lines {}
 foreach corner {slow fast} {

@@ -15,14 +15,27 @@ set route_setup_margin 5
 set route_hold_margin 3
 set eco_setup_margin 4
 set eco_hold_margin 2
-# On run 43 sign-off read the strips' memory inputs 7.8 ps further short of hold at FF than
-# this flow's final timing did (-8.1 against -0.3 ps), and the registers to registers 12.5 ps
-# better in setup at SS (+3.9 against -8.6 ps). With the ECO timing the memory inputs' hold
-# 8 ps short of their budget, its own check still read -3.0 and -2.6 ps against that margin
-# (runs 44 and 46) where sign-off read -2.6 and -4.5 ps, so the margin is 14 ps. The setup
-# margin stays.
-set eco_input_hold_margin 14
+# Memory input margins
+# The ECO reads the clock nets as sign-off extracts them (clock_parasitics.tcl). On run 47's
+# final database sign-off then read the strips' hold at FF at most 3.7 ps below the flow,
+# where it had read 13.9 ps below with the flow's own extraction, so the inputs' hold margin
+# falls from 14 to 4 ps. A larger one had put hold buffers on the ready paths. Sign-off also
+# counts the budgets from another register in each mode: in slices_off at SS the memory
+# inputs read 4.1 ps less setup than in func (19 ends short on run 47), so their setup is
+# timed 4 ps over the budget, which the constraints' variable named here holds.
+set eco_input_hold_margin 4
 set eco_input_hold_ports mem*
+set eco_input_setup_margin 4
+set eco_input_setup_ports mem*
+set eco_input_setup_budget memory_port_delay
+
+# Slew in the ECO
+# Sign-off read 34 pins over the slew limit at SS on run 47, inverters on long nets left by
+# repair before routing, a scan output and the clock gates' test enables of one slice's
+# queues, so the ECO repairs slew too, with the test controls freed.
+set eco_slew_margin 10
+set eco_slew_limit max_transition
+set eco_constant_ports {scan_en test_mode}
 # Every response register of the strips can be short of hold at FF (1,024 data bits), and
 # at 200 the ECO of the first build on the registered ready left 415 ps of hold TNS there.
 set eco_hold_ends 2000
