@@ -1,10 +1,11 @@
 # Implementation through placement: gatesyn for synthesis, laypnr for layout, eqcheck for
-# equivalence and openroad for pictures. Every stage writes under build/LEVEL/ and reruns
+# equivalence and openroad for pictures and the clock nets' parasitics. Every stage writes under build/LEVEL/ and reruns
 # only when its stamp (the Makefile's stamp) changes.
 
 SYNTH := gatesyn
 LAYOUT := laypnr
 PICTURE := openroad
+EXTRACT := openroad
 
 .PHONY: synth-slice synth-top place-slice place-top views-slice views-top flow equiv floorplan-check picture drop-estimate
 
@@ -281,10 +282,12 @@ $(BUILD_TOP)/route.odb: $(BUILD_TOP)/route.sha256
 
 # ECO stage of each level on its routed database, in three laypnr sessions of one corner
 # each: the fast corner's hold ends, repair and an incremental route at the slow corner,
-# then the fast corner again for the summary
+# then the fast corner again for the summary. At the top the first three rounds run again
+# on the ECO's database.
 
 .PHONY: eco-slice eco-top
 ECO_ROUNDS := fast typical slow check check_typical
+TOP_ECO_ROUNDS := fast typical slow second_fast second_typical second_slow check check_typical
 eco-slice: $(BUILD_SLICE)/eco.odb
 eco-top:
 	@$(MAKE) --no-print-directory route-top
@@ -304,15 +307,24 @@ $(BUILD_SLICE)/eco.odb: $(BUILD_SLICE)/eco.sha256
 	done
 	@cat $(BUILD_SLICE)/reports/eco_run.txt
 
-$(BUILD_TOP)/eco.sha256: $(BUILD_TOP)/route.odb flow/common/run_eco.tcl flow/common/setup.tcl flow/common/report.tcl $(FLOW_TOP) $(TOP_SDC_FILES) FORCE
+# The top's clock nets as sign-off extracts them, by openroad from the routed and the ECO's
+# DEF (flow/common/clock_parasitics.tcl), which the ECO and the final stage read over the
+# router's extraction
+$(BUILD_TOP)/%_clock.spef: $(BUILD_TOP)/%.odb flow/common/clock_parasitics.tcl
+	@echo "$(EXTRACT): $@"
+	@LEF_FILES="$(TOP_LEFS)" DEF=$(BUILD_TOP)/$*.def SPEF=$@ FLOW_HOME=$(FLOW_HOME) \
+	$(EXTRACT) -exit -no_init flow/common/clock_parasitics.tcl > $(BUILD_TOP)/$*_clock.log 2>&1 || { tail -20 $(BUILD_TOP)/$*_clock.log; exit 1; }
+	@tail -1 $(BUILD_TOP)/$*_clock.log
+
+$(BUILD_TOP)/eco.sha256: $(BUILD_TOP)/route.odb $(BUILD_TOP)/route_clock.spef flow/common/run_eco.tcl flow/common/setup.tcl flow/common/report.tcl $(FLOW_TOP) $(TOP_SDC_FILES) FORCE
 	$(call stamp,$(DONT_USE))
 
 $(BUILD_TOP)/eco.odb: $(BUILD_TOP)/eco.sha256
 	@echo "$(LAYOUT): $@"
 	@mkdir -p $(BUILD_TOP)/reports
 	@rm -f $(BUILD_TOP)/eco.log $(BUILD_TOP)/reports/eco_run.txt
-	@for round in $(ECO_ROUNDS); do \
-	  $(call LAYOUT_ENV,$(TOP)) SDC=$(TOP_SDC) $(TOP_CORNER_LIBS) ECO_ROUND=$$round \
+	@for round in $(TOP_ECO_ROUNDS); do \
+	  $(call LAYOUT_ENV,$(TOP)) SDC=$(TOP_SDC) $(TOP_CORNER_LIBS) ECO_ROUND=$$round CLOCK_SPEF=$(BUILD_TOP)/route_clock.spef \
 	  /usr/bin/time -a -f "eco $$round wall %e s, peak %M kB" -o $(BUILD_TOP)/reports/eco_run.txt \
 	  $(LAYOUT) -threads $(THREADS) -exit flow/common/run_eco.tcl >> $(BUILD_TOP)/eco.log 2>&1 || { tail -30 $(BUILD_TOP)/eco.log; exit 1; }; \
 	done
@@ -331,7 +343,10 @@ gds-top:
 	@$(MAKE) --no-print-directory final-top
 	@$(MAKE) --no-print-directory $(BUILD_TOP)/final.gds
 
-$(BUILD)/%/final.sha256: $(BUILD)/%/eco.odb flow/common/run_final.tcl flow/common/setup.tcl flow/common/report.tcl FORCE
+$(BUILD_SLICE)/final.sha256: $(BUILD_SLICE)/eco.odb flow/common/run_final.tcl flow/common/setup.tcl flow/common/report.tcl FORCE
+	$(call stamp,$(DONT_USE))
+
+$(BUILD_TOP)/final.sha256: $(BUILD_TOP)/eco.odb $(BUILD_TOP)/eco_clock.spef flow/common/run_final.tcl flow/common/setup.tcl flow/common/report.tcl FORCE
 	$(call stamp,$(DONT_USE))
 
 $(BUILD_SLICE)/final.odb: $(BUILD_SLICE)/final.sha256
@@ -341,7 +356,7 @@ $(BUILD_SLICE)/final.odb: $(BUILD_SLICE)/final.sha256
 
 $(BUILD_TOP)/final.odb: $(BUILD_TOP)/final.sha256
 	@echo "$(LAYOUT): $@"
-	@$(call LAYOUT_ENV,$(TOP)) SDC=$(TOP_SDC) $(TOP_CORNER_LIBS) \
+	@$(call LAYOUT_ENV,$(TOP)) SDC=$(TOP_SDC) $(TOP_CORNER_LIBS) CLOCK_SPEF=$(BUILD_TOP)/eco_clock.spef \
 	$(LAYOUT) -threads $(THREADS) -exit flow/common/run_final.tcl > $(BUILD_TOP)/final.log 2>&1 || { tail -30 $(BUILD_TOP)/final.log; exit 1; }
 
 KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
