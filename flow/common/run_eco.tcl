@@ -17,7 +17,8 @@
 # paths that met hold at the fast corner before it.
 set round $::env(ECO_ROUND)
 set database [dict get {fast route typical route slow route check eco check_typical eco} [string map {second_ {}} $round]]
-if {[string match second_* $round]} {
+set second_pass [string match second_* $round]
+if {$second_pass} {
   set round [string map {second_ {}} $round]
   set database eco
 }
@@ -422,7 +423,11 @@ if {[info exists eco_slew_margin]} {
   set_max_transition $limit [current_design]
   set_case_analysis 0 $held_ports
 }
-repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+# The second pass only takes the ends' own changes below. Its repair had resized 4,713 cells
+# and sped up hold buffers for a 0.9 ps setup miss (run 52).
+if {!$second_pass} {
+  repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+}
 foreach object $end_objects {
   $object setDoNotTouch 0
 }
