@@ -374,40 +374,44 @@ if {[info exists eco_slew_margin]} {
   unset_case_analysis $held_ports
 
   # Only nets within the margin of the limit are repaired. Unbounded, repair also buffered a
-  # thousand nets into and over the slices for their edges, which no limit asks for.
+  # thousand nets into and over the slices for their edges, which no limit asks for. The
+  # second pass adds no buffers, since a new buffer's own input net had come out 6.7 ps over
+  # the limit once routed (run 52).
   set limit [set ::$eco_slew_limit]
-  set_max_transition [expr {$limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
-  with_output_to_variable near {report_check_types -max_slew -violators}
-  set_max_transition $limit [current_design]
-  set repaired {}
-  foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $near] {
-    set iterm [$block findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict set repaired [[$iterm getNet] getName] 1
+  if {!$second_pass} {
+    set_max_transition [expr {$limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
+    with_output_to_variable near {report_check_types -max_slew -violators}
+    set_max_transition $limit [current_design]
+    set repaired {}
+    foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $near] {
+      set iterm [$block findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set repaired [[$iterm getNet] getName] 1
+      }
     }
-  }
-  set slew_held {}
-  foreach net [$block getNets] {
-    if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $repaired [$net getName]]} {
-      $net setDoNotTouch 1
-      lappend slew_held $net
+    set slew_held {}
+    foreach net [$block getNets] {
+      if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $repaired [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend slew_held $net
+      }
     }
-  }
-  puts "eco: [dict size $repaired] nets within $eco_slew_margin% of the slew limit"
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  foreach net $slew_held {
-    $net setDoNotTouch 0
+    puts "eco: [dict size $repaired] nets within $eco_slew_margin% of the slew limit"
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    foreach net $slew_held {
+      $net setDoNotTouch 0
+    }
   }
 
   # Repair leaves held nets alone (the scan outputs), so their drivers go up a size at a
-  # time, to the margin
+  # time, to the margin, and in the second pass so do the drivers of every net left over it
   set_max_transition [expr {$limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
   for {set step 0} {$step < 3} {incr step} {
     with_output_to_variable violators {report_check_types -max_slew -violators}
     set resized {}
     foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $violators] {
       set iterm [$block findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || !($second_pass || [[$iterm getNet] isDoNotTouch])
           || [[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getNet] getFirstOutput] eq "NULL"} continue
       set driver [[[$iterm getNet] getFirstOutput] getInst]
       if {[dict exists $resized [$driver getName]]} continue
@@ -423,9 +427,12 @@ if {[info exists eco_slew_margin]} {
   set_max_transition $limit [current_design]
   set_case_analysis 0 $held_ports
 }
-# The second pass only takes the ends' own changes below. Its repair had resized 4,713 cells
-# and sped up hold buffers for a 0.9 ps setup miss (run 52).
-if {!$second_pass} {
+# The second pass repairs setup by sizes and thresholds alone, a few cells at a time, and
+# leaves hold to the ends' own changes below. Its full repair had resized 4,713 cells and
+# sped up the strips' hold buffers for a 0.9 ps setup miss (run 52).
+if {$second_pass} {
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap} -few_cells -skip_size_down
+} else {
   repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 }
 foreach object $end_objects {
