@@ -303,9 +303,10 @@ module gather_unit_tb;
   // Memory controllers
   int memory_latency = 100;
   int latency_spread = 0;
-  int latency_steps = 0;
   int request_spacing = 4;
   int beat_gap_max = 0;
+  longint unsigned return_edge [logic [41:0]];
+  int returns_late = 0;
   bit interleave = 1'b0;
   int ready_percent = 100;
   bit hold_responses = 1'b0;
@@ -458,8 +459,14 @@ module gather_unit_tb;
       end
     end
     beat_due[p][tag][0] = cycle + longint'(memory_latency) + longint'(random_between(0, latency_spread));
-    if (latency_steps > 0) begin
-      beat_due[p][tag][0] += requests_accepted[p] % longint'(latency_steps);
+
+    // A line with a return edge of its own sends its first beat at that edge
+    if (return_edge.exists(key)) begin
+      if (return_edge[key] <= cycle) begin
+        returns_late++;
+      end
+      beat_due[p][tag][0] = return_edge[key];
+      return_edge.delete(key);
     end
     beat_due[p][tag][1] = beat_due[p][tag][0] + 1 + longint'(random_between(0, beat_gap_max));
     beat_sent[p][tag][0] = 1'b0;
@@ -1433,7 +1440,6 @@ module gather_unit_tb;
     to_negedge();
     memory_latency = 100;
     latency_spread = 0;
-    latency_steps = 0;
     request_spacing = 4;
     beat_gap_max = 0;
     interleave = 1'b0;
@@ -2627,58 +2633,126 @@ module gather_unit_tb;
     report("protocol: every counter of the three filter banks at 2 with merges outstanding, every way of every set taken six times");
   endtask
 
-  // Every counter of every filter bank with returns committing beside new lines on the same
-  // counters. Each slice works through all 512 counter families in turn, 4 lines each and starting
-  // a quarter of the way round from the slice before, so that a counter held at zero in any slice
-  // is met. It opens a line every fourth cycle and visits it again 10 and 15 cycles later, while
-  // it is outstanding. The
-  // memory answers after 10 to 19 cycles and interleaves the beats of its lines, so returns commit
-  // at every phase of the allocations. A counter that lost a count would read zero while lines on
-  // it are outstanding, and a later visit would request one of them again. One group in four is
-  // empty, to keep the release path below its full rate. A saturated release path, or beats sent
-  // in order as soon as the beat rate allows, lock the commits to one phase and they never meet
-  // an allocation.
-  localparam int FAMILY_LINES = 4;
-  localparam int FAMILIES = 512;
+  // Returns committing in the cycle of an allocation on the same counters. Each trial opens lines
+  // A1 and A2 of one counter family and returns them in two beat slots 4 cycles apart. A burst of
+  // four new lines B1 to B4 of the family is taken between their last beats, so one of the two
+  // commits meets one of the four allocations as long as the delay from last beat to commit
+  // exceeds the delay from index to allocation by -2 to 5 cycles. B1 and B2 then return, and B3
+  // and B4 are visited again 12 cycles after B2's last beat and at least 20 before their own,
+  // with the family's counters at 2. A meeting that took 2 off a counter leaves it at 0, so the
+  // visit misses and requests its line a second time. Slice s takes the s-th quarter of the
+  // bases, so every counter of every bank meets once in the unit. A trial sends 6 lines in a
+  // frame of 28 cycles, below the port's line rate, and the slices' frames are 7 cycles apart.
+  localparam int MEETING_FAMILIES = 128;
+  localparam int MEETING_FRAME = 28;
+  localparam int MEETING_BURST = 22;
+  localparam int MEETING_REVISIT = 52;
+  localparam int MEETING_RETURN [6] = '{19, 23, 35, 39, 71, 83};
 
-  task automatic protocol_filter_families();
-    int groups;
-    int line_number;
-    int visit;
-    int slice;
-    int family;
-    logic [3:0] keep;
-    logic [127:0] data;
+  // Trials in flight differ in line bits 4:3, so that their lines share no miss-table set
+  function automatic line_t meeting_line(int slice, int trial, int member);
+    return family_line(128 * slice + 8 * (trial % 16) + trial / 16, member);
+  endfunction
+
+  task automatic protocol_counter_meetings();
+    longint unsigned first_edge;
+    longint unsigned last_edge;
+    longint unsigned groups_before;
+    longint unsigned planned [$];
     longint unsigned start;
+    int requests_before [logic [41:0]];
+    logic [41:0] key;
+    int taken_due;
+    int relative;
+    int trial;
+    int groups;
+    logic [127:0] data;
+    logic [3:0] keep;
 
     to_negedge();
     family_offset = line_t'(8'h80 | 8'($urandom_range(127))) << 18;
-    memory_latency = 10;
-    latency_steps = 4;
-    latency_spread = 6;
-    interleave = 1'b1;
-    groups = 4 * FAMILIES * FAMILY_LINES + 32;
-    for (int g = 0; g < groups; g++) begin
-      visit = g % 4;
-      line_number = g / 4 - visit;
-      keep = visit == 1 ? 4'h0 : 4'hF;
-      if (line_number < 0 || line_number >= FAMILIES * FAMILY_LINES) begin
-        line_number = 0;
-        keep = 4'h0;
-      end
-      for (int k = 0; k < 4; k++) begin
-        slice = (k + g) % 4;
-        family = (line_number / FAMILY_LINES + FAMILIES / 4 * slice) % FAMILIES;
-        data[32*k +: 32] = index_to(slice, family_line(family, line_number % FAMILY_LINES),
-                                    (5 * line_number + 3 * visit + slice) % 16);
-      end
-      push_group(data, keep);
-    end
+    request_spacing = 1;
+    returns_late = 0;
     start = cycle;
-    wait_drained(groups + 2000);
-    default_traffic_settings();
-    report($sformatf("protocol: %0d lines on each of the 512 counter families in every slice, every counter of every bank, returns beside allocations on the same counters, %0d cycles",
-                     FAMILY_LINES, cycle - start));
+    first_edge = cycle + 4;
+    last_edge = first_edge + longint'(MEETING_FRAME * (MEETING_FAMILIES - 1) + 7 * 3 + MEETING_REVISIT);
+    groups_before = groups_accepted;
+    taken_due = 0;
+
+    // The group for edge E is pushed at the falling edge after edge E - 2
+    for (longint unsigned edge_number = first_edge; edge_number <= last_edge; edge_number++) begin
+      wait_until_cycle(edge_number - 2);
+      data = '0;
+      keep = '0;
+      groups = 0;
+      for (int s = 0; s < 4; s++) begin
+        relative = int'(edge_number - first_edge) - 7 * s;
+        if (relative >= 0 && relative % MEETING_FRAME == 0 && relative / MEETING_FRAME < MEETING_FAMILIES) begin
+          trial = relative / MEETING_FRAME;
+          for (int m = 0; m < 6; m++) begin
+            key = key_of(s, meeting_line(s, trial, m));
+            return_edge[key] = edge_number + longint'(MEETING_RETURN[m]);
+            requests_before[key] = requests_for(s, meeting_line(s, trial, m));
+          end
+          for (int m = 0; m < 2; m++) begin
+            data[32*m +: 32] = index_to(s, meeting_line(s, trial, m), (trial + 3 * m) % 16);
+          end
+          keep = 4'h3;
+          groups++;
+        end
+        relative -= MEETING_BURST;
+        if (relative >= 0 && relative % MEETING_FRAME == 0 && relative / MEETING_FRAME < MEETING_FAMILIES) begin
+          trial = relative / MEETING_FRAME;
+          for (int m = 0; m < 4; m++) begin
+            data[32*m +: 32] = index_to(s, meeting_line(s, trial, m + 2), (trial + 5 * m) % 16);
+          end
+          keep = 4'hF;
+          groups++;
+        end
+        relative -= MEETING_REVISIT - MEETING_BURST;
+        if (relative >= 0 && relative % MEETING_FRAME == 0 && relative / MEETING_FRAME < MEETING_FAMILIES) begin
+          trial = relative / MEETING_FRAME;
+          for (int m = 0; m < 2; m++) begin
+            data[32*m +: 32] = index_to(s, meeting_line(s, trial, m + 4), (trial + 7 * m + 9) % 16);
+          end
+          keep = 4'h3;
+          groups++;
+        end
+      end
+      check(groups <= 1, $sformatf("counter meetings: %0d groups planned for edge %0d", groups, edge_number));
+      if (groups != 0) begin
+        push_group(data, keep);
+        planned.push_back(edge_number);
+      end
+
+      // Every group must be taken at its planned edge, or the meetings are lost
+      while (planned.size() != 0 && planned[0] <= cycle) begin
+        void'(planned.pop_front());
+        taken_due++;
+      end
+      if (groups_accepted - groups_before != longint'(taken_due)) begin
+        fail($sformatf("counter meetings: %0d groups taken by edge %0d, planned %0d", groups_accepted - groups_before,
+                       cycle, taken_due));
+        end_run();
+      end
+    end
+    wait_drained();
+
+    check(returns_late == 0, $sformatf("counter meetings: %0d lines requested after their planned return", returns_late));
+    // Earlier tests of the run may have used a line already, so only this test's requests count
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < MEETING_FAMILIES; t++) begin
+        for (int m = 0; m < 6; m++) begin
+          key = key_of(s, meeting_line(s, t, m));
+          check(requests_for(s, meeting_line(s, t, m)) == requests_before[key] + 1,
+                $sformatf("counter meetings: %0d requests for line %h of slice %0d, expected 1",
+                          requests_for(s, meeting_line(s, t, m)) - requests_before[key], key[39:0], s));
+        end
+      end
+    end
+    request_spacing = 4;
+    report($sformatf("protocol: two returns around four allocations on the same counters, %0d counter families in each slice and every counter of every bank, %0d cycles",
+                     MEETING_FAMILIES, cycle - start));
   endtask
 
   task automatic test_protocol();
@@ -2693,7 +2767,7 @@ module gather_unit_tb;
     build_counter_families(40'h1A5_C3E0);
     counter_limit_banks("protocol");
     protocol_counter_pairs();
-    protocol_filter_families();
+    protocol_counter_meetings();
     protocol_commits_against_beats();
 
     // Many merges on few lines with a slow, reordering memory
