@@ -59,9 +59,9 @@ from the model check record, and the layout results from the run records, at pla
        second index sees the first one's way and insert, and merges.
      - Passes in ``+test=races`` (full set) and ``+test=protocol`` (same line behind a stall),
        one request per line, with the assertion that no two valid ways of a set hold one tag.
-       In ``+test=protocol`` every counter of every bank, in every slice, meets returns
-       committing beside allocations on the same counters, with no second request for an
-       outstanding line.
+       In ``+test=protocol`` a return commits in the cycle of an allocation on every counter of
+       every bank, each in one of the four slices, and the family's open lines, indexed again,
+       make no second request.
        The pipeline model checks the plan's S2 compare, not the S3 decision
    * - DR-5
      - A group accepted just before the intake closes is still in the dispatch queues, or entering

@@ -203,13 +203,98 @@ it unchanged. The counter family test in ``protocol`` is meant to make such meet
 monitor in a copy of the filter outside the repository counted none over the whole run. At one
 new line every four cycles a slice fills its memory port's beat rate, so every return commit
 falls on one phase of the allocations. With two families interleaved the monitor counted one.
-No test was added for it.
+
+Counter meetings
+~~~~~~~~~~~~~~~~
+
+The family test is replaced by a test of counter meetings in ``protocol`` (commit 193e1a7). Each
+trial opens two lines of one counter family, A1 and A2, and the memory returns them in beat slots
+4 cycles apart. One group holds four new lines of the family, B1 to B4, all for one slice, and is
+taken between the two last beats, so the slice allocates them in four consecutive cycles. One of
+the two commits then falls on one of the four allocations as long as the delay from a last beat
+to its commit exceeds the delay from an index to its allocation by -2 to 5 cycles. The monitor
+read 9 and 8 cycles, so the test holds if either delay moves by 3 cycles. B1 and B2 then
+return, and B3 and B4 are indexed again 12 cycles after B2's last beat and at least 20 cycles
+before their own, with the family's counters at 2. The specification requires a merge there,
+because a lone index reaches its request within 12 cycles. After a meeting that took 2 off, the
+counter reads 0, the index is a definite miss, and the port sees a second outstanding request
+for the line.
+
+Slice ``s`` takes the ``s``-th quarter of the 512 family bases, and each bank's counter is a
+one-to-one function of the base, so every counter of every bank meets once in the unit. A trial
+sends 6 lines in 28 cycles, below the port's line rate, and the memory model sends each line's
+first beat at an edge that the test gives it. The meetings are lost if the schedule slips, so the
+test fails when a group is not taken at its planned edge or a line is requested after its
+planned return. Both checks were seen to fail, once with the element stream stopped
+(``256 groups taken by edge 15965, planned 257``) and once with B1's return placed before its
+request (``512 lines requested after their planned return``). A line of the test may already
+have been used by an earlier test of the run, so only the requests that the test itself causes
+are counted.
+
+On the design, ``protocol`` passes with seeds 1, 2 and 3 in Verilator, and with seed 1 in the
+simulator (``make sim TEST=protocol``, four states). With each seed the monitor counted 128
+meetings on 128 counters in every bank of every slice, which together cover all 512 counters of
+each bank. A copy of the filter outside the repository, in which ``!up_select[index]`` is 1 for
+bank 0's counter 262, fails ``protocol`` at the ports with seeds 1, 2 and 3 when it is built
+without assertions, as the mutant check runs it. With assertions the miss table's
+``definite_miss_sound`` fails first.
+
+.. code-block:: text
+
+   ERROR cycle 18034 (12875.919 ns): port 3: second outstanding request for line 0003ac09e9 (tags 2 and 9)
+   ERROR cycle 19038 (13593.489 ns): counter meetings: 2 requests for line 0003ac09e9 of slice 3, expected 1
+   BENCH FAIL
+
+The slice's mutant check (``signoff run signoff/gather_slice.toml --only mutants``) on commit
+193e1a7 took 6 minutes 7 seconds and catches survivor 17 in ``protocol``. The bench and coverage
+checks pass on the same commit, with 100% of lines and branches.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 365 s
+           pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+           pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+           note: survivor 14 (all): rtl/common/clock_gate.sv:9: u_release.g_register[0].g_half[0].u_gate.test_enable stuck at 0 at pin SE of u_release.g_register[0].g_half[1].u_gate.u_icg
+           note: survivor 100 (control): rtl/common/march_engine.sv:83: bit 0 of the value after 'running <= 1'b1;' stuck at 1 in 'if (!rst_n || !run) begin', in the logic of u_march.finishing (Yosys's $mux, pin A, bit 0 of 2)
+
+The figures before are those of commit 71d2d84, where this work started, except the mutant
+counts, which are those of commit 970757e above. The two bench checks ran at load averages of
+about 2 and 4, so the cycle counts are the better comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Meetings counted by the monitor in ``protocol``, per bank and slice
+     - 0
+     - 128
+   * - Counters met in each bank, over the four slices
+     - 0 of 512
+     - 512 of 512
+   * - Cycles of the family test, then of the meeting test
+     - 8,322
+     - 3,696
+   * - Cycles of ``protocol``
+     - 28,900
+     - 24,229
+   * - ``rtl_simulation_s`` in the slice's bench check
+     - 36.8 s
+     - 34.9 s
+   * - Slice mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20
 
 Open
 ----
 
-- Survivor 17 needs a test in which returns commit in the cycle of an allocation on the same
-  counter for every counter, at a line rate below the port's beat rate.
+- Each counter meets in one slice of the four, not in each. Meeting every counter in every
+  slice would take 4 times the test's 3,696 cycles, and the bench already reads close to the
+  40 s that sign-off allows.
+- The meeting test places its burst for the present pipeline depths. If the delay from a last
+  beat to its commit, less that from an index to its allocation, leaves -2 to 5 cycles, the test
+  still passes but makes no meetings, which only a monitor in a copy of the filter shows.
 - Survivor 14 stays, as above.
 - Whether a beat dropped while the clamps are still active after the slice reset is counted is
   not given by the specification.
