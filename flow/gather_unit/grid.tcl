@@ -152,52 +152,105 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
+# VSS under a VDD-fed SRAM pair
+# Each pair of output-buffer SRAMs draws about 30 mA from each rail. Where the band's bump
+# over a pair carries VDD, the pair's VSS came 45 um along the band (2.26% at sign-off on
+# the first grid), so the bump below it, over the slice's north end, carries VSS, and the
+# slice's other bump in that row takes its VDD_SW.
+set band_row_y [expr {$bump_y0 + ($rows - 1) * $bump_pitch}]
+set slice_row_y [expr {$band_row_y - $bump_pitch}]
+foreach span $slice_spans {
+  lassign $span sx0 sx1
+  set centres {}
+  foreach name $srams {
+    set box [[$block findInst $name] getBBox]
+    set centre [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+    if {$centre > $sx0 && $centre < $sx1} {
+      lappend centres $centre
+    }
+  }
+  if {![llength $centres]} continue
+  set pair_x [expr {[tcl::mathop::+ {*}$centres] / [llength $centres]}]
+  set above_x ""
+  foreach site $bump_sites {
+    lassign $site net x y
+    if {$net eq "VDD" && abs($y - $band_row_y) < 1 && abs($x - $pair_x) < $pad / 2} {
+      set above_x $x
+    }
+  }
+  if {$above_x eq ""} continue
+  set under -1
+  set other -1
+  set index 0
+  foreach site $bump_sites {
+    lassign $site net x y
+    if {abs($y - $slice_row_y) < 1 && $x > $sx0 && $x < $sx1} {
+      if {abs($x - $above_x) < 1} {
+        set under $index
+      } else {
+        set other $index
+      }
+    }
+    incr index
+  }
+  if {$under < 0 || $other < 0} continue
+  lset bump_sites $under 0 VSS
+  lset bump_sites $other 0 VDD_SW
+}
+
 # M8 and M9 straps
-# Both layers carry power alone, so their straps alternate VSS and power, 1.44 um wide at
-# a 2.5 um step, just over the kit's 1 um spacing for wide metal. The step divides the
-# bump pitch, so every pad lies over the same M9 straps: three of VSS centred on it and
-# four of the power net beside them.
+# Both layers carry power alone, so their straps alternate VSS and power, just over the
+# kit's 1 um spacing for wide metal. M9 straps are 1.44 um wide at a 2.5 um step, which
+# divides the bump pitch, so every pad lies over the same M9 straps: three of VSS centred
+# on it and four of the power net beside them. M8 carries the band's current sideways
+# between the bumps, so its straps are near the kit's 2 um limit of width.
 set strap_width 1.44
 set strap_step 2.5
-set strap_space [expr {$strap_step - $strap_width}]
+set m8_width 1.96
+set m8_step 3.0
 
 # M8 runs east to west. Over the slices' height every other power strap carries VDD_SW
 # from the first slice to the last, which joins the four slices' supply in metal. The
 # others carry VDD_SW over each slice and VDD over the channels and margins, so that the
 # channels' cells reach the M9 straps over them. The strip's straps are all VDD: its
 # memory-port registers take their VDD along it from the channels, and their VSS from
-# the first VSS strap over the slices, a few microns away.
-foreach {zone_y0 zone_y1 power} [list \
-    $core_y0 [expr {$slice_y0 - $zone_gap / 2}] VDD \
-    [expr {$slice_y0 + $zone_gap / 2}] [expr {$slice_y1 - $zone_gap / 2}] VDD_SW \
-    [expr {$slice_y1 + $zone_gap / 2}] $core_y1 VDD] {
-  set count [expr {int(($zone_y1 - $zone_y0 + $strap_space) / $strap_step)}]
-  set y [expr {($zone_y0 + $zone_y1 - $count * $strap_step + $strap_space) / 2}]
+# the first VSS strap over the slices, a few microns away. In the band three of every five
+# straps carry VDD, because the band's VDD comes only from its own bumps and the channels'
+# ends, while its VSS also rises on M9 from the VSS bumps over the slices.
+foreach {zone_y0 zone_y1 power nets width step} [list \
+    $core_y0 [expr {$slice_y0 - $zone_gap / 2}] VDD P $strap_width $strap_step \
+    [expr {$slice_y0 + $zone_gap / 2}] [expr {$slice_y1 - $zone_gap / 2}] VDD_SW SP $m8_width $m8_step \
+    [expr {$slice_y1 + $zone_gap / 2}] $core_y1 VDD SPSPP $m8_width $m8_step] {
+  set space [expr {$step - $width}]
+  set count [expr {int(($zone_y1 - $zone_y0 + $space) / $step)}]
+  set y [expr {($zone_y0 + $zone_y1 - $count * $step + $space) / 2}]
   for {set i 0} {$i < $count} {incr i} {
-    if {$i % 2 == 0 && $zone_y0 > $core_y0} {
-      strap VSS M8 $core_x0 $y $core_x1 [expr {$y + $strap_width}]
+    if {[string index $nets [expr {$i % [string length $nets]}]] eq "S"} {
+      strap VSS M8 $core_x0 $y $core_x1 [expr {$y + $width}]
     } elseif {$power eq "VDD_SW" && $i % 4 == 1} {
-      strap VDD_SW M8 $first_x $y $last_x [expr {$y + $strap_width}]
+      strap VDD_SW M8 $first_x $y $last_x [expr {$y + $width}]
     } elseif {$power eq "VDD_SW"} {
       foreach gap $gaps {
         lassign $gap gx0 gx1
         set vdd_x0 [expr {$gx0 > $core_x0 ? $gx0 + $zone_gap / 2 : $core_x0}]
         set vdd_x1 [expr {$gx1 < $core_x1 ? $gx1 - $zone_gap / 2 : $core_x1}]
-        strap VDD M8 $vdd_x0 $y $vdd_x1 [expr {$y + $strap_width}]
+        strap VDD M8 $vdd_x0 $y $vdd_x1 [expr {$y + $width}]
       }
       foreach span $slice_spans {
         lassign $span sx0 sx1
-        strap VDD_SW M8 [expr {$sx0 + $zone_gap / 2}] $y [expr {$sx1 - $zone_gap / 2}] [expr {$y + $strap_width}]
+        strap VDD_SW M8 [expr {$sx0 + $zone_gap / 2}] $y [expr {$sx1 - $zone_gap / 2}] [expr {$y + $width}]
       }
     } else {
-      strap VDD M8 $core_x0 $y $core_x1 [expr {$y + $strap_width}]
+      strap VDD M8 $core_x0 $y $core_x1 [expr {$y + $width}]
     }
-    set y [expr {$y + $strap_step}]
+    set y [expr {$y + $step}]
   }
 }
 
 # M9 runs north to south. Its power straps carry VDD_SW over a slice, parted from VDD
-# above and below it, and VDD over the channels and margins. Over a channel or margin
+# above and below it, and VDD over the channels and margins. A VDD pad at a channel's
+# south end reaches over the slices' edges, and the straps under it carry VDD up to the
+# pad's north edge, so that the strip has more of them. Over a channel or margin
 # every strap carries VDD unless it lies under a VSS pad, because the channels' VDD
 # comes down from the band and up from the strip, and their VSS from the slices' sides.
 proc under_pad {net x0 x1} {
@@ -219,8 +272,17 @@ for {set i $first} {$bump_x0 + $i * $strap_step + $strap_width / 2 <= $core_x1} 
   if {$i % 2 == 0 && ($over || [under_pad VSS $x $x1])} {
     strap VSS M9 $x $core_y0 $x1 $core_y1
   } elseif {$over} {
-    strap VDD M9 $x $core_y0 $x1 [expr {$slice_y0 - $zone_gap}]
-    strap VDD_SW M9 $x $slice_y0 $x1 $slice_y1
+    set strip_y1 [expr {$slice_y0 - $zone_gap}]
+    set switched_y0 $slice_y0
+    foreach site $bump_sites {
+      lassign $site site_net site_x site_y
+      if {$site_net eq "VDD" && $site_y < $slice_y1 && $x1 > $site_x - $pad / 2 && $x < $site_x + $pad / 2} {
+        set strip_y1 [expr {$site_y + $pad / 2}]
+        set switched_y0 [expr {$strip_y1 + $zone_gap}]
+      }
+    }
+    strap VDD M9 $x $core_y0 $x1 $strip_y1
+    strap VDD_SW M9 $x $switched_y0 $x1 $slice_y1
     strap VDD M9 $x [expr {$slice_y1 + $zone_gap}] $x1 $core_y1
   } else {
     strap VDD M9 $x $core_y0 $x1 $core_y1
@@ -230,7 +292,9 @@ for {set i $first} {$bump_x0 + $i * $strap_step + $strap_width / 2 <= $core_x1} 
 # Rails and the lower straps of the band, strip and channels, then the joins
 # M5 and M6 straps stand at 2.16 and 4.32 um, because clusters of clock gates in the band
 # draw up to 7 W/mm2 and their current runs along the thin rails to the nearest M5 strap.
-# Over each SRAM a denser M5 meets all of its M4 supply rails.
+# Over each SRAM a denser M5 meets all of its M4 supply rails. M7 pairs over the SRAMs, alone
+# or with wider M5 straps, would cut their drop further, but the same netlist then placed
+# elsewhere (runs 53 and 51), so the grid changes M8, M9 and the bumps alone.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
