@@ -214,10 +214,26 @@ proc end_driver {load} {
   return $inst
 }
 
+# A logic gate that drives the end alone, for a slower threshold voltage of the same size
+proc end_gate {load} {
+  set net [$load getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || [$master isSequential] || [string match BUF* [$master getName]]
+      || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
+    return NULL
+  }
+  return $inst
+}
+
 proc apply_change {kind cell pin load} {
   global dbu
-  if {$kind eq "size"} {
-    set driver [end_driver $load]
+  if {$kind in {size vt}} {
+    set driver [expr {$kind eq "size" ? [end_driver $load] : [end_gate $load]}]
     $driver swapMaster [[ord::get_db] findMaster $cell]
     return $driver
   }
@@ -261,6 +277,22 @@ proc hold_trials {pin} {
         odb::dbInst_destroy $instance
         odb::dbNet_destroy $new_net
       }
+    }
+  }
+
+  # A buffer is a step of 8 ps or more at FF, and of about 1.6 times that at SS. The gate
+  # that drives the end can take a slower threshold voltage in place, a finer step, where a
+  # ready path had no room for a buffer (run 54: -0.3 ps setup in sign-off after one).
+  set gate [end_gate $load]
+  if {$gate ne "NULL"} {
+    set master [$gate getMaster]
+    regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> stem vt
+    foreach other [dict get {SL {L R} L R R {}} $vt] {
+      set variant [[ord::get_db] findMaster ${stem}_ASAP7_75t_$other]
+      if {$variant eq "NULL"} continue
+      $gate swapMaster $variant
+      lappend trials [list vt [$variant getName] [end_slack $pin min] [end_slack $pin max]]
+      $gate swapMaster $master
     }
   }
   return $trials
