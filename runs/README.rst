@@ -594,6 +594,76 @@ below the table give the cause and fix for each run that decided something.
      - not run
      - not read
      - `Memory ready into the strips <memory_port_ready.rst>`_
+   * - 49
+     - top
+     - ECO, filled, GDS
+     - -10.9
+     - -90.6
+     - -18.1
+     - 0
+     - 0
+     - 10,535
+     - `Top static IR drop <top_ir_drop.rst>`_
+   * - 50
+     - top
+     - ECO on run 47, filled
+     - 0.8
+     - 0.0
+     - 0.4
+     - 0
+     - 0
+     - 10,425
+     - `Clock nets as sign-off extracts them <clock_extraction.rst>`_
+   * - 51
+     - top
+     - ECO, filled, GDS
+     - -11.7
+     - -30.3
+     - -9.0
+     - 0
+     - 0
+     - 10,535
+     - `Top static IR drop <top_ir_drop.rst>`_
+   * - 52
+     - top
+     - ECO, filled, GDS
+     - -0.9
+     - -0.9
+     - 0.0
+     - 0
+     - 0
+     - 10,359
+     - `Top static IR drop <top_ir_drop.rst>`_
+   * - 53
+     - top
+     - ECO, filled, GDS
+     - -8.1
+     - -62.4
+     - -12.4
+     - 0
+     - 0
+     - 10,632
+     - `Top static IR drop <top_ir_drop.rst>`_
+   * - 54
+     - top
+     - ECO on run 52, filled
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0
+     - 0
+     - 10,358
+     - `Clock nets as sign-off extracts them <clock_extraction.rst>`_
+   * - 55
+     - top
+     - ECO on run 52, filled, GDS
+     - 3.7
+     - 0.0
+     - 0.0
+     - 0
+     - 0
+     - 10,356
+     - `Clock nets as sign-off extracts them <clock_extraction.rst>`_
 
 Hold is reported but not repaired before the clock tree; negative hold at placement is
 expected there. Run 10 stopped at the gate after global routing. Run 11 gives the slack of
@@ -623,10 +693,18 @@ Run 40 is the build of commit da473cf and run 41 that of commit 6bcb406, as CI m
 42 to 48 are the top on the memory-port work of this record's last entry. Run 42's new strip
 logic stood in the channels, run 45 placed the clamp-enable copies and run 48 a change to the
 strip's output stage, and each read far worse at placement than runs 43, 44, 46 and 47, which
-all placed at +26.2 ps. Runs 45 and 48 were stopped there. Run 47 is the build of the commit
-that carries this table, with its top's GDS merged again with run 41's slice GDS, which
+all placed at +26.2 ps. Runs 45 and 48 were stopped there. Run 47 is the build of commit
+71d2d84, with its top's GDS merged again with run 41's slice GDS, which
 differs from a fresh merge only in its timestamps (its database, netlist, SPEF and views are
 identical), so that the slice's full sign-off on run 41 stands for the top's run.
+
+Runs 49 to 55 are the top with the sign-off clock parasitics in its ECO and the grid work of
+`Top static IR drop <top_ir_drop.rst>`_. Runs 49 and 51 carry the whole reworked grid, run 53
+its M7 pairs over the SRAMs and run 52 its M8, M9 and bump changes alone, which placed the top
+exactly as run 47 did. Runs 50, 54 and 55 are the ECO alone, rerun on the routed databases of
+runs 47 and 52 as it changed, and run 55 is the build of the commit that carries these rows.
+Their slack is the ECO's own against its margins on the memory inputs (4 ps of hold and 4 ps
+of setup).
 
 The netlist checks on run 41's final netlists, and their failures on bad inputs, are recorded
 in `Netlist checks <netlist_checks.rst>`_. The equivalence of the last netlists, and its

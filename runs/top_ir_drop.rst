@@ -146,20 +146,38 @@ VDD_SW is read at the slices' pins alone, so its map colours each slice as a who
 The grid in the flow
 --------------------
 
-The grid of this record is not in the flow and is kept in the history (commit bd69267). Merged onto the memory-port work, its first full
-build (run 49) placed at +16.2 ps and routed with no overflow, but its ECO left hold 18.1 ps
-short at FF against the ECO's 14 ps margin on the memory inputs (1,252 ends short before
-the ECO, against 1,038 on run 47), on the response and ready inputs of port 1. No sign-off
-run read it. The flow keeps run 41's grid, which sign-off read on run 47, in the full
-sign-off run of that build:
+Merged onto the memory-port work, the whole grid of this record moved the placement and then
+missed hold at the strips. Its first full build (run 49) left hold 18.1 ps short at FF after
+the ECO. Run 51 rebuilt it with the ECO that reads the clock nets as sign-off extracts them
+(`Clock nets as sign-off extracts them <clock_extraction.rst>`_), and still read hold 9.0 ps
+short at FF (TNS -1,177 ps) and setup 11.7 ps short at SS. Its register tree came out
+22 to 33 ps longer than run 47's at SS from the clock tree stage on (135 to 412 ps against 113 to
+379 ps), and port 1's strip 15 ps after the registers' mean at FF and 11 ps at SS, where the
+response inputs' window no longer held both margins. Run 53 added only the M7 pairs over the
+SRAMs to the M8 and M9 changes. It moved 49,169 of the 59,755 placed cells and missed hold by
+12.4 ps at FF after the ECO.
+
+The flow therefore takes the grid's changes above the signal layers alone: the wider M8 with
+three of five band straps on VDD, the strip's M9 straps up to the channels' VDD pads, and VSS
+under the VDD-fed SRAM pair. With them the top placed exactly as run 47 did (run 52, every cell
+in place), and the ECO on that routed database (run 55) met its margins. Sign-off's power and
+ir checks on run 52:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 661 s
+   OPEN  ir           1 of 3 items passed, 1194 s
+           fail drop/VDD: 2.0954 % (at most 2), 14.7 mV at u_output_buffer.g_bank[1].g_half[0].u_ram.u_ram (190.372, 258.864)
+           fail drop/VSS: 2.4163 % (at most 2), 16.9 mV at u_output_buffer.g_bank[3].g_half[0].u_ram.u_ram (442.66, 258.48)
+
+On run 41's grid, in run 47's full sign-off, the same check had read:
 
 .. code-block:: text
 
    fail drop/VDD: 2.4694 % (at most 2), 17.3 mV at u_output_buffer.g_bank[1].g_half[0].u_ram.u_ram (190.372, 258.864)
    fail drop/VSS: 2.6704 % (at most 2), 18.7 mV at u_output_buffer.g_bank[2].g_half[1].u_ram.u_ram (334.228, 258.48)
 
-VDD_SW passed there at 1.66% (slice 2), with each slice at the 91.5 mW of its own sign-off
-run. Drop maps of run 47:
+VDD_SW passed in both, 1.66% on run 47. Drop maps of run 47:
 
 .. image:: top_ir_drop_run47_VDD.png
 .. image:: top_ir_drop_run47_VDD_SW.png
@@ -168,16 +186,12 @@ run. Drop maps of run 47:
 Open
 ----
 
-- The grid of this record needs the strips' hold window found again on its build (run 49)
-  before it can go into the flow.
-- VDD passes by 0.015 points on it, so any growth of the band's or the strip's power fails it.
-- The drop check passes only with the estimated SRAM power (3 mW of ``power.macro_mw`` on top
-  of Liberty's), so the figures are estimates.
-- The strip under slice 3 is the worst VDD point at 1.99%, fed from the channel bump at its
-  west end only. The grid-only estimate reads that strip 0.3 points low, so a fix there
-  should be judged by sign-off.
-- Only power and ir were run on the ir2 top. Slack, electrical, drc (the wider M8, the M5 and
-  M7 over the SRAMs), lvs and the rest of sign-off were not run on it.
-- The ir2 build was made from the grid script before a cleanup of its bump code that leaves
-  the bump map and the sign-off sources byte for byte the same, checked by the grid-only
-  analysis.
+- VDD and VSS still fail at the output-buffer SRAMs (2.10% and 2.42% on run 52). What is left
+  is the SRAMs' own climb from their M4 rails through the 0.12 um M5 straps to the M7 mesh,
+  about 1.5% by the grid-only estimate. The wider M5 and M7 pairs that cut it would have to go
+  in after placement (before global routing), since in the floorplan they move the placement.
+  That was not tried.
+- The drop check passes or fails on the estimated SRAM power (3 mW of ``power.macro_mw`` on
+  top of Liberty's), so the figures are estimates.
+- The whole grid's runs (49, 51) were read by the flow only, and run 53 too. No sign-off ran on
+  them.
