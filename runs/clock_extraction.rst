@@ -96,3 +96,58 @@ Results
 The ECO of run 50 read setup +0.8 ps at SS and hold +0.4 ps at FF against its margins, with no
 router violation. Only the slack and electrical checks were run on run 50; its other checks
 wait for the full sign-off run.
+
+The ECO on the new grid
+-----------------------
+
+Run 52 is the top with the grid's changes above the signal layers (`Top static IR drop
+<top_ir_drop.rst>`_), built with the ECO of run 50. Its second pass read a 0.9 ps setup miss at
+an output, and its repair then resized 4,713 cells, put 657 buffers in and sped up the strips'
+hold buffers, leaving hold 16.7 ps short at FF. Three changes followed, each tried on run 52's
+routed database:
+
+- The second pass repairs setup by sizes and thresholds alone, a few cells at a time, and hold
+  only by the ends' own changes (run 52's final ECO: setup -0.9 ps, hold 0.0 ps). Sign-off then
+  read setup 0.5 ps short on one ready path and one pin 4.2 ps over the slew limit, at a buffer
+  that the second pass's slew repair had put in.
+- The second pass adds no buffers for slew and upsizes the drivers of nets within 10% of the
+  limit instead (run 54). Sign-off read setup 0.3 ps short at ``u_memory_port2.req_addr[29]``,
+  where the ECO had put a 33 ps hold buffer on a ready path with 21.6 ps of setup, for want of
+  a finer step.
+- The hold trials also try a slower threshold voltage for the gate that drives an end alone,
+  in place (run 55). That end took AO32x2 in LVT, 21 ends in all took such a swap, and the ECO
+  read setup +3.7 ps and hold 0.0 ps against its margins.
+
+.. list-table:: Sign-off slack (ps) of run 55, ``--only slack,electrical``
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +2.7
+     - +66.6
+     - +97.7
+     - +22.7
+     - +15.6
+     - +2.8
+   * - slices_off
+     - +3.9
+     - +65.0
+     - +97.3
+     - +23.1
+     - +15.6
+     - +5.1
+   * - shift
+     - +236.5
+     - +396.4
+     - +481.5
+     - +22.7
+     - +15.6
+     - +2.8
+
+No pin was over the slew limit in any mode or corner.

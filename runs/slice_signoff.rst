@@ -1,6 +1,31 @@
 Slice sign-off
 ==============
 
+Run 55
+------
+
+The slice's layout is still run 41's, and run 55 carries it unchanged (same database, GDS and
+views). The sign-off command ran on it in full again on commit 01fdd06, whose bench adds the
+counter-meeting test, with ``signoff run signoff/gather_slice.toml -j 3``, and gave SIGNOFF
+PASS with 29 checks in 61 minutes, beside other runs. Setup slack is +24.9 ps and hold +6.6 ps
+at the worst mode and corner, as before. The mutant check now catches 29 of 30 and 19 of 20 in
+control logic (28 and 19 before), since survivor 17 fails in the bench's protocol run. The
+survivors are 14 and 100, whose verdicts stand in the record of the reset tests.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1562 s
+   PASS  ir           2 of 2 items passed, 1928 s
+   PASS  bench        15 of 15 items passed, 1951 s
+   PASS  gatesim      24 of 24 items passed, 3048 s
+   PASS  drc          3 of 3 items passed, 3402 s
+   PASS  mutants      2 of 2 items passed, 3624 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS gather_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slice draws 91.55 mW in the top's workload and its own drop is 0.32%. The bench took 29 s
+of simulation against the 40 s limit.
+
 Run 41
 ------
 
