@@ -1,6 +1,26 @@
 Flat timing of the top and its slices
 =====================================
 
+Run 55
+------
+
+On run 55's final netlists and SPEF the flat check passes in every mode and corner, with
+``make flat-timing``:
+
+.. code-block:: text
+
+   mode        corner  setup_wns  setup_tns  hold_wns  hold_tns  crossing_setup  crossing_hold  own_setup  own_hold
+   func        slow          2.8        0.0      20.8       0.0            47.3           85.8        6.9      23.1
+   func        fast         88.8        0.0       4.9       0.0           271.7           38.3       79.1       0.9
+   slices_off  slow          3.3        0.0      20.8       0.0            48.5          118.5          -         -
+   slices_off  fast         88.4        0.0       4.6       0.0           288.8           38.0          -         -
+   shift       slow        222.5        0.0      20.8       0.0          2449.2           85.9          -         -
+   shift       fast        476.0        0.0       4.9       0.0          2657.8           38.3          -         -
+   PASS flat timing
+
+The flat check reads the flow's own SPEF of both levels, so the top's clock nets there are the
+router's extraction, not sign-off's.
+
 Run 47
 ------
 

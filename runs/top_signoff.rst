@@ -1,6 +1,35 @@
 Top sign-off
 ============
 
+Run 55
+------
+
+The sign-off command ran in full on the top of run 55 (the build of commit 3ecf759, whose
+layout the later commits leave unchanged), with ``signoff run signoff/gather_unit.toml -j 4``,
+in 97 minutes, after the slice's own full run on the same slice. The run ended with SIGNOFF
+OPEN: 29 checks passed and ir stayed open under its pending row.
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 1641 s
+   PASS  slack        63 of 63 items passed, 1645 s
+   OPEN  ir           1 of 3 items passed, 2434 s
+           fail drop/VDD: 2.0957 % (at most 2), 14.7 mV at u_output_buffer.g_bank[1].g_half[0].u_ram.u_ram (190.372, 258.864)
+           fail drop/VSS: 2.4163 % (at most 2), 16.9 mV at u_output_buffer.g_bank[3].g_half[0].u_ram.u_ram (442.66, 258.48)
+   PASS  gatesim      24 of 24 items passed, 2458 s
+   PASS  clocks       24 of 24 items passed, 3960 s
+   PASS  mutants      2 of 2 items passed, 5138 s
+   PASS  drc          3 of 3 items passed, 5785 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF OPEN gather_unit (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Setup slack is +2.7 ps and hold +2.8 ps at the worst mode and corner (func at SS and FF), port
+skew 12.9 ps, and the top draws 486.4 mW with its four slices. Coverage is 99.5% of lines and
+97.2% of branches. The mutant check caught 93.3% of all mutants and 90% in control logic, with
+survivors 4 and 105 in ``release_collect``, 25 in a slice's idle logic and 95 in the miss
+table's match, which were not examined this time.
+
 Run 47
 ------
 
