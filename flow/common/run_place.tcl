@@ -80,6 +80,11 @@ strip_attach $strips
 detailed_placement
 check_placement -verbose
 
+# Grid work that the placer must not see, because the routability estimate reads the grid
+if {[file exists $flow_dir/$level/grid_after_place.tcl]} {
+  source $flow_dir/$level/grid_after_place.tcl
+}
+
 estimate_parasitics -placement
 report_stage place
 write_db $build/place.odb

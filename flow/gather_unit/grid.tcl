@@ -198,6 +198,26 @@ foreach span $slice_spans {
   lset bump_sites $other 0 VDD_SW
 }
 
+# VDD at the strip's east end
+# The strip draws its VDD from the row-0 bumps over the channels, so its east end, under
+# slice 3, lay 100 um from the nearest one and read 2.09% at sign-off (run 55). The row-0
+# site nearest that end carries VDD, and the M9 straps under it bring VDD down to the
+# strip, as at the channels.
+set east_index -1
+set east_x 0
+set index 0
+foreach site $bump_sites {
+  lassign $site net x y
+  if {abs($y - $bump_y0) < 1 && $x > $east_x} {
+    set east_index $index
+    set east_x $x
+  }
+  incr index
+}
+if {$east_index >= 0} {
+  lset bump_sites $east_index 0 VDD
+}
+
 # M8 and M9 straps
 # Both layers carry power alone, so their straps alternate VSS and power, just over the
 # kit's 1 um spacing for wide metal. M9 straps are 1.44 um wide at a 2.5 um step, which
@@ -292,9 +312,7 @@ for {set i $first} {$bump_x0 + $i * $strap_step + $strap_width / 2 <= $core_x1} 
 # Rails and the lower straps of the band, strip and channels, then the joins
 # M5 and M6 straps stand at 2.16 and 4.32 um, because clusters of clock gates in the band
 # draw up to 7 W/mm2 and their current runs along the thin rails to the nearest M5 strap.
-# Over each SRAM a denser M5 meets all of its M4 supply rails. M7 pairs over the SRAMs, alone
-# or with wider M5 straps, would cut their drop further, but the same netlist then placed
-# elsewhere (runs 53 and 51), so the grid changes M8, M9 and the bumps alone.
+# Over each SRAM a denser M5 meets all of its M4 supply rails.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -312,10 +330,22 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
+# Placed SRAMs get wider M5 straps and M7 pairs of their own, which take each pair's 30 mA
+# straight up to M8. Drawn at the floorplan they moved the placement (runs 49, 51 and 53),
+# so the placement stage rebuilds the grid with them once the cells are placed.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.3
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+if {[info exists sram_straps] && $sram_straps eq "placed"} {
+  add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.408 -pitch 1.44 -offset 0.2
+  add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.544 -pitch 2.72 -offset 0.6
+  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
+  add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid sram -layers {M7 M8}
+} else {
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.3
+  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
+}
 
 pdngen
 
