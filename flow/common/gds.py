@@ -41,7 +41,10 @@ def main():
         print("cells without a layout: " + " ".join(sorted(missing)))
         return 1
 
-    layout.write(out)
+    # No time stamps, so that a rebuild of the same layout gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(out, save)
     print(f"{out}: top cell {top.name}, {len(list(top.each_child_cell()))} cell masters, "
           f"{layout.cells()} cells in all")
     return 0
