@@ -80,7 +80,9 @@ strip_attach $strips
 detailed_placement
 check_placement -verbose
 
-# Grid work that the placer must not see, because the routability estimate reads the grid
+# Grid work that the placer must not see
+# Placement and repair read the supply drop of the grid, so straps added at the floorplan
+# moved the whole placement (runs 49, 51 and 53).
 if {[file exists $flow_dir/$level/grid_after_place.tcl]} {
   source $flow_dir/$level/grid_after_place.tcl
 }
