@@ -12,15 +12,18 @@
 # and typical corners and write the summary. Hold is timed at TT too, because sign-off read
 # the strips' response registers short of hold at TT on run 35 where the flow, timing SS
 # and FF alone, read them as met.
-# A level may run the fast, typical and slow rounds a second time on the ECO's own database
-# (round names second_fast and so on), because the slow round's setup repair can speed up
-# paths that met hold at the fast corner before it.
+# A level may run the fast, typical and slow rounds again on the ECO's own database (round
+# names second_fast, third_fast and so on), because the slow round's setup repair can speed
+# up paths that met hold at the fast corner before it, and its incremental route can take
+# an untouched net the long way round a congested SRAM (an INVx1 at 300 ps of slew, run 56).
+# Every such pass works as the second.
 set round $::env(ECO_ROUND)
-set database [dict get {fast route typical route slow route check eco check_typical eco} [string map {second_ {}} $round]]
-set second_pass [string match second_* $round]
+set second_pass [regexp {^(second|third)_(.*)$} $round -> pass base]
 if {$second_pass} {
-  set round [string map {second_ {}} $round]
+  set round $base
   set database eco
+} else {
+  set database [dict get {fast route typical route slow route check eco check_typical eco} $round]
 }
 set corner [dict get {fast fast typical typical slow slow check fast check_typical typical} $round]
 
