@@ -19,13 +19,14 @@
 # Every such pass works as the second.
 set round $::env(ECO_ROUND)
 set second_pass [regexp {^(second|third)_(.*)$} $round -> pass base]
+set third_pass [expr {$second_pass && $pass eq "third"}]
 if {$second_pass} {
   set round $base
   set database eco
 } else {
-  set database [dict get {fast route typical route slow route check eco check_typical eco} $round]
+  set database [dict get {fast route typical route slow route slew eco slew_apply eco check eco check_typical eco} $round]
 }
-set corner [dict get {fast fast typical typical slow slow check fast check_typical typical} $round]
+set corner [dict get {fast fast typical typical slow slow slew slow slew_apply slow check fast check_typical typical} $round]
 
 define_corners $corner
 source [file join [file dirname [info script]] setup.tcl]
@@ -110,7 +111,66 @@ proc extract {} {
     read_spef $::env(CLOCK_SPEF)
   }
 }
+
+# Slew after the last route
+# The last incremental route can take nets that no pass touched the long way round the SRAM
+# pairs, and each pass's route moved such misses to other nets (seven up to 232 ps on run 58).
+# The slew round gives the drivers of nets over the limit, less the margin, a faster
+# threshold voltage, whose cells have the same outline and pins, so that nothing is routed
+# again. The apply round makes those swaps before any extraction, which drops the router's
+# patches, and writes the slow corner's summary again.
+set swap_file $reports/eco_slew_swaps.txt
+if {$round eq "slew_apply"} {
+  set channel [open $swap_file]
+  set swaps [string trim [read $channel]]
+  close $channel
+  foreach {name master} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts "eco: [dict size $swaps] drivers at a faster threshold voltage for their slew"
+  set slow [read_summary eco_slow]
+  write_db $build/eco.odb
+  write_def $build/eco.def
+  extract
+  report_stage eco_slow
+  append_summary eco_slow [list "router_violations [dict get $slow router_violations]" {*}[corner_lines slow] \
+    "eco_slew_swaps [dict size $swaps]"]
+  exit
+}
+
 extract
+
+if {$round eq "slew"} {
+  set held_ports [get_ports $eco_constant_ports]
+  unset_case_analysis $held_ports
+  set_max_transition [expr {[set ::$eco_slew_limit] * (1 - $eco_slew_margin / 100.0)}] [current_design]
+  set swaps {}
+  foreach step {1 2} {
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    set swapped {}
+    foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $violators] {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"
+          || [[$iterm getNet] getFirstOutput] eq "NULL"} continue
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      if {[dict exists $swapped [$driver getName]] || [$driver isDoNotTouch]} continue
+      dict set swapped [$driver getName] 1
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$driver getMaster] getName] -> stem flavor]} continue
+      set faster [[ord::get_db] findMaster $stem[dict get {R L L SL} $flavor]]
+      if {$faster ne "NULL"} {
+        puts "eco: [$driver getName] [[$driver getMaster] getName] to [$faster getName] for the slew at $name"
+        $driver swapMaster $faster
+        dict set swaps [$driver getName] [$faster getName]
+      }
+    }
+  }
+  set channel [open $swap_file w]
+  dict for {name master} $swaps {
+    puts $channel "$name $master"
+  }
+  close $channel
+  exit
+}
 
 # Summary of the final database
 # The fast corner's figures are this session's and the slow corner's come from the slow
@@ -411,10 +471,12 @@ if {[info exists eco_slew_margin]} {
   # Only nets within the margin of the limit are repaired. Unbounded, repair also buffered a
   # thousand nets into and over the slices for their edges, which no limit asks for. The
   # second pass adds no buffers, since a new buffer's own input net had come out 6.7 ps over
-  # the limit once routed (run 52).
+  # the limit once routed (run 52). The third pass buffers again, for nets that its sizes
+  # cannot mend (an OAI21x1_SL, of no larger size or faster flavor, at 209 ps on run 59),
+  # and the slew rounds after it take what is left.
   set limit [set ::$eco_slew_limit]
-  if {!$second_pass} {
-    set_max_transition [expr {$limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
+  if {!$second_pass || $third_pass} {
+    set_max_transition [expr {$third_pass ? $limit : $limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
     with_output_to_variable near {report_check_types -max_slew -violators}
     set_max_transition $limit [current_design]
     set repaired {}
@@ -431,7 +493,11 @@ if {[info exists eco_slew_margin]} {
         lappend slew_held $net
       }
     }
-    puts "eco: [dict size $repaired] nets within $eco_slew_margin% of the slew limit"
+    if {$third_pass} {
+      puts "eco: [dict size $repaired] nets over the slew limit"
+    } else {
+      puts "eco: [dict size $repaired] nets within $eco_slew_margin% of the slew limit"
+    }
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     foreach net $slew_held {
       $net setDoNotTouch 0
