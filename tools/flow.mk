@@ -283,11 +283,12 @@ $(BUILD_TOP)/route.odb: $(BUILD_TOP)/route.sha256
 # ECO stage of each level on its routed database, in three laypnr sessions of one corner
 # each: the fast corner's hold ends, repair and an incremental route at the slow corner,
 # then the fast corner again for the summary. At the top the first three rounds run twice
-# more on the ECO's database.
+# more on the ECO's database, and a last pair of slow sessions mends slew by threshold
+# voltage alone.
 
 .PHONY: eco-slice eco-top
 ECO_ROUNDS := fast typical slow check check_typical
-TOP_ECO_ROUNDS := fast typical slow second_fast second_typical second_slow third_fast third_typical third_slow check check_typical
+TOP_ECO_ROUNDS := fast typical slow second_fast second_typical second_slow third_fast third_typical third_slow slew slew_apply check check_typical
 eco-slice: $(BUILD_SLICE)/eco.odb
 eco-top:
 	@$(MAKE) --no-print-directory route-top
