@@ -80,6 +80,13 @@ strip_attach $strips
 detailed_placement
 check_placement -verbose
 
+# Grid work that the placer must not see
+# Placement and repair read the supply drop of the grid, so straps added at the floorplan
+# moved the whole placement (runs 49, 51 and 53).
+if {[file exists $flow_dir/$level/grid_after_place.tcl]} {
+  source $flow_dir/$level/grid_after_place.tcl
+}
+
 estimate_parasitics -placement
 report_stage place
 write_db $build/place.odb
