@@ -2053,6 +2053,47 @@ module gather_unit_tb;
     report("races: four slices releasing runs of up to 64 elements of one line into one output bank at once, order and data kept");
   endtask
 
+  // The same runs into one SRAM, for each bank and half. Only every other group has an index, in
+  // one lane, so every waiter lies in one bank and one half, and each slice's queue for the bank
+  // fills and then empties through every count with its head in that half. With the halves
+  // mixed, as above, the head at a given count can always be in the other half.
+  task automatic races_half_pileup();
+    line_t lines [4];
+    logic [127:0] data;
+    int slice;
+
+    to_negedge();
+    memory_latency = 10;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int s = 0; s < 4; s++) begin
+          lines[s] = fresh_line();
+        end
+        hold_responses = 1'b1;
+        for (int g = 0; g < 128; g++) begin
+          data = '0;
+          if (g % 2 == half) begin
+            slice = (g / 2 + g / 16) % 4;
+            data[32*bank +: 32] = index_to(slice, lines[slice], (g / 2) % 16);
+            push_group(data, 4'(1 << bank));
+          end else begin
+            push_group(data, 4'h0);
+          end
+        end
+        while (index_queue.size() != 0 || idx_valid || outstanding_total() < 4) begin
+          @(negedge clk);
+        end
+        wait_cycles(20);
+        hold_responses = 1'b0;
+        wait_drained();
+        for (int s = 0; s < 4; s++) begin
+          expect_requests(s, lines[s], 1, 1, $sformatf("release runs into bank %0d half %0d", bank, half));
+        end
+      end
+    end
+    report("races: four slices releasing runs of 16 elements into one SRAM of the output buffer, each bank and half, order and data kept");
+  endtask
+
   // 300 indices on one line with a 400-cycle memory: waiter records run out before the line returns
   task automatic races_waiter_records();
     line_t line;
@@ -2086,6 +2127,7 @@ module gather_unit_tb;
     races_waiter_records();
     races_output_banks();
     races_bank_pileup();
+    races_half_pileup();
     races_dropped_tags();
   endtask
 
