@@ -712,8 +712,8 @@ failures on bad inputs, is recorded in
 `Equivalence of the last netlists <equivalence_last_netlists.rst>`_. The floorplan and scan
 check is recorded in `Floorplan check on a bad input <floorplan_check_fails.rst>`_, and the early sign-off of run 5 in `Early sign-off on the
 placed levels <early_signoff.rst>`_.
-The testbench's reset tests and the slice's mutant survivors are recorded in `Reset tests and
-mutant survivors <bench_resets.rst>`_.
+The testbench's reset tests and the mutant survivors of both levels are recorded in `Reset
+tests and mutant survivors <bench_resets.rst>`_.
 
 The pictures ``gather_slice_final.png`` and ``gather_unit_final.png`` are of the routed slice
 (run 41, unchanged in run 55) and top of run 55, with their wires and without fill, made by

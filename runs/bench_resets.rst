@@ -286,6 +286,214 @@ about 2 and 4, so the cycle counts are the better comparison.
      - 28 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
+Survivors of the top
+~~~~~~~~~~~~~~~~~~~~
+
+The top's mutant check draws from the whole unit, slices included. In the full sign-off of
+run 55 it left four survivors.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5138 s
+           pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+           pass control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+           note: survivor 4 (all): rtl/top/release_collect.sv:86: u_release_collect.g_slice[1].g_bank[1].u_queue.count[1] stuck at 0 in 'count[slice][bank] != '0', in the logic of u_release_collect.request (Yosys's $reduce_bool, pin A, bit 1 of 3)
+           note: survivor 25 (all): rtl/slice/gather_slice.sv:437: u_slice3.u_release.busy stuck at 0 in 'intake_busy || table_busy || write_valid || request_busy || release_busy', in the logic of u_slice3.idle
+           note: survivor 95 (control): rtl/slice/miss_table.sv:208: '!definite_miss' stuck at 1, in the logic of u_slice2.u_table.use_match
+           note: survivor 105 (control): rtl/top/release_collect.sv:150: 'request[bank][half] != 4'd0' stuck at 1, in the logic of u_release_collect.g_bank[1].g_half[0].first
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Verdict
+     - Shown by
+   * - 4
+     - a real fault, now caught
+     - the one-SRAM release runs in ``races``
+   * - 25
+     - differs at the ports only in when ``STATUS.SLICE_IDLE`` rises, not caught
+     - a copy with ``STATUS`` read in every cycle
+   * - 95
+     - equal at the ports wherever the design's check ``definite_miss_sound`` holds
+     - the proof in ``tests/cases/table_match_mutant``
+   * - 105
+     - differs at the ports only in the cycle of some element groups, which the specification
+       leaves free, not caught
+     - a port trace of the design and a copy
+
+**Survivor 4** is a real fault. In the mutated netlist the stuck bit feeds only the write request
+of slice 1's queue for bank 1 towards half 1, since each half has its own reduction. With two
+entries left and the head in half 1, the queue asks for no write, so unless a third release
+comes into it, it never pops again. Two elements never reach the output buffer and the drain
+stops. ``races`` already fills every queue in its release runs into one bank, but there the
+waiters alternate between the halves, so a run can always end with the head in half 0 at a
+count of 2. A monitor in a copy of ``release_collect`` outside the repository saw slice 1's bank-1
+queue at 2 for 6 cycles in ``races``, and the mutant passed.
+
+The new runs in ``races`` put every waiter into one SRAM, for each of the eight in turn. Only
+every other group has an index, in one lane, so the slots of all 64 indices lie in one bank and
+one half. The indices go to one line in each slice, the memory holds the four lines until all
+are requested, and the four slices then release 16 elements each into one SRAM, which takes one
+write a cycle. Each slice's queue for the bank fills and then empties through every count with
+its head in that half. The specification requires that both elements are written when two
+slices release into one output bank, with the order on the element stream unchanged (section
+Miss merging), which the scoreboard checks. The runs add 2,980 cycles to ``races`` in Verilator (14,862 before
+and 17,842 after).
+
+A copy of the RTL outside the repository, in which that queue's request towards half 1 takes
+its count with bit 1 cleared, fails ``races`` in the simulator with seeds 1, 2 and 3, and in
+Verilator with seed 1, built as ``make sim-verilator`` builds the bench. The
+same copy with the bench before this change passes ``races``. A first copy that cleared the bit
+for both halves was also caught by the old runs, which is how we found that the netlist
+mutates half 1 alone.
+
+.. code-block:: text
+
+   CHECK cycle 14484: races: four slices releasing runs of up to 64 elements of one line into one output bank at once, order and data kept
+   ERROR cycle 21370 (15258.180 ns): 126 element groups not delivered within 6000 cycles (0 groups queued, 0 lines outstanding)
+   BENCH FAIL
+
+**Survivor 25** leaves the release engine's busy flag out of slice 3's idle flag. The engine is
+the only busy part of a slice just while its last one or two elements wait in its release skid
+buffer for ``rel_ready``, after the last waiter record has come free. The power sequence does not
+see this, because draining also waits for the count of indices dispatched to the slice less
+elements released, which includes those elements and reaches zero at the edge where the
+design's idle rises. The only port that shows the mutant is ``STATUS.SLICE_IDLE``. A copy of the
+bench outside the repository read ``STATUS`` in every cycle through the one-SRAM runs, on the
+design and on a copy with the mutation. The mutant read ``SLICE_IDLE[3]`` as 1 in 56 cycles where
+the design read 0, 7 cycles at the end of each of the 8 runs, and no other bit and no other
+cycle differed.
+
+No test from the specification can catch it. The specification says that ``idle`` means that
+nothing is held in the slice, but it gives no latency for ``SLICE_IDLE`` and no port event at
+which a slice hands an element to the top, and after the hand-off the element waits in the top's
+queue for a time that depends on the other slices. A check would need the design's own pipeline
+depths. It stays a survivor.
+
+**Survivor 95** is equal to the design at the ports as long as the design's own check
+``definite_miss_sound`` holds, which says that an index in S3 with a zero counter never matches
+a way. With ``!definite_miss`` stuck at 1, the mutant merges such an index where the design
+allocates. Since every counter holds the number of open lines that share it (section Miss
+merging), a line with a valid way keeps all three of its counters at 1 or more, so the case
+does not arise. When S3 holds no index, the two differ only in the link way, entry and allocate
+flag, which S4 takes only with ``link_valid``.
+
+The proof in ``tests/cases/table_match_mutant`` matches the design's miss table with a mutated
+copy register by register, with the check as an assumption and those three link fields masked
+while ``link_valid`` is 0. It is run by ``yosys -s equal.ys`` in that folder (Yosys's
+``equiv_make``, ``equiv_simple`` and ``equiv_induct -set-assumes``, with its built-in
+``read_slang``), and it took 72 s. The same script without the assumption leaves 11 points
+unproven, among them ``allocate``, ``merge`` and ``stall_full``.
+
+.. code-block:: text
+
+   Found 6283 $equiv cells in equiv:
+     Of those cells 6283 are proven and 0 are unproven.
+     Equivalence successfully proven!
+
+The invariant itself is not proved. It spans the filter, the miss table and the line kept in the
+entry store for the commit's delete, and it is checked by the design's assertion in every bench
+run that has assertions, which ``protocol``, ``races`` and ``random`` on the mutated copy also
+passed in the simulator.
+
+**Survivor 105** lets ``first`` of bank 1's half-0 SRAM step on in every cycle without a request,
+so after an idle cycle the round robin can start from another slice. A write is still granted
+in every cycle that has a request, and with requests in every cycle the arbiter is the design's.
+A port trace of ``races`` on the design and on a copy with the mutation differed in 927 of 17,783
+cycles, all between cycles 13,064 and 15,801, where the slices release into one bank together.
+The element stream carried the same 2,263 groups in the same order, some a cycle earlier or
+later, and later requests and register reads moved with them. The traces of ``random`` and
+``workload`` were equal. The specification leaves free which of two slices' elements is written
+first and gives no cycle for an element group, so no test from it can catch the mutant, and it
+is not a fault. It stays a survivor.
+
+Runs
+~~~~
+
+With the new runs, ``make sim-all`` (the simulator, seed 1, four states) passes every test in
+40 s, and ``make sim-verilator`` passes every test in 51.3 s after a build of about 11 minutes.
+Before the change ``make sim-verilator`` passed in 40.9 s after an 8.5-minute build. The second run shared the machine with two other builds, so
+every test took longer, and the cycle counts are the better comparison. Only ``races`` changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Cycles before
+     - Cycles after
+     - Verilator before (s)
+     - Verilator after (s)
+   * - workload
+     - 7,505
+     - 7,505
+     - 1.7
+     - 2.6
+   * - latency
+     - 1,247
+     - 1,247
+     - 0.3
+     - 0.4
+   * - races
+     - 14,862
+     - 17,842
+     - 2.9
+     - 4.4
+   * - protocol
+     - 24,214
+     - 24,214
+     - 5.1
+     - 7.5
+   * - random
+     - 5,311
+     - 5,311
+     - 1.2
+     - 1.4
+   * - resets
+     - 34,584
+     - 34,584
+     - 6.7
+     - 8.8
+   * - reset_crossing
+     - 63,127
+     - 63,127
+     - 11.9
+     - 13.8
+   * - power
+     - 11,137
+     - 11,137
+     - 2.2
+     - 2.5
+   * - registers
+     - 2,155
+     - 2,155
+     - 0.4
+     - 0.5
+   * - bist
+     - 22,187
+     - 22,187
+     - 4.7
+     - 5.5
+   * - ports
+     - 8,909
+     - 8,909
+     - 2.0
+     - 2.4
+   * - sequence
+     - 7,161
+     - 7,161
+     - 1.8
+     - 1.5
+   * - total
+     - 202,399
+     - 205,379
+     - 40.9
+     - 51.3
+
+The top's sign-off mutant check was not rerun, so the counts that it gives with the new runs
+are still to be read. ``START=random`` and seeds other than those above were not run for the new
+runs, and the scratch copies for survivors 25 and 105 ran in the simulator only.
+
 Open
 ----
 
@@ -298,5 +506,6 @@ Open
 - Survivor 14 stays, as above.
 - Whether a beat dropped while the clamps are still active after the slice reset is counted is
   not given by the specification.
-- The top's mutant check was not run. Its last run (run 35) listed eight survivors, among them
-  ones in ``release_collect``, the clamps and ``event_counter``, which were not examined here.
+- Survivors 25 and 105 of the top stay, as above, and the invariant behind survivor 95 is
+  checked in simulation only.
+- The top's mutant check has not been rerun with the one-SRAM release runs.

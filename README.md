@@ -56,7 +56,7 @@ commit 1e5441c.
 | Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32%; top VDD 2.10%, VSS 2.42% (fail, at output-buffer SRAMs), VDD_SW passes with the slices' current; SRAM powers are estimates | slice and top full sign-off, run 55 |
 | SLVT share | at most 25% of cells | slice 9.5%, top 15.5%, unit 10.5% | `make slvt-check`, run 55 |
 | Coverage of the RTL by the bench | 90% of lines and branches | passes at both levels | sign-off coverage check, run 55 |
-| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass; the slice catches 29 of 30 and 19 of 20 (survivors 14 and 100), the top leaves survivors 4, 25, 95 and 105, not yet examined | sign-off mutant check, run 55 |
+| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass; the slice catches 29 of 30 and 19 of 20 (survivors 14 and 100), the top left survivors 4, 25, 95 and 105, of which a new test catches 4 and a proof shows 95 equal while 25 and 105 stay (top's check not yet rerun) | sign-off mutant check, run 55; [runs/bench_resets.rst](runs/bench_resets.rst) |
 | Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps on VDD, pass | `make clamp-check`, run 55 |
 | Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,160 shift cycles, no error | `make scan-check`, run 55 |
 | No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 55 |
