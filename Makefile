@@ -31,6 +31,7 @@ help:
 	@echo "make picture                     pictures of the placed levels"
 	@echo "make slack-check                 slack and router violations held to the pending list"
 	@echo "make handoff RUN=N               the hand-off views of the current build in build/handoff"
+	@echo "make drop-maps RUN=N             drop maps of both levels from build/signoff, into runs/drop_maps"
 
 # Kit
 KIT := $(FLOW_HOME)/platforms/asap7
