@@ -664,6 +664,56 @@ below the table give the cause and fix for each run that decided something.
      - 0
      - 10,356
      - `Clock nets as sign-off extracts them <clock_extraction.rst>`_
+   * - 56
+     - top
+     - ECO, filled, GDS
+     - 2.6
+     - 0.0
+     - -0.8
+     - 0
+     - 0
+     - 10,334
+     - `Top static IR drop <top_ir_drop.rst>`_
+   * - 57
+     - top
+     - ECO, filled, GDS
+     - -4.7
+     - -25.1
+     - -12.0
+     - 0
+     - 0
+     - 10,487
+     - `Memory ready into the strips <memory_port_ready.rst>`_
+   * - 58
+     - top
+     - ECO, filled, GDS
+     - 3.1
+     - 0.0
+     - -0.8
+     - 0
+     - 0
+     - 10,334
+     - `Top static IR drop <top_ir_drop.rst>`_
+   * - 59
+     - top
+     - ECO, filled, GDS
+     - 3.1
+     - 0.0
+     - -0.8
+     - 0
+     - 0
+     - 10,334
+     - `Top static IR drop <top_ir_drop.rst>`_
+   * - 60
+     - top
+     - ECO, filled, GDS
+     - 3.1
+     - 0.0
+     - -0.8
+     - 0
+     - 0
+     - 10,334
+     - `Top static IR drop <top_ir_drop.rst>`_
 
 Hold is reported but not repaired before the clock tree; negative hold at placement is
 expected there. Run 10 stopped at the gate after global routing. Run 11 gives the slack of
@@ -705,6 +755,11 @@ exactly as run 47 did. Runs 50, 54 and 55 are the ECO alone, rerun on the routed
 runs 47 and 52 as it changed, and run 55 is the build of the commit that carries these rows.
 Their slack is the ECO's own against its margins on the memory inputs (4 ps of hold and 4 ps
 of setup).
+
+Runs 56 to 60 are the top with the SRAMs' straps built after placement and a VDD bump at the
+strip's east end, all placed as run 55. Run 57 adds the memory port's output stage that loads
+zeros without a request, which moved the placement. Runs 58 to 60 add the ECO's third pass
+and its slew rounds, run 60 in the form that the build of the present commit carries.
 
 The netlist checks on run 41's final netlists, and their failures on bad inputs, are recorded
 in `Netlist checks <netlist_checks.rst>`_. The equivalence of the last netlists, and its

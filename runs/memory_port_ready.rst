@@ -239,6 +239,10 @@ for 31 cycles of the power-up after reset, because the output stage copies the s
 request fields, which are not reset, while it holds no request. Run 48 loaded the output
 stage only with a request, which the testbench's power run rejects: the interface requires
 the request pins at zero while the slices are off, where the output stage then kept the last
-address. A stage that loads zeros while the slice offers no request passes the power, ports,
-workload, resets, sequence and protocol runs on the RTL, and was not placed, because every RTL change so far has moved the band's placement
-by 100 ps or more (runs 42, 45 and 48).
+address. A stage that loads zeros while the slice offers no request passes all twelve testbench runs
+on the RTL. Earlier RTL changes had moved the band's placement by 100 ps or more (runs 42, 45
+and 48), and this one was built as run 57, with run 60's grid. Its placement read -5.3 ps of
+setup where run 60 read +26.2 ps, its register tree came out 21 ps longer at SS (400 ps at
+the latest sink against 379 ps), and its ECO left setup 4.7 ps and hold 12.0 ps short
+against its margins (hold -8.5 ps at FF on the final database). The change was not taken,
+and the slices-off miss stays listed.

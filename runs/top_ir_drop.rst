@@ -183,15 +183,90 @@ VDD_SW passed in both, 1.66% on run 47. Drop maps of run 47:
 .. image:: top_ir_drop_run47_VDD_SW.png
 .. image:: top_ir_drop_run47_VSS.png
 
+SRAM straps after placement
+---------------------------
+
+The SRAMs' own straps (M5 at 0.312 um and M7 pairs of 0.544 um at 2.72 um, joined to M6 and
+M8) now go in once the cells are placed. The placement stage ends by taking out every supply
+wire and building the whole grid again with them (``flow/gather_unit/grid_after_place.tcl``),
+so the global placer never sees them. Outside the SRAMs the rebuilt grid is the floorplan's,
+shape for shape. Run 56 placed the top exactly as run 55 did (every cell in place, +26.2 ps
+and -9.0 ps at placement). The router's repair also reads the grid's supply drop, though, so
+the clock tree stage came out a little different (-5.4 ps setup and -7.2 ps hold against
+-4.0 ps and -7.6 ps).
+
+Run 55 also showed VDD failing along the strip's east end, besides the SRAMs:
+
+.. code-block:: text
+
+   2.096%  u_output_buffer.g_bank[1].g_half[0].u_ram.u_ram (190.372, 258.864)
+   2.087%  u_memory_port3.held_tag[1][1] (476.307, 5.67)
+   2.044%  trunk_strip3_tap (445.824, 4.59)
+
+The strip takes its VDD from the row-0 bumps over the channels, and the east end under slice 3
+lay 100 um from the nearest one at (380.5, 21.9). The row-0 site nearest that end, at
+(480.5, 21.9), now carries VDD in place of VSS, and the M9 straps under it bring VDD down to the
+strip as at the channels. Slice 3 keeps its other VSS bumps. Both changes are in run 56 and
+every later run.
+
+.. list-table:: Sign-off drop, percent of 0.70 V (worst pin), with the slices at 91.55 mW each
+   :header-rows: 1
+
+   * - Run and sign-off
+     - VDD
+     - VDD_SW
+     - VSS
+   * - 55, full sign-off
+     - 2.10 (SRAM, bank 1)
+     - 1.84 (slice 2)
+     - 2.42 (SRAM, bank 3)
+   * - 56, ``--only power,ir,slack,electrical``
+     - 1.82 (``trunk_strip1_tap``)
+     - 1.84 (slice 2)
+     - 1.82 (SRAM, bank 3)
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 566 s
+   FAIL  ir           3 of 4 items passed, 1024 s
+           fail pending/*: nothing fails under the pending row gather_unit:ir: remove the row
+   pass drop/VDD: 1.8226 % (at most 2), 12.8 mV at trunk_strip1_tap (195.642, 5.13)
+   pass drop/VDD_SW: 1.8407 % (at most 2), 12.9 mV at u_slice2 (315.576, 122.424)
+   pass drop/VSS: 1.8231 % (at most 2), 12.8 mV at u_output_buffer.g_bank[3].g_half[0].u_ram.u_ram (442.66, 258.48)
+
+The same run passed slack (+1.3 ps setup, +3.4 ps hold) and failed electrical on six pins at
+SS, the worst 298 ps:
+
+.. code-block:: text
+
+   fail slew/func/SS: 6 pins over; worst _067278_/A 0.2983 ns (at most 0.2), _067280_/A 0.2983 ns (at most 0.2)
+
+That net runs from an INVx1 east of bank 2's first SRAM to two gates west of it. It was
+19.7 um long after routing and 79.8 um after the ECO, which had not touched its cells. The
+ECO's second incremental route left an overflow of 2 and rerouted the nets round it, and this
+one went north past the SRAM's top edge and back. The tightest part of the global route sits
+at that SRAM's east edge, at 122% of what detailed routing can fill in runs 55 and 56 alike,
+and the new straps took 2.2% of the top's M5 resource and 0.8% of its M7.
+
+The ECO therefore got two more steps:
+
+- A third pass of the fast, typical and slow rounds upsizes the drivers of nets over the
+  margin and buffers nets over the limit. Run 58, with the third pass and no buffering,
+  mended that net but left seven others over the limit after its own route (up to 232 ps),
+  again beside bank 2's SRAMs. Run 60 added the buffering for an OAI21x1_SL of no larger size
+  at 209 ps, left by run 59.
+- A last pair of slow sessions gives the driver of any net still over the limit, less 10%, a
+  faster threshold voltage. Those cells have the same outline and pins, so nothing is routed
+  again. It swapped two drivers in run 59 and none in run 60.
+
+Run 60's final database reads no pin over the slew limit in the flow, with setup +6.9 ps and
+hold -0.5 ps at FF (run 56's final read -0.5 ps too, where sign-off read +3.4 ps).
+
 Open
 ----
 
-- VDD and VSS still fail at the output-buffer SRAMs (2.10% and 2.42% on run 52). What is left
-  is the SRAMs' own climb from their M4 rails through the 0.12 um M5 straps to the M7 mesh,
-  about 1.5% by the grid-only estimate. The wider M5 and M7 pairs that cut it would have to go
-  in after placement (before global routing), since in the floorplan they move the placement.
-  That was not tried.
 - The drop check passes or fails on the estimated SRAM power (3 mW of ``power.macro_mw`` on
   top of Liberty's), so the figures are estimates.
-- The whole grid's runs (49, 51) were read by the flow only, and run 53 too. No sign-off ran on
-  them.
+- VSS at bank 3's first SRAM and VDD at strip 1's clock tap keep 0.18 points to the limit.
+  A further change over the SRAMs belongs in the placement stage's rebuild, since the
+  floorplan's grid steers the placement.
