@@ -2,24 +2,61 @@ Integration notes
 =================
 
 Tributary-GU is placed on the chip as one hard block, the top ``gather_unit`` with its four slices
-inside, 511.056 x 293.76 um in run 41. It needs two supplies, a power controller that switches
-the slices' supply, a memory controller with four ports, a clock, a reset and the test access
-and scan connections. These notes give what the chip must provide and what it receives. The
-ports, registers and protocols are specified in the interface specification, and the sizes and
-floorplan in the design plan.
+inside, 511.056 x 293.76 um in run 61 (as in run 41). It needs two supplies, a power controller
+that switches the slices' supply, a memory controller with four ports, a clock, a reset and the
+test access and scan connections. These notes give what the chip must provide and what it
+receives. The ports, registers and protocols are specified in the interface specification, and
+the sizes and floorplan in the design plan.
 
-The hand-off comes from run 41, which is not signed off. The flow's own timing of run 41 reads the
-top 15.6 ps short of setup at SS (on ``memN_req_ready`` into a strip's skid buffer) with 2.0 ps of
-hold to spare, and the slice with 24.0 ps of setup and 6.7 ps of hold to spare. Sign-off's timing,
-clock, drop and gate-level checks have not read run 41. The last sign-off of the top (run 39) met
-setup in every mode and corner and missed hold at FF by 3.5 ps on memory response beats into the
-strips.
+The hand-off comes from run 61, the clean rebuild of the present commit. Its top has the same
+final DEF as run 60, and its slice the same as runs 55 and 41. Run 61's full sign-off is recorded
+in the top and slice sign-off records. Until then the figures below come from the sign-off runs
+on these layouts. Runs 56 and 60 of the top were read by the power, drop, slack and electrical
+checks alone (``signoff run --only power,ir,slack,electrical``), and their layouts differ only in
+the ECO's last cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Run
+     - Result
+   * - top
+     - power
+     - 56 and 60
+     - pass, 486.3 mW on the workload at TT
+   * - top
+     - static IR drop
+     - 56
+     - pass on every rail against 2.0%: VDD 1.82% (``trunk_strip1_tap``, in the strip under
+       slice 1), VDD_SW 1.84% (slice 2), VSS 1.82% (an output-buffer SRAM of bank 3)
+   * - top
+     - setup and hold
+     - 60
+     - pass in every mode and corner. Worst setup +2.3 ps (``slices_off`` at SS, ``mem2_req_ready``
+       into port 2's request register), worst hold +3.45 ps (``func`` at FF, ``mem3_rsp_data``
+       into port 3's response register)
+   * - top
+     - slew, capacitance and fanout
+     - 60
+     - pass, 28 of 28
+   * - slice
+     - full sign-off
+     - 55
+     - SIGNOFF PASS, 91.55 mW, drop 0.32% on VDD and 0.31% on VSS against 0.4%
+
+The top's other checks (bench, equivalence, DRC, LVS and the rest) last ran in its full sign-off
+of run 55, on the grid before the changes of runs 56 to 60, and passed there. The netlist
+simulations named below last ran on run 55's final netlists, whose slice is run 61's and whose
+top has that earlier grid and ECO. One item of the top's exit checks is open, and it concerns the
+memory controller (section Memory controller).
 
 Pins
 ----
 
 Signal pins stand on M5 on the north and south edges and on M4 on the east edge. The west edge has
-none. Positions are the pins' placement points in the block's own coordinates, read from run 41's
+none. Positions are the pins' placement points in the block's own coordinates, read from run 61's
 final DEF. Each memory port lies under its own slice, whose south edge is 8.64 um above the
 block's.
 
@@ -75,26 +112,33 @@ block's.
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - 5
      - east, M4
-     - y = 242.3 to 242.8
+     - y = 234.4 to 241.0
    * - AHB-Lite
      - ``ahb_*``
      - 86
      - east, M4
-     - y = 248.3 to 278.7, and six unread inputs at the ends of the edge
+     - y = 248.7 to 279.5, and six unread inputs at the ends of the edge
    * - power handshake
      - ``pwr_req``, ``pwr_ack``
      - 2
      - east, M4
-     - y = 253.5 to 254.2
+     - y = 264.3 to 264.8
    * - reset
      - ``rst_n``
      - 1
      - east, M4
-     - y = 273.4
+     - y = 255.6
+
+Against run 41, every pin on the north and south edges and every scan pin keeps its span, but
+pins were reordered inside the element-stream and scan spans (``elem_valid`` moved from
+x = 207.6 to 184.7 um, for example). On the east edge the test access, power handshake and
+reset pins moved (``rst_n`` from y = 273.4 um, ``pwr_req`` and ``pwr_ack`` from y = 253.5 to
+254.2 um, the test access pins from y = 242.3 to 242.8 um), and the AHB-Lite span moved by
+under 1 um. The chip should take exact positions from the top's LEF of run 61.
 
 The six unread AHB-Lite inputs (``ahb_haddr[1:0]``, ``ahb_hsize[2:0]`` and ``ahb_htrans[0]``)
-were placed at y = 0.7 to 1.0 um and y = 292.9 um. They reach no cell inside, so the chip may
-tie them or leave them open. ``ahb_hreadyout`` and ``ahb_hresp`` are constant 1 and 0.
+are placed at y = 0.7 to 1.0 um and y = 292.9 um, as in run 41. They reach no cell inside, so
+the chip may tie them or leave them open. ``ahb_hreadyout`` and ``ahb_hresp`` are constant 1 and 0.
 
 Supplies and power domains
 --------------------------
@@ -126,10 +170,45 @@ chip's, and the UPF file of the unit creates none. The UPF gives two power state
 Every slice output is clamped in the top by a kit cell on VDD, an AND2 that holds it at 0 or, for
 the slice's ``idle`` flag, an OR2 that holds it at 1. The clamps are instantiated in the RTL, so
 the UPF's isolation strategies describe existing cells and must not make a tool insert more. Run
-41's netlist has 139 AND2 clamps and one OR2 clamp for each slice, 560 in all, each controlled from
-its slice's ``pass_q`` flop in the power sequencer, and the project's clamp-structure check passes
-on it. Timing repair has resized the clamps to drive 2, 4 or 6 in all three threshold voltages, and
-the UPF lists every such cell. Its isolation signals (``clamp_pass[N]`` and ``clamp_set[N]``) are
+61's final netlist has 139 AND2 clamps and one OR2 clamp for each slice, 560 in all, each
+controlled from its slice's ``pass_q`` flop in the power sequencer, and the project's
+clamp-structure check (``make clamp-check``) passes on it. Timing repair has resized the clamps
+and changed their threshold voltage, which leaves these masters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - RVT (``_R``)
+     - LVT (``_L``)
+     - SLVT (``_SL``)
+   * - ``AND2x2_ASAP7_75t``
+     - 120
+     - 55
+     - 268
+   * - ``AND2x4_ASAP7_75t``
+     - 38
+     - 7
+     - 49
+   * - ``AND2x6_ASAP7_75t``
+     - 0
+     - 1
+     - 18
+   * - ``OR2x2_ASAP7_75t``
+     - 2
+     - 0
+     - 0
+   * - ``OR2x4_ASAP7_75t``
+     - 0
+     - 0
+     - 1
+   * - ``OR2x6_ASAP7_75t``
+     - 0
+     - 0
+     - 1
+
+The UPF lists AND2 and OR2 of drive 2, 4 and 6 in all three threshold voltages, so it covers
+every master in the table. Its isolation signals (``clamp_pass[N]`` and ``clamp_set[N]``) are
 RTL nets, which the final netlist buffers under other names, so a power-aware check of the netlist
 finds the clamps by instance name (``g_clamps[N].u_clamps.*.u_clamp``).
 
@@ -140,7 +219,11 @@ M8 and M9 carry VDD_SW over the slices and VDD over the rest of the block, with 
 They are fed from the chip's bump array at a 50 um pitch, on 60 sites of the block: 10 columns
 from x = 30.528 um and 6 rows from y = 21.88 um, in the block's own coordinates. Each site
 carries one rail and lands on the block's M9 straps through a pad of 16 um, the size that the
-block's drop analysis assumes. The map below is run 41's, with north at the top.
+block's drop analysis assumes. The table below is run 61's map, with north at the top. It is
+generated by ``flow/checks/bump_table.py`` from the map that the top's grid script writes at the
+floorplan stage (``build/gather_unit/reports/bumps.csv``).
+
+.. Generated by flow/checks/bump_table.py from bumps.csv
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +256,8 @@ block's drop analysis assumes. The map below is run 41's, with north at the top.
      - VDD
      - VDD_SW
      - VSS
-     - VSS
      - VDD_SW
+     - VSS
      - VDD
      - VDD_SW
      - VSS
@@ -221,15 +304,20 @@ block's drop analysis assumes. The map below is run 41's, with north at the top.
      - VDD_SW
      - VDD
      - VDD_SW
-     - VSS
+     - VDD
 
-VDD takes 9 sites, VDD_SW 20 and VSS 31. The block's share of the static drop is 2.4% of the
-supply on each rail at the workload's power, 2.0% in the top's grid and 0.4% inside a slice
-(design plan, section Power grid and IR drop). That is the requirements' 3% at 1.25 times the
-power. The drop of the package and of the chip up to the bumps is the chip's budget. Sign-off's
-drop analysis last read the grid in run 35, at VDD 2.48% and VSS 2.26% against the top's 2.0%,
-and VDD_SW 0.00% because that analysis drew no current through the slices. It has not read the
-present grid.
+VDD takes 10 sites, VDD_SW 20 and VSS 30. Two sites differ from run 41. The south-east site
+(x = 480.5 um, y = 21.9 um) carries VDD in place of VSS, to feed the east end of the strip under
+slice 3. Over slice 2 the two sites of the row at y = 221.9 um have traded VDD_SW and VSS, so that
+VSS stands under the band's VDD bump over the slice's pair of output-buffer SRAMs.
+
+The block's share of the static drop is 2.4% of the supply on each rail at the workload's power,
+2.0% in the top's grid and 0.4% inside a slice (design plan, section Power grid and IR drop).
+That is the requirements' 3% at 1.25 times the power. The drop of the package and of the chip up
+to the bumps is the chip's budget. Sign-off read the top's grid at VDD 1.82%, VDD_SW 1.84% and
+VSS 1.82% in run 56, and the slice at 0.32% on its supply (VDD_SW in the top) and 0.31% on VSS in
+run 55. The block's drop is therefore 1.82% on VDD, 2.16% on VDD_SW and 2.13% on VSS, within the
+2.4%.
 
 Power sequence and handshake
 ----------------------------
@@ -282,7 +370,7 @@ After ``rst_n`` the unit powers its slices up by itself, since ``CTRL.SLICES_ON`
 power controller must be reset by ``rst_n`` as well. Its reset returns ``pwr_ack`` to 0 and
 switches VDD_SW off, because the unit's sequencer returns to off with ``pwr_req`` at 0 on
 ``rst_n``, and a controller left at on would answer a later ``pwr_req`` with a stale
-acknowledge. The testbench's power run passes on run 41's final netlists with a controller
+acknowledge. The testbench's power run passes on run 55's final netlists with a controller
 model that takes a random 2 to 40 cycles for each phase. It covers two power cycles in
 mid-workload, a power-down in each of the 9 cycles after the last group and a power-up written
 in each cycle from 3 to 24 cycles after ``pwr_req`` fell.
@@ -310,6 +398,23 @@ ended. The simplest way is to reset the controller with ``rst_n``. ``rst_n`` fre
 line-buffer slot, so an old beat that came back after it would be taken by the new request that
 reuses its tag (design review record, DR-7). While ``rst_n`` is low every ``memN_req_valid`` is 0
 from the first ``clk`` edge on, and a beat that arrives then is dropped.
+
+The controller must take ``memN_req_addr`` and ``memN_req_tag`` only at a transfer. The
+interface specification (section Memory ports) defines a request only at an edge where
+``memN_req_valid`` and ``memN_req_ready`` are both 1, and the unit holds the address and tag
+stable only while ``memN_req_valid`` is 1. The specification gives them no value while
+``memN_req_valid`` is 0, although it does not say in so many words that the controller must
+ignore them then, and the unit relies on that. On the final netlists of runs 41, 47 and 55,
+with the slices' outputs unknown while they are off, every ``memN_req_addr`` is unknown in all
+31 cycles that the check watches after the clamps open in the power-up after ``rst_n``, while
+every ``memN_req_valid`` is 0. Whenever the strip's output stage holds no request it copies the
+slice's request register, which no reset clears, and run 61 has the same stage. In silicon the
+pins therefore carry an arbitrary address after every power-up until the port's first request,
+because the slices lose their state while VDD_SW is off. A gate-level simulation of the chip
+will show the unknown values, so a check for unknown values on these pins must be qualified by
+``memN_req_valid``. The item is open in the pending list (``signoff/pending``, row
+``gather_unit.netlist_slices_off``), and the run record Memory ready into the strips (section
+What remains) gives its cause and the fix that was tried.
 
 The controller must not drop requests at any other time, because the unit waits for every
 outstanding line before it can release its elements or power the slices down. The interface
@@ -350,10 +455,12 @@ runs.
 
 The clock enters at the north pin and reaches the registers through the unit's own trees, the
 top's matched to the slices' internal latency (design plan, section Clock distribution). On run
-41 the mean arrival over the top's 14,605 registers is 334.1 ps after the pin at SS, 260.1 ps at
-TT and 220.9 ps at FF, and every one of the 2,511 port registers lies within 10.2 ps of that
-mean at each corner (``make port-arrivals``). The timing views carry this insertion delay in their
-arcs.
+61 the mean arrival over the top's 14,605 registers is 323.6 ps after the pin at SS, 250.4 ps at
+TT and 211.8 ps at FF (``make port-arrivals``). The 2,511 port registers lie within 17.8 ps of
+that mean at SS, 12.0 ps at TT and 12.5 ps at FF. The widest offsets at SS are the memory
+ports' registers in the strips, 3.3 to 17.8 ps early, because the strips' clock branches are
+balanced between setup at SS and hold at FF. The sign-off slack above includes these offsets.
+The timing views carry the insertion delay in their arcs.
 
 Port budgets
 ------------
@@ -426,11 +533,12 @@ Scan test
 ---------
 
 The unit has 36 scan chains of muxed scan flops, 4 in the top and 8 in each slice (interface
-specification, section Scan). In run 41's netlists the top's chains hold 3,647 or 3,648 flops
-and each slice chain 2,022 or 2,023. A kit scan flop keeps its value inverted, so a chain with an
-odd number of flops and inverters inverts its data. Chain 0 inverts, as do chains
-``5+8N``, ``7+8N``, ``8+8N``, ``10+8N`` and ``11+8N`` of slice ``N``. The project's scan shift check
-passes all 36 chains on run 41's netlists at 5 ns. A scan test is set up in this order:
+specification, section Scan). In run 61's final netlists, traced by the scan check's script, the
+top's chains hold 3,647 or 3,648 flops and each slice chain 2,022 or 2,023, as in run 41. A kit
+scan flop keeps its value inverted, so a chain with an odd number of flops and inverters
+inverts its data. Chain 0 inverts, as do chains ``5+8N``, ``7+8N``, ``8+8N``, ``10+8N`` and
+``11+8N`` of slice ``N``. The project's scan shift check passes all 36 chains on run 55's final
+netlists at 5 ns. A scan test is set up in this order:
 
 1. Hold ``rst_n`` high, and keep it high until the test ends, since a reset during the test would
    also reset the power controller and switch VDD_SW off under the slices' chains.
@@ -468,7 +576,7 @@ interface specification (section Test access). The procedure:
 6. Load ``BIST_CTRL`` again and write ``RUN`` = 0, which clears ``DONE`` and ``FAIL`` and gives the
    SRAMs back to their functions.
 
-The testbench's memory-test run passes this procedure on run 41's final netlists, with all 28
+The testbench's memory-test run passes this procedure on run 55's final netlists, with all 28
 SRAMs passing, a stop by ``RUN`` = 0 and by ``trst_n`` in mid-test, and ``DONE`` staying 0 with the
 slices off.
 
@@ -487,11 +595,11 @@ rest on them are estimates.
      - Rests on
    * - the workload's power and the static drop of each rail at it, and so the share of the drop
        left to the chip
-     - 35 (sign-off), and the grid estimates of the design plan
+     - 56 (top sign-off) and 55 (slice sign-off)
      - SRAM power of 3 mW a 128x64 and 5 mW a 64x256, 24 mW in the top and 19 mW a slice
    * - setup and hold of every path into or out of an SRAM at SS, TT and FF, the memory test at
        714 ps among them
-     - 41 (flow), 39 (sign-off)
+     - 60 (top sign-off) and 55 (slice sign-off)
      - the typical view, with 10% of derate either way in place of a slow and a fast view
 
 The timing views of both levels have no arc through an SRAM, since every port is registered at
@@ -501,9 +609,11 @@ use the project's own SRAM models without delays, so they show function only.
 Hand-off views
 --------------
 
-``make handoff RUN=41`` gathers the views of the current build into ``build/handoff``, with a
-manifest of each file's size, corners and contents and a file of SHA-256 sums. It reruns no
-stage of a current build, and a missing view stops it with the view's name. Nothing in it is
+``make handoff RUN=61`` gathers the views of the current build into ``build/handoff``, with a
+manifest of each file's size, corners and contents and a file of SHA-256 sums. It runs only the
+stages whose output is missing or out of date, and a missing view stops it with the view's name
+before anything is copied. The clean rebuild does not write the top's LEF and timing views, so
+for run 61 it first writes them from the final database (``make views-top``). Nothing in it is
 committed.
 
 .. list-table::
@@ -511,18 +621,20 @@ committed.
 
    * - View
      - Contents
-     - Status on run 41
+     - Status on run 61
    * - GDS
      - the top with its four slices merged in as the cell ``gather_slice``
      - built; the 28 SRAMs are abstracts with no layout, to be replaced by the real macros.
-       DRC and LVS see only the abstracts. Both passed at both levels in run 35 and have not
-       run on run 41.
+       DRC and LVS see only the abstracts. Both passed on the slice's layout and on the top's
+       layout of run 55 (before the grid changes of runs 56 to 60) in the full sign-off of run
+       55.
    * - LEF
      - abstract of the top for the chip, and of the slice
-     - built
+     - the slice's built; the top's written by ``make handoff``
    * - Liberty
      - timing views of the top and of the slice at SS, TT and FF, in ``func`` mode
-     - built, one corner a session from the final databases, without outside drivers
+     - the slice's built, the top's written by ``make handoff``, one corner a session from the
+       final databases, without outside drivers
    * - netlist
      - final netlists of the top and of the slice, with scan stitched, without taps and fill
      - built
@@ -531,15 +643,20 @@ committed.
      - built; the kit has one set of extraction rules, so one file at each level serves SS, TT
        and FF
    * - SDC
-     - the top in ``func``, ``slices_off`` and ``shift``, and the slice in ``func`` and ``shift``
+     - the top in ``func``, ``slices_off`` and ``shift``, and the slice in ``func`` and ``shift``,
+       each level with the ``clocks.sdc``, ``drivers.sdc`` and ``interface.sdc`` that its mode
+       files read
      - the committed constraints, read as section Port budgets says
    * - UPF
      - the two domains, the clamps and the power states
      - the committed file
    * - IR maps
      - static drop of VDD, VDD_SW and VSS at the workload's power
-     - not produced, because sign-off's drop analysis has not read the present grid
+     - not gathered by ``make handoff``. ``make drop-maps RUN=N`` draws both levels' maps from
+       a sign-off run's voltage files into ``runs/drop_maps``, and none has been drawn from
+       run 56's or run 61's sign-off
 
 The top's timing view leaves out the constraints' exceptions on ``pwr_req``, so it times
-``pwr_req`` as an ordinary output of ``clk``, about 530 ps after the edge at the pin at SS. The
-chip should treat it as asynchronous, as the unit's constraints do.
+``pwr_req`` as an ordinary output of ``clk``, about 530 ps after the edge at the pin at SS in
+run 41's view (the top's views of run 61 have not been written yet). The chip should treat it
+as asynchronous, as the unit's constraints do.
