@@ -891,7 +891,7 @@ between slices 0 and 1 and between slices 2 and 3.
      - 4
      - 0
      - 6
-   * - all
+   * - all, before the two changes below
      - 60
      - 9
      - 20
@@ -903,6 +903,13 @@ centres on that middle line, where sign-off reads the drop of a hardened block. 
 alternates VDD and VSS. Each channel column carries VDD at its two ends, next to the strip and to
 the channel's mouth, where band logic spills into the channel, and VSS between. VSS takes more
 sites than either supply, since it returns the current of all three.
+
+Two sites differ from that pattern, both for the drop (the run record Top static IR drop).
+Where the band's bump over an output-buffer SRAM pair carries VDD (slice 2's pair), the site
+below it, over the slice's north end, carries VSS and the slice's other site in that row
+VDD_SW. The south-east site (480.5, 21.9 um), over slice 3, carries VDD for the strip's east
+end, which lies 100 um from the channel's VDD bump. The block then has 10 VDD, 20 VDD_SW and 30
+VSS sites, as the integration notes list them.
 
 Each bump has a 16 um pad. The sign-off power sources are the M9 straps of the bump's net under
 its pad, as points 2 um apart along each strap, not one point a bump. M9 is thin (0.4 ohm a
