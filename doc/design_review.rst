@@ -6,8 +6,9 @@ worked concrete cases through it. Each finding below gives the failing case, its
 fix now in the design, and the status of the test or run that checks it. Findings DR-1 to DR-12
 come from the first review and SR-1 to SR-3 from the second. Testbench runs are named by their
 plusarg, and their results are from the bench check of the sign-off command on the RTL
-(``signoff run --only lock,design,bench``), in which all eleven runs pass. The model results are
-from the model check record, and the layout results from the run records, at placement.
+(``signoff run --only lock,design,bench``), in which all twelve runs pass. The model results are
+from the model check record. The layout results were first read at placement, and the final
+status of each row gives the full sign-off of run 61, the clean rebuild of commit 059e3fa.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ from the model check record, and the layout results from the run records, at pla
      - The slot is reserved at allocation, a map in flops turns a tag into its entry, and the list
        heads are kept in flops. The SRAM takes one masked write per index and one read per commit.
      - Passes in ``+test=workload``, index rate 4. The line buffer's single-port assertion and
-       the entry store's read-port assertion hold in all eleven runs
+       the entry store's read-port assertion hold in all twelve runs
    * - DR-3
      - Two merges to one entry in consecutive cycles read the same old head and lose a waiter, a
        merge linked after the commit read the head is never released, and a merge held in a stall
@@ -108,8 +109,9 @@ from the model check record, and the layout results from the run records, at pla
      - Sources are each bump's pad area on the M9 straps, with a bump map per rail, M8 and M9
        straps sized from the drop, the output-buffer SRAMs spread along the band, and the split
        set to 2.0% for the top and 0.4% for a slice.
-     - Fails. The grid-only estimate of the top's VDD reads about 6% against the 2.0% share
-       (open). ``signoff run --only ir`` is not run yet
+     - Passes. Run 61's sign-off reads VDD 1.82%, VDD_SW 1.84% and VSS 1.82% at the top and
+       0.32% in the slice, with the SRAMs' own straps built after placement and a VDD bump at
+       the strip's east end (the run record Top static IR drop)
    * - DR-10
      - A memory request passes the slice's flop, the top's clamp and the port buffer within 229 ps
        (714 - 465 - 20). At SS in RVT that takes about 206 ps before the clock's OCV, about 17 ps
@@ -118,9 +120,9 @@ from the model check record, and the layout results from the run records, at pla
      - The request flops sit at the slice's south edge directly above their clamps, the path may
        use SLVT (about 770 cells), the slice's views are written without the clock port's driving
        cell, and the slice's output budget is 465 ps plus the top's clamp, buffer and wire.
-     - Passes at placement, +62 ps at the top and +44 ps at the slice's outputs. The clamp
-       control's two-cycle path rests on an RTL assertion, which holds in all eleven runs.
-       ``signoff run --only slack`` and the flat timing are not run yet
+     - Passes. Run 61's sign-off meets setup at both levels in every mode and corner, and the
+       flat timing of the final netlists meets the request path across the slice's edge. The
+       clamp control's two-cycle path rests on an RTL assertion, which holds in all twelve runs
    * - DR-11
      - With random lines and a 100-cycle memory a new line finds its set full about 1% of the time
        for about 22 cycles, which costs about 5% of a slice's cycles.
@@ -196,9 +198,10 @@ through an independent review.
      - high
      - The top registers the response beats in the strip under each slice, and the slice
        reports a request as sent one edge later to keep the order of beats and transfers at the
-       pins. Returns take one cycle more. The hold of ``memN_req_ready`` into the slice is
-       still open (the open items).
-     - Layout: the run record Memory ports of the top. Bench: the stray-beat cases of
+       pins. Returns take one cycle more. The hold of ``memN_req_ready`` into the slice was
+       left open here and is closed by LR-5.
+     - Passes. Run 61's sign-off meets hold at FF on every response input (+3.5 ps at worst,
+       on port 3). Layout: the run record Memory ports of the top. Bench: the stray-beat cases of
        ``+test=protocol`` and ``+test=races`` check the order at the pins, and ``+test=ports``
        puts beats at, one before and one and two after a held request's transfer edge, with
        two drops in adjacent cycles
@@ -209,7 +212,8 @@ through an independent review.
      - high
      - Each strip has its own LVT branch of the trunk down a channel, balanced at SS and FF
        against the register tree's mean arrival.
-     - Layout: the run record Clock branches for the memory-port strips
+     - Passes. Run 61's sign-off meets setup and hold on every memory input, and the top's
+       port skew passes. Layout: the run record Clock branches for the memory-port strips
    * - LR-3
      - Over the slices the top has only M7, which runs north to south, so every east-west wire
        runs in the band, where the SRAMs close M1 to M4. With a 46.4 um band the top's global
@@ -217,17 +221,18 @@ through an independent review.
      - high
      - The band is 55.1 um high (die 511.1 x 293.8 um), and the top's global route has no
        overflow.
-     - Layout: the run record Top routing
+     - Passes. Run 61's global route has no overflow and its detailed route no violation.
+       Layout: the run record Top routing
    * - LR-4
      - The test controls are constants in every mode's constraints, so the flow never repaired
        their nets. Sign-off read 283 ps of slew on the slice's ``test_mode`` and up to 2.85 ns
        on the top's ``scan_en``.
      - medium
      - The slice's ``test_mode`` has repeaters, and the ``scan_en`` tree is grouped by place
-       with repeaters on long branches. The slice passes. At the top 858 scan-enable pins in
-       the strips stay over the limit (the open items); shift runs at 5 ns and the enable is
-       constant in functional operation.
-     - Layout: the run record Scan enable, test_mode and the ECO stage
+       with repeaters on long branches, and the ECO repairs the slew of nets that the test
+       controls hold constant, with those controls freed.
+     - Passes. Run 61's electrical check reads no pin over the slew limit at either level in
+       any mode. Layout: the run record Scan enable, test_mode and the ECO stage
    * - LR-5
      - ``memN_req_ready`` needs about 30 ps of delay at FF for hold into the slice, where SS
        setup leaves about 14 ps. LR-1 left it open; the ECO's trials of every buffer confirm
@@ -236,8 +241,9 @@ through an independent review.
      - The request side of each memory port is registered in the strip behind a two-entry
        skid buffer, so ``memN_req_ready`` ends at strip registers and the slice sees a
        registered ready (section Memory-port strip below).
-     - Placement of the new RTL: setup +1.6 ps, TNS 0, at ideal clocks. Routed figures are in
-       the run records.
+     - Passes. Run 61's sign-off meets setup at SS (+2.3 ps at worst, ``mem2_req_ready`` in
+       slices_off) and hold at FF on the strips. Layout: the run records Memory ready into the
+       strips and Clock nets as sign-off extracts them
 
 Memory-port strip
 -----------------
@@ -319,7 +325,11 @@ and E the edge that samples a beat.
      - medium
      - The output stage reloads from the clamp whenever it holds nothing, and the clamps hold
        0 while the slices are off, so both are known within two edges of reset.
-     - Netlist X check pending on the new netlist
+     - Fails in part. The unknown-after-reset check passes on run 61's netlists, but with the
+       slice outputs forced unknown, ``memN_req_addr`` stays unknown for 31 cycles of the
+       power-up after ``rst_n`` (``memN_req_valid`` 0), because the slice's request fields
+       have no reset and the clamps open before the slice sends a request. A stage that loads
+       zeros without a request was built as run 57 and not taken (the open items)
    * - MP-10
      - A beat while the slices are off: the strip drops it but the slice's clamped drop
        pulse does not count it.
@@ -332,7 +342,7 @@ and E the edge that samples a beat.
      - low
      - The strip branches are rebuilt with more leaves (12 a strip) and balanced again; scan
        stitching takes the new flops.
-     - Scan shift check on the new netlist pending
+     - Passes. The scan check flushes all 36 chains on run 61's netlists
    * - MP-12
      - Text in the interface and the plan still had the clamps driving the pins.
      - medium

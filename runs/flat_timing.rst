@@ -1,6 +1,27 @@
 Flat timing of the top and its slices
 =====================================
 
+Run 61
+------
+
+``make signoff`` ran the flat check on run 61's final netlists and SPEF, and it passes in every
+mode and corner:
+
+.. code-block:: text
+
+   mode        corner  setup_wns  setup_tns  hold_wns  hold_tns  crossing_setup  crossing_hold  own_setup  own_hold
+   func        slow          1.9        0.0      20.8       0.0            42.4           92.4        6.9      26.0
+   func        fast         97.9        0.0       5.3       0.0           268.6           41.6       89.5      -0.5
+   slices_off  slow          2.8        0.0      20.8       0.0            49.4          119.3          -         -
+   slices_off  fast         97.0        0.0       4.4       0.0           287.2           40.6          -         -
+   shift       slow        230.4        0.0      20.8       0.0          2447.2           92.5          -         -
+   shift       fast        483.1        0.0       5.3       0.0          2654.6           41.6          -         -
+   PASS flat timing
+
+The top's own columns come from the flow's final summary, whose hold of -0.5 ps at FF is the
+flow's extraction of ``mem3_req_ready``; sign-off reads that path at +3.5 ps, and flat timing
+reads the worst hold at FF at +4.4 ps.
+
 Run 55
 ------
 

@@ -1,6 +1,36 @@
 Slice sign-off
 ==============
 
+Run 61
+------
+
+Run 61 is ``make signoff`` in a fresh clone of commit 059e3fa with an empty build folder, at 8
+threads and 4 sign-off jobs. Its slice layout is run 41's again (the same final DEF; the GDS
+now carries no time stamps). The slice's sign-off gave SIGNOFF PASS with 28 checks in 55
+minutes. The lock check was not applicable there, because the clone stood outside the folder
+that holds the requirements' lock, and ``signoff run signoff/gather_slice.toml --only lock``
+passed on the same limits from the project's own checkout (2 of 2 items). The bench now holds
+the one-SRAM release runs in ``races``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1416 s
+   PASS  ir           2 of 2 items passed, 1950 s
+           drop/VDD: 0.31557 % (at most 0.4), 2.21 mV at u_waiters.u_entry_store.u_ram (109.156, 155.184)
+           drop/VSS: 0.30571 % (at most 0.4), 2.14 mV at u_waiters.u_entry_store.u_ram (109.156, 154.8)
+   PASS  gatesim      24 of 24 items passed, 2401 s
+   PASS  drc          3 of 3 items passed, 2540 s
+   PASS  mutants      2 of 2 items passed, 2697 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS gather_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup slack is +24.9 ps and hold +6.6 ps, port skew 6.1 ps, power 91.55 mW, and coverage 100%
+of lines and branches. The mutant check catches 29 of 30 and 19 of 20 in control logic, with
+survivors 14 and 100 as before. Drop maps of this run, drawn by ``make drop-maps RUN=61``:
+
+.. image:: drop_maps/gather_slice/VDD_drop.png
+.. image:: drop_maps/gather_slice/VSS_drop.png
+
 Run 55
 ------
 

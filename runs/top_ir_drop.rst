@@ -224,6 +224,14 @@ every later run.
      - 1.82 (``trunk_strip1_tap``)
      - 1.84 (slice 2)
      - 1.82 (SRAM, bank 3)
+   * - 60, ``--only power,ir,slack,electrical``
+     - 1.82 (``trunk_strip1_tap``)
+     - 1.84 (slice 2)
+     - 1.82 (SRAM, bank 3)
+   * - 61, full sign-off (``make signoff``)
+     - 1.82 (``trunk_strip1_tap``)
+     - 1.84 (slice 2)
+     - 1.82 (SRAM, bank 3)
 
 .. code-block:: text
 
@@ -260,7 +268,15 @@ The ECO therefore got two more steps:
   again. It swapped two drivers in run 59 and none in run 60.
 
 Run 60's final database reads no pin over the slew limit in the flow, with setup +6.9 ps and
-hold -0.5 ps at FF (run 56's final read -0.5 ps too, where sign-off read +3.4 ps).
+hold -0.5 ps at FF (run 56's final read -0.5 ps too, where sign-off read +3.4 ps). Sign-off's
+electrical check passed on it (28 of 28 items), and slack passed with +2.3 ps of setup
+(slices_off at SS) and +3.5 ps of hold (FF). Run 61, the clean rebuild of the commit that
+carries these changes, gave the same final DEF byte for byte, and its full sign-off read the
+drop of the table above. Drop maps of run 61, drawn by ``make drop-maps RUN=61``:
+
+.. image:: drop_maps/gather_unit/VDD_drop.png
+.. image:: drop_maps/gather_unit/VDD_SW_drop.png
+.. image:: drop_maps/gather_unit/VSS_drop.png
 
 Open
 ----

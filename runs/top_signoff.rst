@@ -1,6 +1,86 @@
 Top sign-off
 ============
 
+Run 61
+------
+
+Run 61 is ``make signoff`` in a fresh clone of commit 059e3fa with an empty build folder, at 8
+threads and 4 sign-off jobs, which took 138 minutes for both levels and the project's checks
+after them. Its top is run 60's layout (the same final DEF), with the SRAMs' own straps built
+after placement, the strip's east-end VDD bump and the ECO's third pass and slew rounds. The
+top's sign-off gave SIGNOFF PASS with 29 checks in 79 minutes, after the slice's own SIGNOFF
+PASS on the same build. The lock check was not applicable, since the clone stood outside the
+folder that holds the requirements' lock, and ``signoff run signoff/gather_unit.toml --only
+lock`` passed on the same limits from the project's own checkout.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1286 s
+   PASS  electrical   28 of 28 items passed, 1432 s
+   PASS  slack        63 of 63 items passed, 1434 s
+   PASS  gatesim      24 of 24 items passed, 1955 s
+   PASS  ir           3 of 3 items passed, 2091 s
+   PASS  clocks       24 of 24 items passed, 3364 s
+   PASS  mutants      2 of 2 items passed, 4346 s
+           note: survivor 25 (all): rtl/slice/gather_slice.sv:437: u_slice3.u_release.busy stuck at 0 in 'intake_busy || table_busy || write_valid || request_busy || release_busy', in the logic of u_slice3.idle
+           note: survivor 95 (control): rtl/slice/miss_table.sv:208: '!definite_miss' stuck at 1, in the logic of u_slice2.u_table.use_match
+           note: survivor 105 (control): rtl/top/release_collect.sv:150: 'request[bank][half] != 4'd0' stuck at 1, in the logic of u_release_collect.g_bank[1].g_half[0].first
+   PASS  drc          3 of 3 items passed, 4727 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS gather_unit: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+.. list-table:: Run 61 against run 55 (top)
+   :header-rows: 1
+
+   * - Figure
+     - Run 55
+     - Run 61
+   * - worst setup slack (mode, corner)
+     - +2.7 ps (func, SS)
+     - +2.3 ps (slices_off, SS)
+   * - worst hold slack
+     - +2.8 ps (FF)
+     - +3.5 ps (func, FF)
+   * - pins over the slew limit
+     - 0
+     - 0
+   * - drop, VDD / VDD_SW / VSS
+     - 2.10% / 1.84% / 2.42%
+     - 1.82% / 1.84% / 1.82%
+   * - port skew, func at SS
+     - 12.9 ps
+     - 12.8 ps
+   * - power with the four slices
+     - 486.4 mW
+     - 486.3 mW
+   * - coverage, lines and branches
+     - 99.5% / 97.2%
+     - 99.5% / 97.2%
+   * - mutants caught, all and control
+     - 28 of 30, 18 of 20
+     - 29 of 30, 18 of 20 (one proved equal)
+
+The mutant check's steps that look for equivalent survivors ran this time and proved mutant
+103 (a queue's ``read_pointer == LAST`` stuck at 0) equal to the design. Survivor 4 fails in
+the bench's ``races`` run since its one-SRAM release runs went in. Survivors 25, 95 and 105
+stay, with the verdicts of the record of the reset tests and mutant survivors: 95 is equal
+to the design wherever the design's definite-miss check holds, and 25 and 105 change only
+timing that the specification leaves free.
+
+After the sign-off, ``make signoff`` ran the project's checks on run 61's final netlists.
+The clamp structure (560 of 560), the scan chains and their shift (36 chains, 4,160 cycles),
+the unknown-after-reset check, the SLVT share (top 13.9%, slice 9.5%, unit 10.2%) and flat
+timing pass. The power, BIST and ports runs pass on the netlists with the slices on, and with
+the slice outputs forced unknown they find only the listed open item, every
+``memN_req_addr`` unknown in the power-ups:
+
+.. code-block:: text
+
+   power: BENCH PASS SLICE OFF OPEN, only request addresses unknown in power-ups
+   bist: BENCH PASS SLICE OFF OPEN, only request addresses unknown in power-ups
+   ports: BENCH PASS SLICE OFF OPEN, only request addresses unknown in power-ups
+   open: gather_unit.netlist_slices_off, listed in signoff/pending
+
 Run 55
 ------
 

@@ -9,20 +9,19 @@ spreads the indices over the slices and drains a 1,024-slot output buffer in ord
 is ASAP7 at 1.4 GHz (714 ps) at SS, 0.63 V, 100 C. The slices are hardened partitions on a
 switched supply (VDD_SW), clamped in the always-on top.
 
-![The top of run 55, routed: four slices on the south edge, the memory-port strips under them, the channels between them, and the top's band with its eight output-buffer SRAMs across the north, drawn by make picture-final](runs/gather_unit_final.png)
+![The top of run 60 (rebuilt byte for byte as run 61), routed: four slices on the south edge, the memory-port strips under them, the channels between them, and the top's band with its eight output-buffer SRAMs across the north, drawn by make picture-final](runs/gather_unit_final.png)
 
-The design is **not signed off**. Both levels reach GDS from a clean checkout, each with a
-timing ECO on its routed database, and run 55 is the build of the present commit. The slice
-passes its full sign-off (SIGNOFF PASS on run 41's layout, which run 55 carries unchanged).
-The top's full sign-off on run 55 passes slack and electrical in every mode and corner and
-every other check but ir (SIGNOFF OPEN, 29 checks passed). Its open item is the static drop at the output-buffer SRAMs (VDD 2.10% and VSS
-2.42% against 2.0%). The top's own exit checks fail on one case, the memory request addresses
-being unknown for 31 cycles in the power-up after reset. The misses, with their figures, are
-in [signoff/pending](signoff/pending), and the run records in [runs/](runs/README.rst). The
-ECO's reading of the clock nets as sign-off extracts them is in
-[runs/clock_extraction.rst](runs/clock_extraction.rst), the memory-port work in
-[runs/memory_port_ready.rst](runs/memory_port_ready.rst), and the top's drop in
-[runs/top_ir_drop.rst](runs/top_ir_drop.rst).
+Both levels are signed off: `make signoff` in a fresh clone of commit 059e3fa with an empty
+build folder (run 61) gave SIGNOFF PASS at the slice (28 checks) and at the top (29 checks),
+in every mode and corner, and its flat timing and SLVT checks pass. One exit check of the
+project's own stays open, so version 1.0 is not released: with the slice outputs forced
+unknown, every `memN_req_addr` is unknown for 31 cycles of the power-up after reset, while
+`memN_req_valid` is 0. That item and the flow's stage figures that sign-off does not judge are
+listed with their figures in [signoff/pending](signoff/pending), and the run records are in
+[runs/](runs/README.rst). The top's drop work is in
+[runs/top_ir_drop.rst](runs/top_ir_drop.rst), the ECO's reading of the clock nets as sign-off
+extracts them in [runs/clock_extraction.rst](runs/clock_extraction.rst), and the memory-port
+work in [runs/memory_port_ready.rst](runs/memory_port_ready.rst).
 
 RTL freeze is declared at commit 66e07d4, the RTL that run 35's full sign-off runs read. From there
 on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -35,10 +34,9 @@ req_valid alone (run 41's ready-path table), proved equal by induction.
 
 ## Targets and results
 
-Figures come from the runs named beside them. Run 55 is the build of the present commit (the
-slice of run 41, unchanged since), read by the full sign-off at both levels; a clean checkout
-of commit 3ecf759 in CI rebuilt the top's final DEF byte for byte. Run 35 is the flow on
-commit 1e5441c.
+Figures come from the runs named beside them. Run 61 is `make signoff` and `make handoff RUN=61`
+in a fresh clone of commit 059e3fa; it rebuilt run 60's top and run 55's slice (run 41's
+layout) byte for byte in their final DEF. Run 35 is the flow on commit 1e5441c.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,24 +44,24 @@ commit 1e5441c.
 | Element rate, sustained workload | at least 4.0 a cycle | 4.00 | the same run |
 | Index to line request, uncontended | at most 12 cycles | 8 | sign-off bench check at the top, commit 90165a2 |
 | Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,318 after synthesis, 82,112 in the final netlist: 73,069 logic and registers, 4,509 repair, 2,841 hold, 782 scan enable and scan out, 587 clock tree, 324 port buffers | run 41 |
-| Unit cells | about 310,000 (estimate) | 390,253 in the final netlists (four slices and the top, without taps and fill), 340,500 after synthesis; the rest is hold, repair, port, clock-tree and scan-enable cells, and synthesis gave the slice 5,300 cells and the top 8,200 cells over their estimates | run 55 |
-| Top cells | about 35,000 (estimate) | 43,228 after synthesis, 61,825 in the final netlist: 42,514 logic and registers, 8,435 hold, 6,816 repair, 1,726 port buffers, 1,252 clock tree, 1,082 scan enable and scan out (by instance name) | run 55 |
+| Unit cells | about 310,000 (estimate) | 389,874 in the final netlists (four slices and the top, without taps and fill), 340,488 after synthesis; the rest is hold, repair, port, clock-tree and scan-enable cells, and synthesis gave the slice 5,300 cells and the top 8,200 cells over their estimates | run 61 |
+| Top cells | about 35,000 (estimate) | 43,216 after synthesis, 61,446 in the final netlist: 42,527 logic and registers, 8,068 hold, 6,791 repair, 1,726 port buffers, 1,252 clock tree, 1,082 scan enable and scan out (by instance name) | run 61 |
 | Slice outline and utilization | 62% | 114.5 x 229.0 um; 62% at the floorplan, 64.9% routed | run 35 |
 | Die | | 511.1 x 293.8 um | run 35 |
-| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF (sign-off: +24.9 ps setup, +6.6 ps hold) | slice full sign-off, run 55 |
-| Setup and hold at 714 ps, top | no negative slack in any mode and corner | passes in func, slices_off and shift at SS, TT and FF (sign-off: +2.7 ps setup, +2.8 ps hold; the ECO reads +3.7 ps and 0.0 ps against its margins) | top full sign-off, run 55 |
-| Flat timing across the hierarchy | no negative slack | passes: setup at SS +2.8 ps in func and +3.3 ps in slices_off, hold at FF +4.6 ps; paths through a slice's boundary +47.3 ps setup and +38.0 ps hold | `make flat-timing`, run 55 |
-| Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32%; top VDD 2.10%, VSS 2.42% (fail, at output-buffer SRAMs), VDD_SW passes with the slices' current; SRAM powers are estimates | slice and top full sign-off, run 55 |
-| SLVT share | at most 25% of cells | slice 9.5%, top 15.5%, unit 10.5% | `make slvt-check`, run 55 |
-| Coverage of the RTL by the bench | 90% of lines and branches | passes at both levels | sign-off coverage check, run 55 |
-| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass; the slice catches 29 of 30 and 19 of 20 (survivors 14 and 100), the top left survivors 4, 25, 95 and 105, of which a new test catches 4 and a proof shows 95 equal while 25 and 105 stay (top's check not yet rerun) | sign-off mutant check, run 55; [runs/bench_resets.rst](runs/bench_resets.rst) |
-| Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps on VDD, pass | `make clamp-check`, run 55 |
-| Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,160 shift cycles, no error | `make scan-check`, run 55 |
-| No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 55 |
-| Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | fails: none while off, but `memN_req_addr` unknown for 31 cycles after the clamps open in the power-up after `rst_n` | `make netlist-sim`, runs 41, 47 and 55 |
-| Power cycle in mid-workload | no element lost, duplicated or out of order | pass, 57 drains, 12 begun with requests in a strip's skid buffer | `make netlist-sim`, run 55 |
-| Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off (run 55); a planted fault in each of the 28 reported at its own bit (run 41) | `make netlist-sim`, `make bad-sram-each` |
-| Sign-off at both levels in every mode | SIGNOFF PASS | slice PASS (29 checks); top OPEN (29 checks passed, ir open) | full sign-off, run 55 |
+| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF (sign-off: +24.9 ps setup, +6.6 ps hold) | slice full sign-off, run 61 |
+| Setup and hold at 714 ps, top | no negative slack in any mode and corner | passes in func, slices_off and shift at SS, TT and FF (sign-off: +2.3 ps setup in slices_off at SS, +3.5 ps hold at FF; the ECO reads +3.1 ps and -0.8 ps against its 4 ps margins on the memory inputs) | top full sign-off, run 61 |
+| Flat timing across the hierarchy | no negative slack | passes: setup at SS +1.9 ps in func and +2.8 ps in slices_off, hold at FF +4.4 ps; paths through a slice's boundary +42.4 ps setup and +40.6 ps hold | `make flat-timing`, run 61 |
+| Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32% VDD, 0.31% VSS; top VDD 1.82%, VDD_SW 1.84%, VSS 1.82%, with the slices' current; SRAM powers are estimates; maps in [runs/drop_maps](runs/drop_maps) | slice and top full sign-off, run 61 |
+| SLVT share | at most 25% of cells | slice 9.5%, top 13.9%, unit 10.2% | `make slvt-check`, run 61 |
+| Coverage of the RTL by the bench | 90% of lines and branches | passes: slice 100% and 100%, top 99.5% and 97.2% | sign-off coverage check, run 61 |
+| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass; the slice catches 29 of 30 and 19 of 20 (survivors 14 and 100), the top 29 of 30 and 18 of 20 with one more proved equal (survivors 25, 95 and 105) | sign-off mutant check, run 61; [runs/bench_resets.rst](runs/bench_resets.rst) |
+| Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps on VDD, pass | `make clamp-check`, run 61 |
+| Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,160 shift cycles, no error | `make scan-check`, run 61 |
+| No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 61 |
+| Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | fails: none while off, but `memN_req_addr` unknown for 31 cycles after the clamps open in the power-up after `rst_n`; a fix in the strip (run 57) moved the placement and was not taken | `make netlist-sim`, runs 41, 47, 55 and 61 |
+| Power cycle in mid-workload | no element lost, duplicated or out of order | pass, 57 drains, 12 begun with requests in a strip's skid buffer | `make netlist-sim`, run 61 |
+| Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off (run 61); a planted fault in each of the 28 reported at its own bit (run 41) | `make netlist-sim`, `make bad-sram-each` |
+| Sign-off at both levels in every mode | SIGNOFF PASS | slice PASS (28 checks), top PASS (29 checks); lock not applicable in the clone, passed from the project's checkout | full sign-off, run 61 |
 
 The run records are in [runs/](runs/README.rst).
 
@@ -78,8 +76,8 @@ netlist and each ECO database, the netlist checks (clamps, scan chains and shift
 after reset, BIST and power sequence) and the SLVT check. `make signoff` builds every level
 from a clean build folder to GDS, runs the full sign-off command at each level, one at a time,
 and then the netlist, SLVT and flat timing checks; it is kept out of CI for its time (the
-slice's full sign-off took 61 minutes at 3 jobs on run 55, the top's 97 minutes at 4 jobs,
-most of it in the mutant check, which CI runs at the slice alone). `make handoff RUN=N` gathers the views for chip integration (GDS, LEF, Liberty, netlists,
+whole of run 61 took 138 minutes at 4 jobs: the slice's sign-off 55 minutes, the top's 79,
+most of it in drc and the mutant check, which CI runs at the slice alone). `make handoff RUN=N` gathers the views for chip integration (GDS, LEF, Liberty, netlists,
 SPEF, SDC and UPF) of the current build into `build/handoff`, and the integration notes in
 `doc/` describe them. Other targets are listed by
 `make help`. `make model` runs the protocol model checks and is kept out of CI.
