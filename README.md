@@ -11,12 +11,13 @@ switched supply (VDD_SW), clamped in the always-on top.
 
 ![The top of run 60 (rebuilt byte for byte as run 61), routed: four slices on the south edge, the memory-port strips under them, the channels between them, and the top's band with its eight output-buffer SRAMs across the north, drawn by make picture-final](runs/gather_unit_final.png)
 
-Both levels are signed off: `make signoff` in a fresh clone of commit 059e3fa with an empty
-build folder (run 61) gave SIGNOFF PASS at the slice (28 checks) and at the top (29 checks),
-in every mode and corner, and its flat timing and SLVT checks pass. One exit check of the
-project's own stays open, so version 1.0 is not released: with the slice outputs forced
-unknown, every `memN_req_addr` is unknown for 31 cycles of the power-up after reset, while
-`memN_req_valid` is 0. That item and the flow's stage figures that sign-off does not judge are
+The design is **not signed off**, because one of the project's own exit checks still fails.
+`make signoff` in a fresh clone of commit 059e3fa with an empty build folder (run 61) gave
+SIGNOFF PASS at the slice (28 checks) and at the top (29 checks), in every mode and corner,
+and its flat timing, SLVT, clamp, scan and unknown-after-reset checks pass. With the slice
+outputs forced unknown, though, every `memN_req_addr` is unknown for 31 cycles of the power-up
+after reset, while `memN_req_valid` is 0. Two attempts at it have missed (runs 48 and 57), so
+version 1.0 is not released. That item and the flow's stage figures that sign-off does not judge are
 listed with their figures in [signoff/pending](signoff/pending), and the run records are in
 [runs/](runs/README.rst). The top's drop work is in
 [runs/top_ir_drop.rst](runs/top_ir_drop.rst), the ECO's reading of the clock nets as sign-off
