@@ -8,49 +8,39 @@ test access and scan connections. These notes give what the chip must provide an
 receives. The ports, registers and protocols are specified in the interface specification, and
 the sizes and floorplan in the design plan.
 
-The hand-off comes from run 61, the clean rebuild of the present commit. Its top has the same
-final DEF as run 60, and its slice the same as runs 55 and 41. Run 61's full sign-off is recorded
-in the top and slice sign-off records. Until then the figures below come from the sign-off runs
-on these layouts. Runs 56 and 60 of the top were read by the power, drop, slack and electrical
-checks alone (``signoff run --only power,ir,slack,electrical``), and their layouts differ only in
-the ECO's last cells.
+The hand-off comes from run 61, ``make signoff`` and ``make handoff RUN=61`` in a fresh clone of
+commit 059e3fa. Its top has the same final DEF as run 60, and its slice the same as runs 55 and
+41. Run 61's full sign-off gave SIGNOFF PASS at both levels in every mode and corner (the top and
+slice sign-off records).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Check
-     - Run
-     - Result
+     - Result in run 61
    * - top
      - power
-     - 56 and 60
-     - pass, 486.3 mW on the workload at TT
+     - 486.3 mW on the workload at TT, the slices at 91.55 mW each
    * - top
      - static IR drop
-     - 56
-     - pass on every rail against 2.0%: VDD 1.82% (``trunk_strip1_tap``, in the strip under
-       slice 1), VDD_SW 1.84% (slice 2), VSS 1.82% (an output-buffer SRAM of bank 3)
+     - VDD 1.82% (``trunk_strip1_tap``, in the strip under slice 1), VDD_SW 1.84% (slice 2),
+       VSS 1.82% (an output-buffer SRAM of bank 3), against 2.0%
    * - top
      - setup and hold
-     - 60
-     - pass in every mode and corner. Worst setup +2.3 ps (``slices_off`` at SS, ``mem2_req_ready``
-       into port 2's request register), worst hold +3.45 ps (``func`` at FF, ``mem3_rsp_data``
-       into port 3's response register)
+     - worst setup +2.3 ps (``slices_off`` at SS, ``mem2_req_ready`` into port 2's request
+       register), worst hold +3.5 ps (``func`` at FF, ``mem3_rsp_data`` into port 3's
+       response register)
    * - top
-     - slew, capacitance and fanout
-     - 60
-     - pass, 28 of 28
+     - port skew
+     - 12.8 ps at SS against 35.7 ps
    * - slice
-     - full sign-off
-     - 55
-     - SIGNOFF PASS, 91.55 mW, drop 0.32% on VDD and 0.31% on VSS against 0.4%
+     - setup, hold, power and drop
+     - +24.9 ps, +6.6 ps, 91.55 mW, 0.32% on VDD and 0.31% on VSS against 0.4%
 
-The top's other checks (bench, equivalence, DRC, LVS and the rest) last ran in its full sign-off
-of run 55, on the grid before the changes of runs 56 to 60, and passed there. The netlist
-simulations named below last ran on run 55's final netlists, whose slice is run 61's and whose
-top has that earlier grid and ECO. One item of the top's exit checks is open, and it concerns the
-memory controller (section Memory controller).
+The project's netlist checks passed on run 61's final netlists (clamps, scan shift, unknowns
+after reset, power cycle and BIST), except for one open item of the top's exit checks, which
+concerns the memory controller (section Memory controller).
 
 Pins
 ----
@@ -315,8 +305,8 @@ The block's share of the static drop is 2.4% of the supply on each rail at the w
 2.0% in the top's grid and 0.4% inside a slice (design plan, section Power grid and IR drop).
 That is the requirements' 3% at 1.25 times the power. The drop of the package and of the chip up
 to the bumps is the chip's budget. Sign-off read the top's grid at VDD 1.82%, VDD_SW 1.84% and
-VSS 1.82% in run 56, and the slice at 0.32% on its supply (VDD_SW in the top) and 0.31% on VSS in
-run 55. The block's drop is therefore 1.82% on VDD, 2.16% on VDD_SW and 2.13% on VSS, within the
+VSS 1.82% in run 61, and the slice at 0.32% on its supply (VDD_SW in the top) and 0.31% on VSS in
+the same run. The block's drop is therefore 1.82% on VDD, 2.16% on VDD_SW and 2.13% on VSS, within the
 2.4%.
 
 Power sequence and handshake
@@ -370,7 +360,7 @@ After ``rst_n`` the unit powers its slices up by itself, since ``CTRL.SLICES_ON`
 power controller must be reset by ``rst_n`` as well. Its reset returns ``pwr_ack`` to 0 and
 switches VDD_SW off, because the unit's sequencer returns to off with ``pwr_req`` at 0 on
 ``rst_n``, and a controller left at on would answer a later ``pwr_req`` with a stale
-acknowledge. The testbench's power run passes on run 55's final netlists with a controller
+acknowledge. The testbench's power run passes on run 61's final netlists with a controller
 model that takes a random 2 to 40 cycles for each phase. It covers two power cycles in
 mid-workload, a power-down in each of the 9 cycles after the last group and a power-up written
 in each cycle from 3 to 24 cycles after ``pwr_req`` fell.
@@ -537,7 +527,7 @@ specification, section Scan). In run 61's final netlists, traced by the scan che
 top's chains hold 3,647 or 3,648 flops and each slice chain 2,022 or 2,023, as in run 41. A kit
 scan flop keeps its value inverted, so a chain with an odd number of flops and inverters
 inverts its data. Chain 0 inverts, as do chains ``5+8N``, ``7+8N``, ``8+8N``, ``10+8N`` and
-``11+8N`` of slice ``N``. The project's scan shift check passes all 36 chains on run 55's final
+``11+8N`` of slice ``N``. The project's scan shift check passes all 36 chains on run 61's final
 netlists at 5 ns. A scan test is set up in this order:
 
 1. Hold ``rst_n`` high, and keep it high until the test ends, since a reset during the test would
@@ -576,7 +566,7 @@ interface specification (section Test access). The procedure:
 6. Load ``BIST_CTRL`` again and write ``RUN`` = 0, which clears ``DONE`` and ``FAIL`` and gives the
    SRAMs back to their functions.
 
-The testbench's memory-test run passes this procedure on run 55's final netlists, with all 28
+The testbench's memory-test run passes this procedure on run 61's final netlists, with all 28
 SRAMs passing, a stop by ``RUN`` = 0 and by ``trst_n`` in mid-test, and ``DONE`` staying 0 with the
 slices off.
 
@@ -625,16 +615,15 @@ committed.
    * - GDS
      - the top with its four slices merged in as the cell ``gather_slice``
      - built; the 28 SRAMs are abstracts with no layout, to be replaced by the real macros.
-       DRC and LVS see only the abstracts. Both passed on the slice's layout and on the top's
-       layout of run 55 (before the grid changes of runs 56 to 60) in the full sign-off of run
-       55.
+       DRC and LVS see only the abstracts. Both passed at both levels in the full sign-off of
+       run 61.
    * - LEF
      - abstract of the top for the chip, and of the slice
-     - the slice's built; the top's written by ``make handoff``
+     - built by ``make handoff RUN=61``
    * - Liberty
      - timing views of the top and of the slice at SS, TT and FF, in ``func`` mode
-     - the slice's built, the top's written by ``make handoff``, one corner a session from the
-       final databases, without outside drivers
+     - built by ``make handoff RUN=61``, one corner a session from the final databases, without
+       outside drivers
    * - netlist
      - final netlists of the top and of the slice, with scan stitched, without taps and fill
      - built
@@ -653,10 +642,9 @@ committed.
    * - IR maps
      - static drop of VDD, VDD_SW and VSS at the workload's power
      - not gathered by ``make handoff``. ``make drop-maps RUN=N`` draws both levels' maps from
-       a sign-off run's voltage files into ``runs/drop_maps``, and none has been drawn from
-       run 56's or run 61's sign-off
+       a sign-off run's voltage files into ``runs/drop_maps``, where run 61's are committed
 
 The top's timing view leaves out the constraints' exceptions on ``pwr_req``, so it times
 ``pwr_req`` as an ordinary output of ``clk``, about 530 ps after the edge at the pin at SS in
-run 41's view (the top's views of run 61 have not been written yet). The chip should treat it
+run 61's view (528 ps at the smallest load). The chip should treat it
 as asynchronous, as the unit's constraints do.
