@@ -238,7 +238,8 @@ answer them in any order and after any latency.
 A beat is taken only if its tag belongs to an outstanding request of that port, that is, one
 whose transfer edge came before the beat's edge, and only in the order first beat, then second.
 Every other beat is dropped. It changes nothing but the port's ``DROP_COUNT`` register, which
-counts a dropped beat that has ``memN_rsp_last`` = 1.
+counts a dropped beat that has ``memN_rsp_last`` = 1. This holds in every power state, so beats
+that arrive while the slices are off, in reset or powering up are dropped and counted too.
 
 Each memory port belongs to the ``rst_n`` reset. When ``rst_n`` is asserted, or when the slices
 are switched off, the memory controller drops the port's outstanding requests and sends no beat
@@ -470,9 +471,10 @@ Resets
        reset values and the memory-test engines stop. The test access port keeps its state.
    * - ``trst_n``
      - 2 cycles of ``tck``
-     - Puts the test access port in Test-Logic-Reset with ``IDCODE`` selected and clears the
-       memory-test control word. A memory test that is running stops within 4 cycles of ``clk``
-       and the SRAMs return to their functions. The ``clk`` domain is not otherwise affected.
+     - Puts the test access port in Test-Logic-Reset with ``IDCODE`` selected and clears ``RUN``.
+       A memory test that is running stops within 4 cycles of ``clk`` and the SRAMs return to
+       their functions. The ``clk`` domain is not otherwise affected. Five rising edges of
+       ``tck`` with ``tms`` at 1 reach Test-Logic-Reset from any state and do the same.
    * - slice reset (one per slice, from the power sequencer)
      - 16 cycles of ``clk``
      - Clears the slice's filter, miss table, line buffer map and queues. Asserted whenever the
@@ -514,8 +516,16 @@ memory built-in self-test.
 Writing ``RUN`` = 1 (at Update-DR) starts a March C- test of all 28 SRAMs at the ``clk`` rate.
 While it runs, the SRAMs are taken from their functions, so software keeps the unit empty and the
 slices on. ``DONE`` rises when every SRAM has been tested and stays until ``RUN`` is written 0.
-Each ``FAIL`` bit is valid while ``DONE`` is 1. Writing ``RUN`` = 0 clears ``DONE`` and ``FAIL`` and
-gives the SRAMs back. With the slices off, ``DONE`` stays 0.
+Each ``FAIL`` bit is valid while ``DONE`` is 1. Writing ``RUN`` = 0 gives the SRAMs back and clears
+``DONE`` and ``FAIL``. Test-Logic-Reset, whether reached by ``trst_n`` or by ``tms``, clears ``RUN``
+in the same way. With the slices off, ``DONE`` stays 0.
+
+``DONE`` passes to ``tck`` through a two-flop synchronizer whose output returns to ``clk`` as an
+acknowledge. ``DONE`` falls only after the port has seen it at 1, and the ``FAIL`` bits change only
+after the port has seen ``DONE`` at 0. A capture with ``DONE`` at 1 therefore always holds the
+results of the test that raised it, also when ``rst_n`` or ``RUN`` = 0 stops the engines in the
+``tck`` cycles before the capture. ``trst_n`` sets the synchronizer, so that ``DONE`` settles at 0
+after power-on, and ``DONE`` reads 0 from the second rising edge of ``tck`` after ``trst_n`` rises.
 
 ``FAIL`` bit order (bit 1 of the data register is ``FAIL[0]``):
 

@@ -131,9 +131,14 @@ from = ["u_bist_control.done$*"]
 reason = "the memory-test done bit leaves a clk flop and enters a two-flop synchronizer on tck"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_controller.done$*"]
+reason = "the test access port's synchronized done leaves a tck flop and returns through a two-flop synchronizer on clk as the acknowledge of done"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_bist_control.fail*"]
-reason = "the FAIL bits hold still while done is 1 and are captured on tck only together with the synchronized done"
+reason = "the FAIL bits load only while done and its acknowledge from tck are both 0, so they hold still from before the synchronized done rises until after it falls, and tck captures them only together with it"
 
 [[crossing]]
 scheme = "reset"

@@ -13,13 +13,15 @@ set_clock_uncertainty -setup 20 [get_clocks tck]
 set_clock_uncertainty -hold 8 [get_clocks tck]
 
 # clk and tck crossings
-# The run bit from the test access port enters a two-flop synchronizer on clk. Its wire is held to one clk
-# period, so the synchronizer's latency stays bounded, and it has no hold requirement.
+# The run bit and the acknowledge of done from the test access port enter two-flop synchronizers on clk.
+# Their wires are held to one clk period, so the synchronizers' latency stays bounded, and they have no
+# hold requirement.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-# The run bit is captured asynchronously, so hold across the crossing has no meaning.
+# Both are captured asynchronously, so hold across the crossing has no meaning.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # The done bit enters a two-flop synchronizer on tck, and the FAIL bits are captured only while the
-# synchronized done is 1, at least one tck period after they last changed. One clk period bounds both.
+# synchronized done is 1, at least one tck period after they last changed, since they load only while
+# done and its acknowledge are both 0. One clk period bounds both.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # done and FAIL are captured asynchronously, so hold across the crossing has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

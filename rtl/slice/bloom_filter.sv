@@ -8,6 +8,7 @@ module bloom_filter #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   input  logic [2:0][2:0][7:0]      lookup_select,
   output logic [2:0][3:0]           lookup_count,
@@ -54,12 +55,15 @@ module bloom_filter #(
     end
   end
 
-  // The checks wait for the first reset, because the state is unknown or random before it. The
-  // flag starts at 0 in simulation and only the checks read it, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
@@ -122,9 +126,9 @@ module bloom_filter #(
     end
 
     // Checks
-    no_increment_at_15: assert property (@(posedge clk) rst_n && reset_seen |->
+    no_increment_at_15: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
       !pending_valid || count[pending_hash[bank]] != 4'd15);
-    no_decrement_at_0: assert property (@(posedge clk) rst_n && reset_seen |->
+    no_decrement_at_0: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
       !delete_valid || count[delete_hash[bank]] != 4'd0);
   end
 

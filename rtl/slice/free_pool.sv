@@ -7,6 +7,7 @@ module free_pool #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   output logic                  available,
   output logic [INDEX_BITS-1:0] candidate,
@@ -75,19 +76,22 @@ module free_pool #(
 
   assign none_used = used == '0;
 
-  // The checks wait for the first reset, because the state is unknown or random before it. The
-  // flag starts at 0 in simulation and only the checks read it, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   // Checks
-  take_only_available: assert property (@(posedge clk) rst_n && reset_seen |-> !take || available);
-  release_only_used: assert property (@(posedge clk) rst_n && reset_seen |->
+  take_only_available: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |-> !take || available);
+  release_only_used: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !release_valid || (!free_map[release_index] && !(available && candidate == release_index)));
 
 endmodule

@@ -180,6 +180,7 @@ module gather_slice #(
   ) u_filter (
     .clk           (clk),
     .rst_n         (rst_n_q),
+    .test_mode     (test_mode),
     .lookup_select (lookup_select),
     .lookup_count  (lookup_count),
     .insert_valid  (allocate),
@@ -197,6 +198,7 @@ module gather_slice #(
   ) u_table (
     .clk              (clk),
     .rst_n            (rst_n_q),
+    .test_mode        (test_mode),
     .lookup_valid     (lookup_valid),
     .lookup_ready     (lookup_ready),
     .lookup_line      (lookup_line),
@@ -240,6 +242,7 @@ module gather_slice #(
   ) u_slots (
     .clk           (clk),
     .rst_n         (rst_n_q),
+    .test_mode     (test_mode),
     .available     (slot_available),
     .candidate     (slot_candidate),
     .take          (allocate),
@@ -253,6 +256,7 @@ module gather_slice #(
   ) u_records (
     .clk           (clk),
     .rst_n         (rst_n_q),
+    .test_mode     (test_mode),
     .available     (record_available),
     .candidate     (record_candidate),
     .take          (link_valid),
@@ -266,6 +270,7 @@ module gather_slice #(
   ) u_waiters (
     .clk                (clk),
     .rst_n              (rst_n_q),
+    .test_mode          (test_mode),
     .link_valid         (link_valid),
     .link_entry         (link_entry),
     .link_set           (link_set),
@@ -306,6 +311,7 @@ module gather_slice #(
   line_request u_request (
     .clk              (clk),
     .rst_n            (rst_n_q),
+    .test_mode        (test_mode),
     .request_valid    (allocate),
     .request_line     (request_line),
     .request_tag      (request_tag),
@@ -327,6 +333,7 @@ module gather_slice #(
   line_buffer u_lines (
     .clk             (clk),
     .rst_n           (rst_n_q),
+    .test_mode       (test_mode),
     .mem_rsp_valid   (mem_rsp_valid),
     .mem_rsp_tag     (mem_rsp_tag),
     .mem_rsp_last    (mem_rsp_last),

@@ -7,6 +7,7 @@
 module line_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         mem_rsp_valid,
   input  logic [5:0]   mem_rsp_tag,
@@ -149,12 +150,15 @@ module line_buffer (
   assign pick_entry = slot_entry[pick_slot];
   assign fetch_entry = slot_entry[fetch_slot];
 
-  // The checks wait for the first reset, because the state is unknown or random before it. The
-  // flag starts at 0 in simulation and only the checks read it, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
@@ -187,13 +191,13 @@ module line_buffer (
     );
 
     // Checks
-    one_access: assert property (@(posedge clk) rst_n && reset_seen |-> !(write_enable && read_enable));
+    one_access: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |-> !(write_enable && read_enable));
   end
 
   // Checks
-  read_of_complete_line: assert property (@(posedge clk) rst_n && reset_seen |->
+  read_of_complete_line: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !read_valid || complete[read_slot]);
-  send_of_free_slot: assert property (@(posedge clk) rst_n && reset_seen |->
+  send_of_free_slot: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !(sent_valid && (expect_first[sent_tag] || expect_second[sent_tag] || complete[sent_tag])));
 
 endmodule

@@ -9,6 +9,7 @@ module line_request #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        request_valid,
   input  logic [39:0] request_line,
@@ -218,22 +219,25 @@ module line_request #(
 
   assign busy = input_valid || !queue_empty || mem_req_valid || !spill_empty || fetch_state != FETCH_IDLE;
 
-  // The checks wait for the first reset, because the state is unknown or random before it. The
-  // flag starts at 0 in simulation and only the checks read it, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   // Checks
-  queue_never_overflows: assert property (@(posedge clk) rst_n && reset_seen |->
+  queue_never_overflows: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !push || queue_count != (POINTER_BITS+1)'(DEPTH) || pop);
-  spill_never_overflows: assert property (@(posedge clk) rst_n && reset_seen |->
+  spill_never_overflows: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !spill_push || spill_count != 7'd64);
-  one_push: assert property (@(posedge clk) rst_n && reset_seen |->
+  one_push: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !(input_push && fetch_push));
 
 endmodule

@@ -10,6 +10,7 @@ module miss_table #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   input  logic                      lookup_valid,
   output logic                      lookup_ready,
@@ -263,12 +264,15 @@ module miss_table #(
     spare <= spare_valid ? spare_next : fresh_next;
   end
 
-  // The checks wait for the first reset, because the state is unknown or random before it. The
-  // flag starts at 0 in simulation and only the checks read it, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
@@ -298,7 +302,7 @@ module miss_table #(
     // Checks
     for (genvar first = 0; first < WAYS; first++) begin : g_first
       for (genvar second = first + 1; second < WAYS; second++) begin : g_second
-        unique_tags: assert property (@(posedge clk) rst_n && reset_seen |->
+        unique_tags: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
           !(valid_q[set][first] && valid_q[set][second] && tag_q[set][first] == tag_q[set][second]));
       end
     end
@@ -325,11 +329,11 @@ module miss_table #(
   assign busy = current_valid || spare_valid;
 
   // Checks
-  commit_entry_valid: assert property (@(posedge clk) rst_n && reset_seen |->
+  commit_entry_valid: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !commit_valid || valid_q[commit_entry[6:2]][commit_entry[1:0]]);
-  definite_miss_sound: assert property (@(posedge clk) rst_n && reset_seen |->
+  definite_miss_sound: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !(current_valid && definite_miss && match_any));
-  single_match: assert property (@(posedge clk) rst_n && reset_seen |->
+  single_match: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !current_valid || (current.way_match & (current.way_match - 1'b1)) == '0);
 
 endmodule

@@ -419,24 +419,27 @@ module release_engine #(
 
   assign busy = read_pending || data_pending || wait_pending || commit_valid || follow_pending || queue_count != 2'd0 || (|register_busy) || walk_valid || rel_valid;
 
-  // The checks wait for the first reset, because the state is unknown or random before it. The
-  // flag starts at 0 in simulation and only the checks read it, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   // Checks
-  commit_register_free: assert property (@(posedge clk) rst_n && reset_seen |->
+  commit_register_free: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !(data_pending && wait_pending && !wait_fire));
-  walk_from_busy_register: assert property (@(posedge clk) rst_n && reset_seen |->
+  walk_from_busy_register: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !walk_valid || (register_busy[walk_register] && !register_ready[walk_register]));
-  line_with_waiter: assert property (@(posedge clk) rst_n && reset_seen |->
+  line_with_waiter: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !follow_pending || head_line.half != 2'b00);
-  queue_never_overflows: assert property (@(posedge clk) rst_n && reset_seen |->
+  queue_never_overflows: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !follow_pending || queue_count != 2'd2 || line_read);
 
 endmodule

@@ -9,6 +9,7 @@ module waiter_store #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   input  logic                      link_valid,
   input  logic [6:0]                link_entry,
@@ -185,20 +186,23 @@ module waiter_store #(
   assign waiter_next = record_data[read_bank][22:15];
   assign waiter_last = record_data[read_bank][23];
 
-  // The checks wait for the first reset, because the state is unknown or random before it. The
-  // flag starts at 0 in simulation and only the checks read it, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   // Checks
-  one_entry_read: assert property (@(posedge clk) rst_n && reset_seen |->
+  one_entry_read: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !(entry_read && fetch_read));
-  no_read_of_record_in_write: assert property (@(posedge clk) rst_n && reset_seen |->
+  no_read_of_record_in_write: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |->
     !(waiter_read && write_valid && waiter_read_record == write_record));
 
 endmodule

@@ -5,6 +5,7 @@
 module ahb_regs (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
 
   input  logic            ahb_hsel,
   input  logic [11:0]     ahb_haddr,
@@ -132,6 +133,7 @@ module ahb_regs (
     event_counter u_drop_count (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
       .count_enable (drop_seen[port]),
       .value        (drop_count[port])
     );
@@ -139,6 +141,7 @@ module ahb_regs (
     event_counter u_stall_count (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
       .count_enable (stall_seen[port]),
       .value        (stall_count[port])
     );

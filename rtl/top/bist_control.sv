@@ -17,11 +17,14 @@ module bist_control (
   input  logic [3:0]      slice_done,
   input  logic [3:0][4:0] slice_fail,
   output logic            done,
+  input  logic            done_seen_tck,
   output logic [27:0]     fail
 );
 
   logic       top_done;
   logic [7:0] top_fail;
+  logic       engines_done;
+  logic       done_seen;
 
   sync_bits u_run_sync (
     .clk (clk),
@@ -47,13 +50,29 @@ module bist_control (
     .fail            (top_fail)
   );
 
-  // Results leave from flip-flops, since done and fail cross to tck
+  // Results to tck
+  // done and the test access port's synchronized copy of it form a four-phase handshake. done
+  // changes only after the port has seen its last value, and fail loads only while done and the
+  // acknowledge are both 0. A capture with DONE at 1 then always holds the finished test's results,
+  // even when rst_n or RUN = 0 stops the engines in the cycles before it.
+  sync_bits u_done_seen_sync (
+    .clk (clk),
+    .d   (done_seen_tck),
+    .q   (done_seen)
+  );
+
+  assign engines_done = top_done && (&slice_done);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done <= 1'b0;
-      fail <= 28'd0;
+    if (engines_done) begin
+      done <= done || !done_seen;
     end else begin
-      done <= top_done && (&slice_done);
+      done <= done && !done_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!done && !done_seen) begin
       fail <= {slice_fail, top_fail};
     end
   end

@@ -6,6 +6,7 @@
 module drain (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              head_complete,
   input  logic              next_complete,
@@ -138,16 +139,19 @@ module drain (
     sent_keep <= elem_keep;
   end
 
-  // The checks wait for the first reset, because the state is unknown or random before it. Only
-  // the checks read the flag, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) spare_push |-> (spare_count != 2'd2) || spare_pop);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) spare_push |-> (spare_count != 2'd2) || spare_pop);
 
 endmodule

@@ -2,6 +2,7 @@
 module event_counter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        count_enable,
   output logic [31:0] value
 );
@@ -22,17 +23,20 @@ module event_counter (
     end
   end
 
-  // The check waits for the first reset, because the state is unknown or random before it. Only
-  // the check reads the flag, so synthesis drops it.
+  // The check waits for the first reset, because the state is unknown or random before it, and
+  // stops from the start of a scan test until the reset after it, because scan loads every flop.
+  // Only the check reads the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   // Checks
-  carry_matches_low_half: assert property (@(posedge clk) rst_n && reset_seen |-> low_full == (value[15:0] == 16'hFFFF));
+  carry_matches_low_half: assert property (@(posedge clk) rst_n && reset_seen && !test_mode |-> low_full == (value[15:0] == 16'hFFFF));
 
 endmodule

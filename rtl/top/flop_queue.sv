@@ -64,18 +64,21 @@ module flop_queue #(
     assign entry[index] = stored;
   end
 
-  // The checks wait for the first reset, because the state is unknown or random before it. Only
-  // the checks read the flag, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   // Queue discipline
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> (32'(count) < DEPTH) || pop);
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pop |-> count != 0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) push |-> (32'(count) < DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) pop |-> count != 0);
 
 endmodule

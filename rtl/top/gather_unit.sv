@@ -157,6 +157,7 @@ module gather_unit (
   logic                  bist_run_tck;
   logic                  bist_run;
   logic                  bist_done;
+  logic                  bist_done_seen;
   logic [27:0]           bist_fail;
   logic [3:0]            slice_bist_done;
   logic [3:0][4:0]       slice_bist_fail;
@@ -194,6 +195,7 @@ module gather_unit (
   index_intake u_index_intake (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .test_mode     (test_mode),
     .idx_valid     (idx_valid),
     .idx_ready     (idx_ready),
     .idx_data      (idx_data),
@@ -272,6 +274,7 @@ module gather_unit (
   output_buffer u_output_buffer (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .test_mode       (test_mode),
     .write_en        (write_en),
     .write_row       (write_row),
     .write_data      (write_data),
@@ -296,6 +299,7 @@ module gather_unit (
   drain u_drain (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .test_mode      (test_mode),
     .head_complete  (head_complete),
     .next_complete  (next_complete),
     .read_en        (read_en),
@@ -314,6 +318,7 @@ module gather_unit (
   ahb_regs u_ahb_regs (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .test_mode     (test_mode),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -361,14 +366,15 @@ module gather_unit (
 
   // Memory test
   tap_controller u_tap_controller (
-    .tck       (tck),
-    .trst_n    (trst_n),
-    .tms       (tms),
-    .tdi       (tdi),
-    .tdo       (tdo),
-    .bist_run  (bist_run_tck),
-    .bist_done (bist_done),
-    .bist_fail (bist_fail)
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .bist_run       (bist_run_tck),
+    .bist_done      (bist_done),
+    .bist_done_seen (bist_done_seen),
+    .bist_fail      (bist_fail)
   );
 
   bist_control u_bist_control (
@@ -386,6 +392,7 @@ module gather_unit (
     .slice_done      (slice_bist_done),
     .slice_fail      (slice_bist_fail),
     .done            (bist_done),
+    .done_seen_tck   (bist_done_seen),
     .fail            (bist_fail)
   );
 
@@ -408,6 +415,9 @@ module gather_unit (
   memory_port u_memory_port0 (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .test_mode       (test_mode),
+    .slice_rst_n     (slice_rst_n[0]),
+    .clamp_pass      (clamp_pass[0]),
     .slice_req_valid (mem_req_valid[0]),
     .slice_req_ready (strip_req_ready[0]),
     .slice_req_addr  (mem_req_addr[0]),
@@ -433,6 +443,9 @@ module gather_unit (
   memory_port u_memory_port1 (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .test_mode       (test_mode),
+    .slice_rst_n     (slice_rst_n[1]),
+    .clamp_pass      (clamp_pass[1]),
     .slice_req_valid (mem_req_valid[1]),
     .slice_req_ready (strip_req_ready[1]),
     .slice_req_addr  (mem_req_addr[1]),
@@ -458,6 +471,9 @@ module gather_unit (
   memory_port u_memory_port2 (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .test_mode       (test_mode),
+    .slice_rst_n     (slice_rst_n[2]),
+    .clamp_pass      (clamp_pass[2]),
     .slice_req_valid (mem_req_valid[2]),
     .slice_req_ready (strip_req_ready[2]),
     .slice_req_addr  (mem_req_addr[2]),
@@ -483,6 +499,9 @@ module gather_unit (
   memory_port u_memory_port3 (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .test_mode       (test_mode),
+    .slice_rst_n     (slice_rst_n[3]),
+    .clamp_pass      (clamp_pass[3]),
     .slice_req_valid (mem_req_valid[3]),
     .slice_req_ready (strip_req_ready[3]),
     .slice_req_addr  (mem_req_addr[3]),
@@ -636,12 +655,15 @@ module gather_unit (
     .scan_out      (slice_chain_out[3])
   );
 
-  // The checks wait for the first reset, because the state is unknown or random before it. Only
-  // the checks read the flag, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_sync_n) begin
       reset_seen <= 1'b1;
     end
   end

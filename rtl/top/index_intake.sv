@@ -5,6 +5,7 @@
 module index_intake (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         idx_valid,
   output logic         idx_ready,
@@ -120,16 +121,19 @@ module index_intake (
   assign ring_empty = groups_in_use == 9'd0;
   assign busy = out_valid || spare_valid;
 
-  // The checks wait for the first reset, because the state is unknown or random before it. Only
-  // the checks read the flag, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) group_freed |-> groups_in_use != 9'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) group_freed |-> groups_in_use != 9'd0);
 
 endmodule

@@ -2,10 +2,14 @@
 // pass a two-entry skid buffer, so the pins see only flops and the slice a registered ready. The
 // slice counts a request as sent when the strip takes it, so a beat whose request still waits
 // here is dropped in the strip, and a dropped second beat is reported two edges after the beat,
-// where the slice would have reported it.
+// where the slice would have reported it. The strip also counts every second beat that the
+// slice cannot count, because its reset or its clamp is on.
 module memory_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         slice_rst_n,
+  input  logic         clamp_pass,
 
   input  logic         slice_req_valid,
   output logic         slice_req_ready,
@@ -36,6 +40,8 @@ module memory_port (
   logic [39:0]  spare_addr;
   logic [5:0]   spare_tag;
   logic         in_take;
+  logic [39:0]  offer_addr;
+  logic [5:0]   offer_tag;
   logic [39:0]  next_addr;
   logic [5:0]   next_tag;
   logic [39:0]  stall_addr;
@@ -47,6 +53,11 @@ module memory_port (
   logic [5:0]   held_tag [2];
   logic         held_match;
   logic         drop_delay;
+  logic         held_drop;
+  logic         sent_delay;
+  logic         sent_last;
+  logic [2:0]   slice_reset_history;
+  logic         slice_counts;
 
   assign in_take = slice_req_valid && slice_req_ready;
 
@@ -54,8 +65,12 @@ module memory_port (
   // memN_req_ready arrives late in the cycle (465 ps of input delay), so it enters each
   // register's cone through a single gate at the end, with the rest computed from registers.
   // The stall terms below are the skid buffer's usual ones written around it.
-  assign next_addr = spare_valid ? spare_addr : slice_req_addr;
-  assign next_tag = spare_valid ? spare_tag : slice_req_tag;
+  // The output stage loads zeros while nothing is offered, since the slice's request fields
+  // are unknown after each power-up until its first request.
+  assign offer_addr = slice_req_valid ? slice_req_addr : '0;
+  assign offer_tag = slice_req_valid ? slice_req_tag : '0;
+  assign next_addr = spare_valid ? spare_addr : offer_addr;
+  assign next_tag = spare_valid ? spare_tag : offer_tag;
   assign stall_addr = req_valid ? req_addr : next_addr;
   assign stall_tag = req_valid ? req_tag : next_tag;
   assign stall_spare = req_valid && (spare_valid || in_take);
@@ -100,17 +115,20 @@ module memory_port (
   // request is held. busy then leaves the strip straight from a register.
   assign busy = req_valid;
 
-  // The check waits for the first reset, because the state is unknown or random before it. Only
-  // the check reads the flag, so synthesis drops it.
+  // The check waits for the first reset, because the state is unknown or random before it, and
+  // stops from the start of a scan test until the reset after it, because scan loads every flop.
+  // Only the check reads the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) spare_valid |-> req_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) spare_valid |-> req_valid);
 
   // Response beats
   // The held requests are copied at the edge that samples a beat and compared on the way to
@@ -121,14 +139,34 @@ module memory_port (
       beat_valid <= 1'b0;
       held_valid <= 2'b00;
       drop_delay <= 1'b0;
-      drop_pulse <= 1'b0;
+      held_drop <= 1'b0;
+      sent_delay <= 1'b0;
+      sent_last <= 1'b0;
     end else begin
       beat_valid <= rsp_valid;
       held_valid <= {spare_valid, req_valid};
       drop_delay <= beat_valid && held_match && slice_rsp_last;
-      drop_pulse <= drop_delay;
+      held_drop <= drop_delay;
+      sent_delay <= slice_rsp_valid && slice_rsp_last;
+      sent_last <= sent_delay;
     end
   end
+
+  // Second beats the slice cannot count
+  // The slice registers its reset, then takes a beat into a reset register and reports a drop
+  // from a second one, and the report passes its clamp. A beat sent at an edge whose report
+  // would find either register in reset, or the clamp on, is counted here instead. The copy of
+  // the slice's reset register and the two stages behind it tell the first two.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_reset_history <= 3'b000;
+    end else begin
+      slice_reset_history <= {slice_reset_history[1:0], slice_rst_n};
+    end
+  end
+
+  assign slice_counts = clamp_pass && slice_reset_history[1] && slice_reset_history[2];
+  assign drop_pulse = held_drop || (sent_last && !slice_counts);
 
   always_ff @(posedge clk) begin
     held_tag[0] <= req_tag;

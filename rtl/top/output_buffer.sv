@@ -5,6 +5,7 @@
 module output_buffer (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   input  logic [3:0][1:0]       write_en,
   input  logic [3:0][1:0][6:0]  write_row,
@@ -111,12 +112,15 @@ module output_buffer (
     end
   end
 
-  // The checks wait for the first reset, because the state is unknown or random before it. Only
-  // the checks read the flag, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
@@ -146,7 +150,7 @@ module output_buffer (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) written |-> !filled[slot]);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) written |-> !filled[slot]);
   end
 
   for (genvar group = 0; group < 256; group++) begin : g_group
@@ -157,8 +161,8 @@ module output_buffer (
   assign head_complete = |(group_complete & read_select);
   assign next_complete = |(group_complete & {read_select[254:0], read_select[255]});
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) started |-> filled[4*started_group +: 4] == 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_en |-> group_complete[read_group]);
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_en |-> read_select == (256'd1 << read_group));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) started |-> filled[4*started_group +: 4] == 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) read_en |-> group_complete[read_group]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) read_en |-> read_select == (256'd1 << read_group));
 
 endmodule

@@ -172,19 +172,22 @@ module power_seq (
   assign clamp_pass = pass_q | {4{test_mode}};
   assign clamp_set = ~clamp_pass;
 
-  // The checks wait for the first reset, because the state is unknown or random before it. Only
-  // the checks read the flag, so synthesis drops it. The edge checks also skip the first edge
-  // after a reset, whose previous value is the one from before it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it. The edge checks also skip the first edge after a
+  // reset, whose previous value is the one from before it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $past(rst_n) && $rose(pwr_req_q) |-> $past(!ack));
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $past(rst_n) && $fell(pwr_req_q) |-> $past(ack));
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) intake_open |-> (&pass_q) && (&slice_rst_n));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) $past(rst_n) && $rose(pwr_req_q) |-> $past(!ack));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) $past(rst_n) && $fell(pwr_req_q) |-> $past(ack));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) intake_open |-> (&pass_q) && (&slice_rst_n));
 
 endmodule

@@ -102,12 +102,15 @@ module release_collect #(
     end
   end
 
-  // The checks wait for the first reset, because the state is unknown or random before it. Only
-  // the checks read the flag, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
@@ -158,7 +161,7 @@ module release_collect #(
         write_data[bank][half] <= chosen[63:0];
       end
 
-      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(grant[bank][half]));
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) $onehot0(grant[bank][half]));
     end
   end
 
@@ -166,7 +169,7 @@ module release_collect #(
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_check
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
         (count[slice][bank] != '0) |-> (head_half[slice][bank] == head[slice][bank][64]));
     end
   end

@@ -52,12 +52,15 @@ module slice_dispatch #(
     end
   end
 
-  // The checks wait for the first reset, because the state is unknown or random before it. Only
-  // the checks read the flag, so synthesis drops it.
+  // The checks wait for the first reset, because the state is unknown or random before it, and stop
+  // from the start of a scan test until the reset after it, because scan loads every flop. Only the
+  // checks read the flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
@@ -204,7 +207,7 @@ module slice_dispatch #(
     assign slice_busy[slice] = from_queue || req_valid[slice];
 
     // With no current group, nothing of this slice may wait
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
       !from_queue |-> (order_count == '0) && (queue_count == '0));
   end
 

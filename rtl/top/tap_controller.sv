@@ -1,7 +1,9 @@
 // Test access port for the memory test, IEEE 1149.1 state machine on tck with a 4-bit IR.
-// BIST_CTRL holds the RUN bit, which the clk side synchronizes. BIST_STATUS captures DONE through a
-// two-flop synchronizer and the FAIL bits directly, since they hold still while DONE is 1 and are
-// only passed on with it. tdo changes on the falling edge of tck.
+// BIST_CTRL holds the RUN bit, which the clk side synchronizes and Test-Logic-Reset clears.
+// BIST_STATUS captures DONE through a two-flop synchronizer and the FAIL bits directly. The
+// synchronized DONE goes back to the clk side as its acknowledge, and the FAIL bits change only
+// while DONE and that acknowledge are both 0, so they hold still whenever a capture passes them
+// on. tdo changes on the falling edge of tck.
 module tap_controller (
   input  logic        tck,
   input  logic        trst_n,
@@ -11,6 +13,7 @@ module tap_controller (
 
   output logic        bist_run,
   input  logic        bist_done,
+  output logic        bist_done_seen,
   input  logic [27:0] bist_fail
 );
 
@@ -44,13 +47,23 @@ module tap_controller (
   logic [31:0] dr_shift;
   logic [31:0] dr_capture;
   logic [31:0] dr_shifted;
+  logic        done_stage;
   logic        done;
 
-  sync_bits u_done_sync (
-    .clk (tck),
-    .d   (bist_done),
-    .q   (done)
-  );
+  // DONE synchronizer
+  // trst_n sets both flops, so that the clk side can settle DONE at 0 after power-on. No capture
+  // of BIST_STATUS can come within two tck edges of the release, since the IR then holds IDCODE.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_stage <= 1'b1;
+      done <= 1'b1;
+    end else begin
+      done_stage <= bist_done;
+      done <= done_stage;
+    end
+  end
+
+  assign bist_done_seen = done;
 
   // State machine
   always_comb begin
@@ -130,7 +143,9 @@ module tap_controller (
       end else if (state == SHIFT_DR) begin
         dr_shift <= dr_shifted;
       end
-      if ((state == UPDATE_DR) && (instruction == BIST_CTRL)) begin
+      if (state == TEST_LOGIC_RESET) begin
+        bist_run <= 1'b0;
+      end else if ((state == UPDATE_DR) && (instruction == BIST_CTRL)) begin
         bist_run <= dr_shift[0];
       end
     end

@@ -56,6 +56,7 @@ module table_outputs (
   ) u_table (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .lookup_valid     (lookup_valid),
     .lookup_ready     (lookup_ready),
     .lookup_line      (lookup_line),
