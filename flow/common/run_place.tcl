@@ -33,6 +33,9 @@ if {[info exists repeated_ports]} {
 global_connect
 
 global_placement -timing_driven -density $place_density
+if {[file exists $flow_dir/$level/after_global_place.tcl]} {
+  source $flow_dir/$level/after_global_place.tcl
+}
 if {[llength $strips]} {
   scan_enable_reassign 24 16 40.0 BUFx6f_ASAP7_75t_R
 }
