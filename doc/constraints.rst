@@ -320,8 +320,9 @@ netlist, reads the top's parasitics and then the slice's once for each of ``u_sl
 propagated clocks. The derates are those of the top's clock file. Every SRAM with only a typical
 view gets 10%, as in the slice's constraints, because the top's file names only its own SRAM.
 Each mode and corner is timed in a session of its own, since with several corners loaded a
-view gets the wrong delays. The slow corner reads each level's slow SPEF with the SS
-libraries, and the fast corner the fast SPEF with the FF libraries.
+view gets the wrong delays. Each level has one final SPEF, since the kit has one set of
+extraction rules, and it serves both corners: the slow corner reads it with the SS libraries and
+the fast corner with the FF libraries.
 
 ``make flat-timing`` runs the six sessions and writes ``flat_timing/flat_timing.txt`` in the
 build folder. It gives setup and hold WNS and TNS for each mode and corner, the worst path

@@ -336,15 +336,17 @@ comes just before it, which adds one.
 
    * - Event
      - When
-   * - ``pwr_req`` rises
+   * - ``pwr_req`` rises (the sequencer's request flop)
      - ``CTRL.SLICES_ON`` is 1 and the synchronized ``pwr_ack`` has been 0 for 4 cycles, at
-       the earliest at the 8th edge after ``pwr_ack`` fell
-   * - slice resets released
-     - 20th edge after ``pwr_ack`` rose, after 16 cycles of reset with VDD_SW good
-   * - clamps open
-     - 22nd edge after ``pwr_ack`` rose
-   * - index intake open
-     - 24th edge after ``pwr_ack`` rose (17.1 ns at 714 ps)
+       the earliest at the 7th edge after ``pwr_ack`` fell
+   * - slice resets released (the sequencer's slice reset flops)
+     - 19th edge after ``pwr_ack`` rose, after 16 cycles of reset with VDD_SW good. The slices
+       register the release at the 20th edge.
+   * - clamps open (the sequencer's clamp enable flops)
+     - 21st edge after ``pwr_ack`` rose
+   * - index intake open (the ``idx_ready`` flop)
+     - ``idx_ready`` rises at the 24th edge after ``pwr_ack`` rose (17.1 ns at 714 ps), so the
+       first group transfers at the 25th
    * - clamps closed, slice resets asserted and ``pwr_req`` falls
      - one edge, once the unit has drained after a write of ``CTRL.SLICES_ON`` = 0
    * - state off
@@ -432,16 +434,17 @@ Clocks and resets
        controller.
    * - ``trst_n``
      - active low, asynchronous, at least 2 cycles of ``tck``. A running memory test stops within
-       4 cycles of ``clk``.
+       4 cycles of ``clk``. ``trst_n`` must be asserted at power-on.
 
 The clocks and their periods come from the requirements (item 3), and the reset lengths and
 what each reset does alone from the interface specification (sections Clocks and Resets). The
 16 cycles of ``rst_n`` cover its synchronizer, the slices' registered reset inputs and the
 reset trees inside the slices (design plan, section Clocks, resets and modes). How long
 ``pwr_ack`` takes to fall depends on the power controller, so the chip's reset must last for
-whichever of the two ends later. The unit leaves reset on the second rising edge of ``clk``
-after ``rst_n`` rises. At power-on, ``rst_n`` must be held low until VDD is good and ``clk``
-runs.
+whichever of the two ends later. The unit is still in reset at the second rising edge of ``clk``
+after ``rst_n`` rises and first acts at the third. At power-on, ``rst_n`` must be held low until
+VDD is good and ``clk`` runs, and ``trst_n`` must be asserted. Nothing else resets the test
+access port, and a ``RUN`` bit that powers up at 1 takes all 28 SRAMs from their functions.
 
 The clock enters at the north pin and reaches the registers through the unit's own trees, the
 top's matched to the slices' internal latency (design plan, section Clock distribution). On run

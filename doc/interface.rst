@@ -199,7 +199,8 @@ and 3 for 8-byte elements:
      - ``L[39:5]``
 
 ``BASE_LO[1:0]`` always reads 0. With 8-byte elements bit 2 of ``BASE`` is taken as 0, so every
-element lies inside one line. A 4-byte element is the word ``A[5:2]`` of its line. An 8-byte
+element lies inside one line. Word ``w`` of a line is its bytes ``4w`` to ``4w+3``, with byte
+``4w`` in bits 7:0. A 4-byte element is the word ``A[5:2]`` of its line. An 8-byte
 element is the words ``A[5:3]*2`` (low half) and ``A[5:3]*2+1`` (high half).
 
 Element groups
@@ -220,9 +221,8 @@ Memory ports
 
 Port ``N`` serves slice ``N``, which owns every line whose byte address has ``A[7:6] = N``.
 
-A request transfers at an edge where ``memN_req_valid`` and ``memN_req_ready`` are both 1. The
-unit holds ``memN_req_addr`` and ``memN_req_tag`` stable while ``memN_req_valid`` is 1 and the
-request is not taken. The tag is a line-buffer slot between 0 and 63. No two outstanding requests
+A request transfers at an edge where ``memN_req_valid`` and ``memN_req_ready`` are both 1. ``memN_req_valid`` stays 1 until its request transfers. The unit holds ``memN_req_addr`` and
+``memN_req_tag`` stable while ``memN_req_valid`` is 1 and the request is not taken. The tag is a line-buffer slot between 0 and 63. No two outstanding requests
 of one port carry the same tag, and no two outstanding requests of one port carry the same line.
 A request is outstanding from its transfer until the beat with ``memN_rsp_last`` = 1 for its tag.
 
@@ -251,9 +251,10 @@ Miss merging
 Within a slice, indices are taken one per cycle. A slice never has two outstanding requests for
 one line. An index whose line is outstanding in its slice is merged into that request and makes
 no request of its own. An index whose line is not outstanding makes exactly one new request.
-A line stays open for merging from its request until its return is committed, a few cycles
-after its second beat, so an index that arrives in between may either merge or make a new
-request (both give the same element).
+A line stays open for merging from its request until its return is committed. The commit waits
+for a free line register while releases are held up, so it may follow the second beat by any
+number of cycles, and an index that arrives in between may either merge or make a new request
+(both give the same element).
 
 Each slice screens its lines with a counting Bloom filter of three banks, each of
 ``128 * WAYS`` four-bit counters indexed by ``H`` = 7 + log2(``WAYS``) bits. ``WAYS`` is 2 or 4,
@@ -320,8 +321,9 @@ Registers
 
 The AHB-Lite subordinate answers every access with zero wait states and an OKAY response
 (``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0). Every access is taken as a 32-bit access. Addresses
-that are not listed read 0 and ignore writes. Writes to read-only registers are ignored. A write
-takes effect in the cycle after its data phase.
+that are not listed read 0 and ignore writes. Bits outside the listed fields read 0 and ignore
+writes. Writes to read-only registers are ignored. A write takes effect in the cycle after its
+data phase. ``STATUS`` and the counters show an event at the ports within 8 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -469,6 +471,8 @@ Resets
      - Clears every ``clk``-domain register of the top, asserts the slice resets, activates the
        clamps and drives ``pwr_req`` to 0. Every slot is freed, the registers return to their
        reset values and the memory-test engines stop. The test access port keeps its state.
+       With ``RUN`` still 1, the memory test starts again when ``rst_n`` ends and keeps the
+       SRAMs until ``RUN`` is written 0.
    * - ``trst_n``
      - 2 cycles of ``tck``
      - Puts the test access port in Test-Logic-Reset with ``IDCODE`` selected and clears ``RUN``.
@@ -481,7 +485,9 @@ Resets
        slices are not on.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, so the
-top's logic leaves reset on the second rising edge of ``clk`` after ``rst_n`` rises. From the
+top's logic is still in reset at the second rising edge of ``clk`` after ``rst_n`` rises and
+first acts at the third. The AHB-Lite manager starts no transfer that is sampled before the
+third rising edge; one sampled at the second is ignored. From the
 first rising edge of ``clk`` after ``rst_n`` falls to the end of reset, ``idx_ready``,
 ``elem_valid`` and every ``memN_req_valid`` are 0. The sources and sinks of the
 index, element and memory streams are reset with ``rst_n``. ``rst_n`` must also reset the power
@@ -505,7 +511,7 @@ memory built-in self-test.
      - 32 bits, 0x10A5_7001 (selected after Test-Logic-Reset)
    * - ``BIST_CTRL``
      - 0010
-     - 1 bit, ``RUN``
+     - 1 bit, ``RUN``. Capture-DR loads the current ``RUN``.
    * - ``BIST_STATUS``
      - 0011
      - 29 bits, bit 0 ``DONE``, bits 28:1 ``FAIL`` (one per SRAM, read only)
@@ -571,7 +577,9 @@ of them are registered inside the slice.
    * - ``rst_n``
      - in
      - 1
-     - synchronous slice reset from the power sequencer, active low
+     - synchronous slice reset from the power sequencer, active low. Registered at the boundary,
+       so the slice acts on it at the second edge that samples it low. The top offers no
+       request from the edge at which it asserts it.
    * - ``req_valid``, ``req_ready``
      - in, out
      - 1, 1
@@ -611,7 +619,9 @@ of them are registered inside the slice.
    * - ``mem_rsp_valid``, ``mem_rsp_tag[5:0]``, ``mem_rsp_last``, ``mem_rsp_data[255:0]``
      - in
      -
-     - the memory port's response side
+     - the memory port's response side. A beat counts for its request only from the second
+       edge after the request's transfer at these ports; the top's strip delivers beats three or
+       more edges after it.
    * - ``idle``
      - out
      - 1
@@ -644,3 +654,5 @@ of them are registered inside the slice.
      - in, out
      - 8, 8
      - the slice's chains
+
+Every valid stays 1 with the same data until its ready is 1 at an edge.

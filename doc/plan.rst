@@ -307,10 +307,12 @@ and never beside a beat write. Each half of a line register has its own clock ga
 of the line is released from that register, so each line-buffer SRAM does one write and at most
 one read per line.
 
-R1 writes a beat only if its slot's request transferred at an earlier edge and the beat is the
-one the slot expects, first beat then second. Any other beat is dropped, which includes a beat
-for a request still queued in the slice, a beat sampled at its request's transfer edge and a
-beat for a line that waits for its commit. A dropped line is counted (``drop_pulse``) on its
+R1 writes a beat only if the slice samples it at least two edges after its slot's request
+transferred at the slice's ports, and the beat is the one the slot expects, first beat then
+second. At the unit's pins this means a transfer at an earlier edge, since the top's strip
+delivers a beat three or more edges after the transfer at the slice. Any other beat is dropped,
+which includes a beat for a request still queued in the slice, a beat sampled at or one edge
+after its request's transfer at the slice and a beat for a line that waits for its commit. A dropped line is counted (``drop_pulse``) on its
 beat with ``last`` = 1. No counter is ever decremented at zero, and none wraps. An insert that
 would take a counter past 15 stalls until a delete brings it down.
 
