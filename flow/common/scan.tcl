@@ -483,75 +483,112 @@ proc port_strips {} {
 # A cell outside the group may not stand in the strip, so an inverter or a repair buffer
 # between a strip register and the slice pin above it went to the nearest channel, up to
 # 60 um away, and both its wires broke the slew limit. A cell whose every net reaches only
-# one strip's cells, its slice or its memory port's pins joins that strip. A net with more
-# than wide_net loads (the synchronized reset) reaches every part of the die and binds no cell
-# to the band; a gate that joined the reset with a skid buffer's next state stood in a channel
-# 80 um from its register on run 42.
-proc strip_attach {strips {wide_net 64}} {
-  set block [ord::get_db_block]
+# one strip's cells, its slice, its memory port's pins or other such cells joins that strip.
+# Gates that feed each other join together: on run 63 the next-state logic of port 3's request
+# stage stood outside the strip at the die's east edge, 46 um from its ready pin's buffer and
+# from its registers, because each of its gates had a neighbour that had not joined yet. The
+# search goes depth nets out from the strips. A net with more than wide_net loads (the
+# synchronized reset) reaches every part of the die and binds no cell to the band; a gate that
+# joined the reset with a skid buffer's next state stood in a channel 80 um from its register
+# on run 42.
+proc strip_nets {cell wide_net} {
+  set nets {}
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > $wide_net} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc strip_attach {strips {wide_net 64} {depth 8}} {
   set owner {}
+  set frontier {}
   foreach strip $strips {
     lassign $strip port group box slice
     foreach inst [$group getInsts] {
       dict set owner [$inst getName] $port
+      lappend frontier $inst
     }
     dict set owner [$slice getName] $port
   }
-  set joined 0
-  set frontier [lmap strip $strips {lindex $strip 3}]
-  foreach strip $strips {
-    lappend frontier {*}[[lindex $strip 1] getInsts]
-  }
-  while {[llength $frontier]} {
-    set candidates {}
+
+  # Free cells near a strip, each with the port that reaches it, or none if two do
+  set candidate {}
+  set cells {}
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
     foreach inst $frontier {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+      set name [$inst getName]
+      set port [expr {[dict exists $owner $name] ? [dict get $owner $name] : [dict get $candidate $name]}]
+      if {$port eq ""} continue
+      foreach net [strip_nets $inst $wide_net] {
         foreach other [$net getITerms] {
           set cell [$other getInst]
-          if {![dict exists $owner [$cell getName]] && [$cell getGroup] eq "NULL"
-              && [$cell getPlacementStatus] eq "PLACED" && ![[$cell getMaster] isBlock]} {
-            dict set candidates [$cell getName] $cell
+          set other_name [$cell getName]
+          if {[dict exists $owner $other_name]} continue
+          if {[dict exists $candidate $other_name]} {
+            if {[dict get $candidate $other_name] ne $port} {
+              dict set candidate $other_name ""
+            }
+            continue
           }
+          if {[$cell getGroup] ne "NULL" || [$cell getPlacementStatus] ne "PLACED" || [[$cell getMaster] isBlock]} continue
+          dict set candidate $other_name $port
+          dict set cells $other_name $cell
+          lappend next $cell
         }
       }
     }
-    set frontier {}
-    dict for {name cell} $candidates {
-      set port ""
+    set frontier $next
+  }
+
+  # Drop every candidate that touches anything else, until none does
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name port} $candidate {
+      if {$port eq ""} continue
       set ok 1
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > $wide_net} continue
+      foreach net [strip_nets [dict get $cells $name] $wide_net] {
         foreach other [$net getITerms] {
           set other_name [[$other getInst] getName]
           if {$other_name eq $name} continue
-          if {![dict exists $owner $other_name] || ($port ne "" && [dict get $owner $other_name] ne $port)} {
+          if {[dict exists $owner $other_name]} {
+            set other_port [dict get $owner $other_name]
+          } elseif {[dict exists $candidate $other_name]} {
+            set other_port [dict get $candidate $other_name]
+          } else {
+            set other_port ""
+          }
+          if {$other_port ne $port} {
             set ok 0
             break
           }
-          set port [dict get $owner $other_name]
         }
         foreach bterm [$net getBTerms] {
-          if {![regexp {^mem([0-9]+)_} [$bterm getName] -> pin_port] || ($port ne "" && $pin_port ne $port)} {
+          if {![regexp {^mem([0-9]+)_} [$bterm getName] -> pin_port] || $pin_port ne $port} {
             set ok 0
-            break
           }
-          set port $pin_port
         }
         if {!$ok} break
       }
-      if {!$ok || $port eq ""} continue
-      foreach strip $strips {
-        if {[lindex $strip 0] == $port} {
-          [lindex $strip 1] addInst $cell
-        }
+      if {!$ok} {
+        dict set candidate $name ""
+        set changed 1
       }
-      dict set owner $name $port
-      lappend frontier $cell
-      incr joined
     }
+  }
+
+  set joined 0
+  dict for {name port} $candidate {
+    if {$port eq ""} continue
+    foreach strip $strips {
+      if {[lindex $strip 0] == $port} {
+        [lindex $strip 1] addInst [dict get $cells $name]
+      }
+    }
+    incr joined
   }
   puts "strip attach: $joined cells joined their strip"
   return $joined
