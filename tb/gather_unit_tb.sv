@@ -4187,6 +4187,146 @@ module gather_unit_tb;
     report($sformatf("bist: %s, all 28 memories pass, DONE within 2,000 cycles", when));
   endtask
 
+  // Test-Logic-Reset by tms in mid-test
+  // tdi stays at 1 through the five edges, so that an Update-DR passed on the way with BIST_CTRL
+  // selected writes RUN = 1 just before the port reaches Test-Logic-Reset. The sixth edge, with
+  // tms at 0, is the first in that state and leaves it for Run-Test/Idle.
+  longint unsigned tms_reset_cycle = 0;
+  event tms_reset_event;
+
+  task automatic tap_reset_by_tms_tdi_high();
+    logic ignored;
+    repeat (5) begin
+      tap_step(1'b1, 1'b1, ignored);
+    end
+    tap_step(1'b0, 1'b0, ignored);
+    tms_reset_cycle = cycle;
+    -> tms_reset_event;
+    current_instruction = IR_IDCODE;
+  endtask
+
+  task automatic bist_tms_reset();
+    string state_names [5] = '{"Select-DR-Scan", "Shift-DR", "Pause-DR", "Shift-IR", "Pause-IR"};
+    string state_paths [5] = '{"1", "100", "1010", "1100", "11010"};
+    longint unsigned run_cycle;
+    logic [63:0] data;
+    bit done;
+    logic [27:0] failed;
+
+    watchdog_cycle += 20000;
+
+    // From Run-Test/Idle, 300 cycles into the test
+    reset_tap();
+    write_run(1'b1);
+    run_cycle = update_cycle;
+    wait_until_cycle(run_cycle + 300);
+    tap_reset_by_tms_tdi_high();
+    wait_until_cycle(tms_reset_cycle + 2500);
+    tap_instruction(IR_BIST_STATUS);
+    read_bist_status(done, failed);
+    check(!done && failed == 0, $sformatf("tms reset 300 cycles after RUN: BIST_STATUS reads %08h 2,500 cycles later, expected DONE 0",
+                                          {failed, done}));
+    tap_instruction(IR_BIST_CTRL);
+    tap_shift_dr(1, 64'h0, data);
+    check(data[0] === 1'b0, $sformatf("tms reset 300 cycles after RUN: BIST_CTRL captures RUN %b", data[0]));
+    check_traffic_after("tms reset in mid-test");
+    report("bist: Test-Logic-Reset by tms in mid-test clears RUN and DONE");
+
+    // From other states of the port
+    for (int i = 0; i < 5; i++) begin
+      write_run(1'b1);
+      wait_cycles(300);
+      for (int step = 0; step < state_paths[i].len(); step++) begin
+        tap_move(state_paths[i][step] == "1");
+      end
+      tap_reset_by_tms_tdi_high();
+      tap_instruction(IR_BIST_CTRL);
+      tap_shift_dr(1, 64'h0, data);
+      check(data[0] === 1'b0, $sformatf("tms reset from %s in mid-test: BIST_CTRL captures RUN %b", state_names[i], data[0]));
+    end
+    check_traffic_after("tms resets from five states of the port");
+    report("bist: Test-Logic-Reset by tms from Select-DR-Scan, Shift-DR, Pause-DR, Shift-IR and Pause-IR clears RUN");
+
+    // Stop within 4 cycles
+    // Test-Logic-Reset acts while the port is in that state, so the four cycles count from the
+    // first rising edge of tck in it. Traffic offered a cycle after them must be served.
+    write_run(1'b1);
+    wait_cycles(300);
+    fork
+      tap_reset_by_tms_tdi_high();
+      begin
+        @(tms_reset_event);
+        wait_cycles(5);
+        push_random_groups(100, 50);
+      end
+    join
+    wait_drained();
+    tap_instruction(IR_BIST_STATUS);
+    read_done(done);
+    check(!done, "DONE is 1 after a tms reset stopped the memory test");
+    report("bist: a tms reset in mid-test stops it and the memories serve traffic 5 cycles later");
+  endtask
+
+  // rst_n just before a capture of BIST_STATUS
+  // In each fresh test, rst_n is asserted a set time before the rising edge of tck that captures
+  // BIST_STATUS, and held for its minimum length. The capture may read DONE 0, or DONE 1 with
+  // exactly the result of a whole test. That result is read first rather than taken as 0, because
+  // a harness around the bench may plant an SRAM fault.
+  task automatic capture_status_with_reset(real lead_ns, output bit done, output logic [27:0] failed);
+    logic [63:0] data;
+
+    // From Run-Test/Idle, the third rising edge of tck captures
+    @(posedge tck);
+    fork
+      tap_shift_dr(29, 64'h0, data);
+      begin
+        #(3.0 * tck_period_ns - lead_ns);
+        rst_n = 1'b0;
+        clear_scoreboard();
+        release_rst_n();
+      end
+    join
+    done = data[0];
+    failed = data[28:1];
+    check(!$isunknown(data[28:0]), $sformatf("BIST_STATUS reads unknown bits %h", data[28:0]));
+  endtask
+
+  task automatic bist_reset_before_capture();
+    real leads [5] = '{45.0, 30.0, 15.0, 5.0, 1.0};
+    longint unsigned run_cycle;
+    bit done;
+    logic [27:0] result;
+    logic [27:0] failed;
+
+    watchdog_cycle += 30000;
+
+    // The test's result
+    write_run(1'b1);
+    run_cycle = update_cycle;
+    wait_until_cycle(run_cycle + 2600);
+    tap_instruction(IR_BIST_STATUS);
+    read_bist_status(done, result);
+    check(done, "DONE is 0 2,600 cycles after RUN");
+    write_run(1'b0);
+    report($sformatf("bist: whole test before the rst_n sweep, FAIL %07h", result));
+
+    // rst_n from 45 ns to 1 ns before the capture
+    foreach (leads[i]) begin
+      write_run(1'b1);
+      run_cycle = update_cycle;
+      wait_until_cycle(run_cycle + 2600);
+      tap_instruction(IR_BIST_STATUS);
+      capture_status_with_reset(leads[i], done, failed);
+      check(!done || failed == result, $sformatf("rst_n %0.0f ns before the capture of BIST_STATUS: DONE 1 with FAIL %07h, the test's result is %07h",
+                                                 leads[i], failed, result));
+      report($sformatf("bist: rst_n %0.0f ns before the capture, DONE %b FAIL %07h", leads[i], done, failed));
+      wait_out_of_reset();
+      wait_powered_on();
+      write_run(1'b0);
+    end
+    check_traffic_after("the rst_n sweep before captures of BIST_STATUS");
+  endtask
+
   task automatic test_bist();
     logic [63:0] data;
     logic [3:0] captured;
@@ -4263,6 +4403,10 @@ module gather_unit_tb;
     push_random_groups(50, 50);
     wait_drained();
     report("bist: DONE stays 0 with the slices off");
+
+    // rst_n before a status capture, and Test-Logic-Reset by tms
+    bist_reset_before_capture();
+    bist_tms_reset();
   endtask
 
   // Memory ports at the pins
