@@ -349,6 +349,8 @@ module gather_unit_tb;
   int ready_low_cycles = 0;
   logic [5:0] inject_tag [4] = '{4{6'h0}};
   longint unsigned injected_lines [4] = '{4{64'd0}};
+  int stray_percent = 0;
+  longint unsigned stray_lines [4] = '{4{64'd0}};
 
   initial begin
     for (int p = 0; p < 4; p++) begin
@@ -548,6 +550,9 @@ module gather_unit_tb;
     if (driven_kind[p] == 2 && driven_last[p]) begin
       injected_lines[p]++;
     end
+    if (driven_kind[p] == 3 && driven_last[p]) begin
+      stray_lines[p]++;
+    end
     driven_kind[p] = 0;
 
     // Switched-off slices hold nothing
@@ -658,6 +663,15 @@ module gather_unit_tb;
         inject_step[p] = 1;
         stray_after_tag[p] = -1;
       end
+    end else if (stray_percent > 0 && allowed && outstanding_count[p] == 0 && $urandom_range(99) < stray_percent) begin
+      // A stray beat on a port with nothing outstanding, in any power state
+      mem_rsp_valid[p] <= 1'b1;
+      driven_tag[p] = 6'($urandom);
+      driven_last[p] = 1'($urandom);
+      mem_rsp_tag[p] <= driven_tag[p];
+      mem_rsp_last[p] <= driven_last[p];
+      mem_rsp_data[p] <= {8{$urandom}};
+      driven_kind[p] = 3;
     end else begin
       mem_rsp_valid[p] <= 1'b0;
       if (idle_noise) begin
@@ -2989,6 +3003,68 @@ module gather_unit_tb;
     report("resets: rst_n clears every filter counter, 32 rounds of 64 lines a slice on counter families, each family on both sides of a reset");
   endtask
 
+  // Every top output is known from the end of rst_n through the power-up that follows it. The run
+  // starts from the unknown state at time 0, takes trst_n and then rst_n, offers no group and
+  // gets no response beat. Only a four-state simulator can show a miss here.
+  int unknown_cycles [string];
+  longint unsigned first_unknown_cycle [string];
+
+  function automatic void note_unknown(string name, bit unknown);
+    if (!unknown) begin
+      return;
+    end
+    if (!unknown_cycles.exists(name)) begin
+      unknown_cycles[name] = 0;
+      first_unknown_cycle[name] = cycle;
+    end
+    unknown_cycles[name]++;
+  endfunction
+
+  task automatic resets_outputs_known();
+    bit watching;
+    longint unsigned checked;
+
+    $assertoff(0, dut);
+    reset_tap();
+    reset_unit();
+    $asserton(0, dut);
+    watching = 1'b1;
+    checked = 0;
+    fork
+      begin
+        last_polled_state = -1;
+        wait_powered_on();
+        wait_cycles(100);
+        watching = 1'b0;
+      end
+      while (watching) begin
+        note_unknown("idx_ready", $isunknown(idx_ready));
+        note_unknown("elem_valid", $isunknown(elem_valid));
+        note_unknown("elem_data", $isunknown(elem_data));
+        note_unknown("elem_keep", $isunknown(elem_keep));
+        for (int p = 0; p < 4; p++) begin
+          note_unknown($sformatf("mem%0d_req_valid", p), $isunknown(mem_req_valid[p]));
+          note_unknown($sformatf("mem%0d_req_addr", p), $isunknown(mem_req_addr[p]));
+          note_unknown($sformatf("mem%0d_req_tag", p), $isunknown(mem_req_tag[p]));
+        end
+        note_unknown("ahb_hreadyout", $isunknown(ahb_hreadyout));
+        note_unknown("ahb_hresp", $isunknown(ahb_hresp));
+        note_unknown("ahb_hrdata", $isunknown(ahb_hrdata));
+        note_unknown("tdo", $isunknown(tdo));
+        note_unknown("pwr_req", $isunknown(pwr_req));
+        note_unknown("scan_out", $isunknown(scan_out));
+        checked++;
+        @(negedge clk);
+      end
+    join
+    foreach (unknown_cycles[name]) begin
+      fail($sformatf("%s is unknown in %0d of the %0d cycles from the end of rst_n through the power-up, first at cycle %0d",
+                     name, unknown_cycles[name], checked, first_unknown_cycle[name]));
+    end
+    report($sformatf("resets: every top output checked for unknown bits in the %0d cycles from the end of rst_n through the power-up, from an unknown start",
+                     checked));
+  endtask
+
   task automatic test_resets();
     logic [63:0] shifted;
     logic [31:0] drops [4];
@@ -2999,6 +3075,7 @@ module gather_unit_tb;
     int flight;
 
     watchdog_cycle = 60000;
+    resets_outputs_known();
 
     // Both resets together at their minimum length from a random start
     start_unit();
@@ -3350,25 +3427,14 @@ module gather_unit_tb;
 
   // Slice resets and the done crossing's fall
 
-  // Stray response beats on every port while the slices are switched off. They are driven at the
-  // falling edge, so the memory model's own assignment at the next rising edge ends each one.
-  longint unsigned stray_lines_while_off [4] = '{4{64'd0}};
-
+  // Stray response beats on every port while the slices are switched off, at the beat rate that
+  // the memory controller keeps
   task automatic stray_beats_while_off();
+    stray_percent = 25;
     while (pwr_req !== 1'b1) begin
       @(negedge clk);
-      for (int p = 0; p < 4; p++) begin
-        if ($urandom_range(3) == 0 && outstanding_count[p] == 0) begin
-          mem_rsp_valid[p] = 1'b1;
-          mem_rsp_tag[p] = 6'($urandom);
-          mem_rsp_last[p] = 1'($urandom);
-          mem_rsp_data[p] = {8{$urandom}};
-          if (mem_rsp_last[p]) begin
-            stray_lines_while_off[p]++;
-          end
-        end
-      end
     end
+    stray_percent = 0;
   endtask
 
   task automatic wait_pwr_req(logic value, string what);
@@ -3402,7 +3468,7 @@ module gather_unit_tb;
     power_fall_min = 2;
     power_fall_max = 12;
     read_counts(REG_DROP_COUNT, drops_before);
-    stray_lines_while_off = '{4{64'd0}};
+    stray_lines = '{4{64'd0}};
     for (int round = 0; round < 2; round++) begin
       elem_ready_percent = 0;
       push_random_groups(120, 50);
@@ -3426,9 +3492,9 @@ module gather_unit_tb;
     end
     read_counts(REG_DROP_COUNT, drops_after);
     for (int p = 0; p < 4; p++) begin
-      check(drops_after[p] - drops_before[p] <= 32'(stray_lines_while_off[p]),
+      check(drops_after[p] - drops_before[p] == 32'(stray_lines[p]),
             $sformatf("slice reset in traffic: DROP_COUNT %0d moved by %0d for %0d stray lines", p,
-                      drops_after[p] - drops_before[p], stray_lines_while_off[p]));
+                      drops_after[p] - drops_before[p], stray_lines[p]));
     end
     default_traffic_settings();
     power_rise_min = 2;
@@ -3442,8 +3508,8 @@ module gather_unit_tb;
   // power-up allows: 2 cycles of synchronizer, 16 of slice reset, 2 to the clamps and 2 to the
   // intake after pwr_ack rises, counted from the edge at which the bench drives it, and up to 4
   // more for the registers at either end that the specification does not count. A stray second
-  // beat on every port at each edge from 4 before that cycle to 1 after it is dropped, and counted
-  // once the slices are on.
+  // beat on every port at each edge from 4 before that cycle to 1 after it is dropped and counted
+  // once.
   localparam int FIRST_ACCEPT_EARLIEST = 22;
   localparam int FIRST_ACCEPT_LATEST = 26;
 
@@ -3516,15 +3582,9 @@ module gather_unit_tb;
       if (offset > -5) begin
         read_counts(REG_DROP_COUNT, drops_after);
         for (int p = 0; p < 4; p++) begin
-          if (offset >= 0) begin
-            check(drops_after[p] == drops_before[p] + 1,
-                  $sformatf("slice first access: stray beat %0d edges after the first accept moved DROP_COUNT %0d by %0d", offset, p,
-                            drops_after[p] - drops_before[p]));
-          end else begin
-            check(drops_after[p] - drops_before[p] <= 1,
-                  $sformatf("slice first access: stray beat %0d edges before the first accept moved DROP_COUNT %0d by %0d", -offset, p,
-                            drops_after[p] - drops_before[p]));
-          end
+          check(drops_after[p] - drops_before[p] == 1,
+                $sformatf("slice first access: stray beat at edge %0d from the first accept moved DROP_COUNT %0d by %0d", offset, p,
+                          drops_after[p] - drops_before[p]));
         end
       end
     end
@@ -3737,6 +3797,7 @@ module gather_unit_tb;
     power_down_sweep();
     power_up_sweep();
     power_outputs_while_off();
+    power_drops_while_off();
 
     // Scan procedure with the slices off: test_mode holds pwr_req at 1, rst_n follows the test
     ahb_write(REG_CTRL, 32'h0);
@@ -3838,6 +3899,102 @@ module gather_unit_tb;
     push_random_groups(20, 50);
     wait_drained();
     report("power: with the slices off after lines on the highest addresses, the request pins read 0 and no top output moves");
+  endtask
+
+  // A beat that is not taken changes only DROP_COUNT, which counts the dropped beats with
+  // memN_rsp_last = 1 in every power state, with the slices off, in the transitions and while
+  // the slices power up after rst_n.
+  task automatic check_stray_drops(logic [31:0] start_counts [4], longint unsigned added [4], string what);
+    logic [31:0] after [4];
+    read_counts(REG_DROP_COUNT, after);
+    for (int p = 0; p < 4; p++) begin
+      check(after[p] - start_counts[p] == 32'(added[p]),
+            $sformatf("%s: DROP_COUNT %0d moved by %0d for %0d dropped second beats", what, p, after[p] - start_counts[p],
+                      added[p]));
+    end
+  endtask
+
+  task automatic power_drops_while_off();
+    logic [31:0] start_counts [4];
+    longint unsigned expected_drops [4];
+    longint unsigned total [4];
+    int rise_max [3] = '{3, 40, 12};
+    int fall_max [3] = '{3, 12, 40};
+
+    // One second beat on every port with the slices off
+    default_traffic_settings();
+    ahb_write(REG_CTRL, 32'h0);
+    last_polled_state = -1;
+    follow_power_state(STATE_OFF);
+    read_counts(REG_DROP_COUNT, start_counts);
+    to_negedge();
+    for (int p = 0; p < 4; p++) begin
+      script_edge[p][0] = cycle + 2;
+      script_tag[p][0] = 6'($urandom);
+      script_last[p][0] = 1'b1;
+    end
+    wait_cycles(60);
+    expected_drops = '{4{64'd1}};
+    check_stray_drops(start_counts, expected_drops, "one second beat with the slices off");
+    ahb_write(REG_CTRL, 32'h1);
+    follow_power_state(STATE_ON);
+
+    // Stray beats at random through whole power cycles, with nothing outstanding
+    total = '{4{64'd0}};
+    for (int round = 0; round < 3; round++) begin
+      power_rise_min = 2;
+      power_rise_max = rise_max[round];
+      power_fall_min = 2;
+      power_fall_max = fall_max[round];
+      read_counts(REG_DROP_COUNT, start_counts);
+      to_negedge();
+      stray_lines = '{4{64'd0}};
+      stray_percent = round == 0 ? 100 : random_between(30, 90);
+      wait_cycles(random_between(2, 30));
+      ahb_write(REG_CTRL, 32'h0);
+      last_polled_state = -1;
+      follow_power_state(STATE_OFF);
+      wait_cycles(random_between(0, 30));
+      ahb_write(REG_CTRL, 32'h1);
+      follow_power_state(STATE_ON);
+      wait_cycles(random_between(2, 30));
+      stray_percent = 0;
+      wait_cycles(60);
+      check_stray_drops(start_counts, stray_lines, $sformatf("stray beats through power cycle %0d", round));
+      for (int p = 0; p < 4; p++) begin
+        total[p] += stray_lines[p];
+      end
+    end
+    power_rise_min = 2;
+    power_rise_max = 40;
+    power_fall_min = 2;
+    power_fall_max = 40;
+
+    // rst_n, a second beat on every port at the first edge after the reset ends, then stray
+    // beats until the slices are on. DROP_COUNT starts from 0.
+    assert_rst_n();
+    release_rst_n();
+    for (int p = 0; p < 4; p++) begin
+      script_edge[p][0] = cycle + 3;
+      script_tag[p][0] = 6'($urandom);
+      script_last[p][0] = 1'b1;
+    end
+    wait_out_of_reset();
+    stray_lines = '{4{64'd0}};
+    stray_percent = 50;
+    last_polled_state = -1;
+    wait_powered_on();
+    wait_cycles(20);
+    stray_percent = 0;
+    wait_cycles(60);
+    start_counts = '{4{32'd0}};
+    for (int p = 0; p < 4; p++) begin
+      expected_drops[p] = stray_lines[p] + 1;
+    end
+    check_stray_drops(start_counts, expected_drops, "stray beats from the end of rst_n to the slices on");
+    report($sformatf("power: second beats dropped with the slices off, through 3 power cycles (%0d %0d %0d %0d) and after rst_n (%0d %0d %0d %0d), each counted once",
+                     total[0], total[1], total[2], total[3], expected_drops[0], expected_drops[1], expected_drops[2],
+                     expected_drops[3]));
   endtask
 
   // Power-down requested in each cycle after the last group
@@ -4716,6 +4873,55 @@ module gather_unit_tb;
     report("sequence: test_mode in a slow power-down holds pwr_req at 1, and rst_n after it powers the slices up again");
   endtask
 
+  // A scan test entered with traffic in flight. Function is not required from the rise of
+  // test_mode to the rst_n after it, so the bench's checks of the outputs wait for that reset,
+  // and the design's own assertions are left on throughout. Each round shifts, captures or
+  // mixes both.
+  task automatic sequence_scan_in_traffic();
+    string modes [3] = '{"scan_en 1", "scan_en 0", "scan_en at random"};
+    longint unsigned scan_start;
+
+    for (int round = 0; round < 3; round++) begin
+      default_traffic_settings();
+      memory_latency = 20;
+      latency_spread = 130;
+      interleave = 1'b1;
+      elem_ready_percent = random_between(20, 90);
+      push_random_groups(800, 50);
+      wait_cycles(600);
+
+      // The source stops, then the scan test starts with the slices on
+      index_queue.delete();
+      idx_valid = 1'b0;
+      @(negedge clk);
+      check(pwr_ack === 1'b1, "sequence: pwr_ack is not 1 before the scan test");
+      test_mode = 1'b1;
+      scan_shifted = 1'b1;
+      scan_start = cycle;
+      scan_en = round == 0;
+      repeat (400) begin
+        scan_in = {4'($urandom), $urandom};
+        if (round == 2) begin
+          scan_en = 1'($urandom);
+        end
+        @(negedge clk);
+      end
+      scan_en = 1'b0;
+      scan_in = '0;
+      test_mode = 1'b0;
+      reset_unit();
+      scan_shifted = 1'b0;
+      last_polled_state = -1;
+      wait_powered_on();
+      push_random_groups(150, 50);
+      wait_drained(10000);
+      check_counters($sformatf("scan test in traffic, %s", modes[round]));
+      report($sformatf("sequence: scan test with %s entered with traffic in flight (test_mode 1 in cycles %0d to %0d), rst_n after it, every element after it delivered",
+                       modes[round], scan_start + 1, scan_start + 400));
+    end
+    default_traffic_settings();
+  endtask
+
   task automatic test_sequence();
     watchdog_cycle = 40000;
     start_unit();
@@ -4724,6 +4930,7 @@ module gather_unit_tb;
     sequence_slow_acknowledge();
     sequence_held_requests();
     sequence_test_mode();
+    sequence_scan_in_traffic();
   endtask
 
   // Run
