@@ -482,8 +482,8 @@ proc port_strips {} {
 # Cells between a strip and its slice join the strip's group
 # A cell outside the group may not stand in the strip, so an inverter or a repair buffer
 # between a strip register and the slice pin above it went to the nearest channel, up to
-# 60 um away, and both its wires broke the slew limit. A cell whose every input comes from one
-# strip's cells, its slice, its memory port's pins or other such cells joins that strip.
+# 60 um away, and both its wires broke the slew limit. A cell whose every net reaches only
+# one strip's cells, its slice, its memory port's pins or other such cells joins that strip.
 # Gates that feed each other join together: on run 63 the next-state logic of port 3's request
 # stage stood outside the strip at the die's east edge, 46 um from its ready pin's buffer and
 # from its registers, because each of its gates had a neighbour that had not joined yet. The
@@ -543,33 +543,31 @@ proc strip_attach {strips {wide_net 64} {depth 8}} {
     set frontier $next
   }
 
-  # Drop every candidate that reads anything else, until none does. Loads elsewhere do not
-  # count: synthesis shares the inverted request valid of port 3 between the ready's fan-out
-  # and the strips' busy gate in the band, and that one load kept the whole fan-out out.
+  # Drop every candidate that touches anything else, until none does
   set changed 1
   while {$changed} {
     set changed 0
     dict for {name port} $candidate {
       if {$port eq ""} continue
       set ok 1
-      foreach iterm [[dict get $cells $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > $wide_net
-            || [$iterm isOutputSignal]} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-          foreach bterm [$net getBTerms] {
-            if {![regexp {^mem([0-9]+)_} [$bterm getName] -> pin_port] || $pin_port ne $port} {
-              set ok 0
-            }
-          }
-        } else {
-          set driver_name [[$driver getInst] getName]
-          if {[dict exists $owner $driver_name]} {
-            set ok [expr {[dict get $owner $driver_name] eq $port}]
-          } elseif {[dict exists $candidate $driver_name]} {
-            set ok [expr {[dict get $candidate $driver_name] eq $port}]
+      foreach net [strip_nets [dict get $cells $name] $wide_net] {
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if {$other_name eq $name} continue
+          if {[dict exists $owner $other_name]} {
+            set other_port [dict get $owner $other_name]
+          } elseif {[dict exists $candidate $other_name]} {
+            set other_port [dict get $candidate $other_name]
           } else {
+            set other_port ""
+          }
+          if {$other_port ne $port} {
+            set ok 0
+            break
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          if {![regexp {^mem([0-9]+)_} [$bterm getName] -> pin_port] || $pin_port ne $port} {
             set ok 0
           }
         }
