@@ -484,13 +484,14 @@ proc port_strips {} {
 # between a strip register and the slice pin above it went to the nearest channel, up to
 # 60 um away, and both its wires broke the slew limit. A cell whose every net reaches only
 # one strip's cells, its slice, its memory port's pins or other such cells joins that strip.
-# Gates that feed each other join together: on run 63 the next-state logic of port 3's request
-# stage stood outside the strip at the die's east edge, 46 um from its ready pin's buffer and
-# from its registers, because each of its gates had a neighbour that had not joined yet. The
-# search goes depth nets out from the strips. A net with more than wide_net loads (the
-# synchronized reset) reaches every part of the die and binds no cell to the band; a gate that
-# joined the reset with a skid buffer's next state stood in a channel 80 um from its register
-# on run 42.
+# Gates that feed each other join together, so the search goes depth nets out from the strips
+# and then drops every candidate that touches anything else, until none does (1,021 more
+# cells joined on run 65). Port 3's ready fan-out still stays out at the die's east edge,
+# because synthesis shares its inverted request valid with the strips' busy gate in the band.
+# Joined on run 66, it left the ready's hold at FF 11 ps short, since its wires supply the
+# delay that the hold needs. A net with more than wide_net loads (the synchronized reset)
+# reaches every part of the die and binds no cell to the band; a gate that joined the reset
+# with a skid buffer's next state stood in a channel 80 um from its register on run 42.
 proc strip_nets {cell wide_net} {
   set nets {}
   foreach iterm [$cell getITerms] {
