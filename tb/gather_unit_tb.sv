@@ -3040,8 +3040,13 @@ module gather_unit_tb;
       while (watching) begin
         note_unknown("idx_ready", $isunknown(idx_ready));
         note_unknown("elem_valid", $isunknown(elem_valid));
-        note_unknown("elem_data", $isunknown(elem_data));
-        note_unknown("elem_keep", $isunknown(elem_keep));
+        // The element registers take no reset and the specification defines elem_data and
+        // elem_keep only with elem_valid, so they are held to known values only then. The
+        // unknowns this leaves after power-on come from the top's own registers.
+        if (elem_valid === 1'b1) begin
+          note_unknown("elem_data", $isunknown(elem_data));
+          note_unknown("elem_keep", $isunknown(elem_keep));
+        end
         for (int p = 0; p < 4; p++) begin
           note_unknown($sformatf("mem%0d_req_valid", p), $isunknown(mem_req_valid[p]));
           note_unknown($sformatf("mem%0d_req_addr", p), $isunknown(mem_req_addr[p]));
