@@ -54,7 +54,7 @@ sim-verilator: $(SIM_BUILD)/verilator/sim
 		start=$$(date +%s.%N); \
 		$(SIM_BUILD)/verilator/sim +test=$$test +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/verilator/$$test.log 2>&1 || status=1; \
 		end=$$(date +%s.%N); \
-		result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/verilator/$$test.log | tail -n 1); \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/verilator/$$test.log | tail -n 1 || true); \
 		grep -q '^BENCH PASS$$' $(SIM_BUILD)/verilator/$$test.log && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/verilator/$$test.log || status=1; \
 		printf '%-16s %-11s %6.1f s\n' $$test "$${result:-no verdict}" $$(awk "BEGIN { print $$end - $$start }"); \
 	done; \
