@@ -128,6 +128,16 @@ if {$round eq "slew_apply"} {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
   puts "eco: [dict size $swaps] drivers at a faster threshold voltage for their slew"
+  if {[info exists eco_last_swaps]} {
+    foreach {name master} $eco_last_swaps {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $name for the last swaps"
+      }
+      puts "eco: $name [[$inst getMaster] getName] to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
   set slow [read_summary eco_slow]
   write_db $build/eco.odb
   write_def $build/eco.def
