@@ -162,10 +162,10 @@ set summary [open $prefix.txt.new w]
 puts $summary "mode $mode"
 puts $summary "corner $corner"
 puts $summary "slices [llength $slice_instances]"
-puts $summary [format "setup_wns_ps %.1f" $setup_wns]
-puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
-puts $summary [format "hold_wns_ps %.1f" $hold_wns]
-puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+puts $summary [format "setup_wns_ps %.2f" $setup_wns]
+puts $summary [format "setup_tns_ps %.2f" [total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.2f" $hold_wns]
+puts $summary [format "hold_tns_ps %.2f" [total_negative_slack -min]]
 foreach side {setup hold} {
   set slack [set crossing_$side]
   puts $summary "crossing_${side}_wns_ps [expr {$slack > 1e20 ? "none" : [format %.1f $slack]}]"

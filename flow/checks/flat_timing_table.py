@@ -73,7 +73,8 @@ def main():
             found = read_pairs(path)
             values = [found[key] for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps",
                                              "crossing_setup_wns_ps", "crossing_hold_wns_ps")]
-            if float(found["setup_wns_ps"]) < 0 or float(found["hold_wns_ps"]) < 0:
+            # A slack that rounds to -0.00 is still negative
+            if any(found[key].strip().startswith("-") for key in ("setup_wns_ps", "hold_wns_ps")):
                 negative.append(f"{mode} {corner}")
             rows.append((mode, corner, *values, own(mode, corner, "setup"), own(mode, corner, "hold")))
 
