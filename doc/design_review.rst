@@ -8,7 +8,8 @@ come from the first review and SR-1 to SR-3 from the second. Testbench runs are 
 plusarg, and their results are from the bench check of the sign-off command on the RTL
 (``signoff run --only lock,design,bench``), in which all twelve runs pass. The model results are
 from the model check record. The layout results were first read at placement, and the final
-status of each row gives the full sign-off of run 61, the clean rebuild of commit 059e3fa.
+status of each row gives the full sign-off of run 69 at the top and of run 65's build at the
+slice, whose layout is the same.
 
 .. list-table::
    :header-rows: 1
@@ -323,26 +324,25 @@ and E the edge that samples a beat.
    * - MP-9
      - ``memN_req_addr`` and ``memN_req_tag`` unknown after reset.
      - medium
-     - The output stage reloads from the clamp whenever it holds nothing, and the clamps hold
-       0 while the slices are off, so both are known within two edges of reset.
-     - Fails in part. The unknown-after-reset check passes on run 61's netlists, but with the
-       slice outputs forced unknown, ``memN_req_addr`` stays unknown for 31 cycles of the
-       power-up after ``rst_n`` (``memN_req_valid`` 0), because the slice's request fields
-       have no reset and the clamps open before the slice sends a request. A stage that loads
-       zeros without a request was built as run 57 and not taken (the open items)
+     - The output stage loads zero address and tag whenever the slice offers nothing, since
+       the slice's request fields have no reset and are unknown after each power-up.
+     - Passes. The unknown-after-reset check and the run with the slice outputs forced unknown
+       pass on run 69's netlists, and ``+test=resets`` checks every top output in a four-state
+       run of the RTL
    * - MP-10
      - A beat while the slices are off: the strip drops it but the slice's clamped drop
        pulse does not count it.
      - low
-     - None. This is the behaviour before the change, and the memory controller sends no
-       beat while the slices are off (interface, Memory ports).
-     - Not tested
+     - The strip counts every second beat whose report the slice's reset or clamp would
+       stop, from the edge at which the slice reset is asserted until the slice counts again.
+     - ``+test=power`` counts stray beats on every port through three power cycles and after
+       ``rst_n``, and ``+test=resets`` counts them with a slice reset in traffic
    * - MP-11
      - About 100 more flops in each strip on its clock branch, and on the top's chains.
      - low
      - The strip branches are rebuilt with more leaves (12 a strip) and balanced again; scan
        stitching takes the new flops.
-     - Passes. The scan check flushes all 36 chains on run 61's netlists
+     - Passes. The scan check flushes all 36 chains on run 69's netlists
    * - MP-12
      - Text in the interface and the plan still had the clamps driving the pins.
      - medium

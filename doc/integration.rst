@@ -46,7 +46,7 @@ Pins
 ----
 
 Signal pins stand on M5 on the north and south edges and on M4 on the east edge. The west edge has
-none. Positions are the pins' placement points in the block's own coordinates, read from run 61's
+none. Positions are the pins' placement points in the block's own coordinates, read from run 69's
 final DEF. Each memory port lies under its own slice, whose south edge is 8.64 um above the
 block's.
 
@@ -72,7 +72,7 @@ block's.
      - ``idx_*``
      - 134
      - north, M5
-     - x = 272.7 to 285.5
+     - x = 268.1 to 285.5
    * - memory port 0
      - ``mem0_*``
      - 312
@@ -97,34 +97,35 @@ block's.
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 74
      - east, M4
-     - y = 234.7 to 286.3
+     - y = 234.8 to 286.3
    * - test access
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - 5
      - east, M4
-     - y = 234.4 to 241.0
+     - y = 244.1 to 246.0
    * - AHB-Lite
      - ``ahb_*``
      - 86
      - east, M4
-     - y = 248.7 to 279.5, and six unread inputs at the ends of the edge
+     - y = 257.2 to 285.9, and six unread inputs at the ends of the edge
    * - power handshake
      - ``pwr_req``, ``pwr_ack``
      - 2
      - east, M4
-     - y = 264.3 to 264.8
+     - y = 263.1 to 264.4
    * - reset
      - ``rst_n``
      - 1
      - east, M4
-     - y = 255.6
+     - y = 251.5
 
-Against run 41, every pin on the north and south edges and every scan pin keeps its span, but
-pins were reordered inside the element-stream and scan spans (``elem_valid`` moved from
-x = 207.6 to 184.7 um, for example). On the east edge the test access, power handshake and
-reset pins moved (``rst_n`` from y = 273.4 um, ``pwr_req`` and ``pwr_ack`` from y = 253.5 to
-254.2 um, the test access pins from y = 242.3 to 242.8 um), and the AHB-Lite span moved by
-under 1 um. The chip should take exact positions from the top's LEF of run 61.
+Against run 61, the memory ports, the clock and the element stream keep their spans, the index
+stream's span starts 4.6 um further west, and pins were reordered inside the spans
+(``elem_valid`` is at x = 207.9 um, as in run 41, where run 61 had 184.7 um). The east edge's
+pins are placed anew with each layout of the top: ``rst_n`` moved from y = 255.6 to 251.5 um,
+the test access pins from y = 234.4 to 241.0 um to y = 244.1 to 246.0 um, and the AHB-Lite span
+from y = 248.7 to 279.5 um to y = 257.2 to 285.9 um. The chip should take exact positions from
+the top's LEF of run 69.
 
 The six unread AHB-Lite inputs (``ahb_haddr[1:0]``, ``ahb_hsize[2:0]`` and ``ahb_htrans[0]``)
 are placed at y = 0.7 to 1.0 um and y = 292.9 um, as in run 41. They reach no cell inside, so
@@ -391,22 +392,13 @@ line-buffer slot, so an old beat that came back after it would be taken by the n
 reuses its tag (design review record, DR-7). While ``rst_n`` is low every ``memN_req_valid`` is 0
 from the first ``clk`` edge on, and a beat that arrives then is dropped.
 
-The controller must take ``memN_req_addr`` and ``memN_req_tag`` only at a transfer. The
-interface specification (section Memory ports) defines a request only at an edge where
-``memN_req_valid`` and ``memN_req_ready`` are both 1, and the unit holds the address and tag
-stable only while ``memN_req_valid`` is 1. The specification gives them no value while
-``memN_req_valid`` is 0, although it does not say in so many words that the controller must
-ignore them then, and the unit relies on that. On the final netlists of runs 41, 47 and 55,
-with the slices' outputs unknown while they are off, every ``memN_req_addr`` is unknown in all
-31 cycles that the check watches after the clamps open in the power-up after ``rst_n``, while
-every ``memN_req_valid`` is 0. Whenever the strip's output stage holds no request it copies the
-slice's request register, which no reset clears, and run 61 has the same stage. In silicon the
-pins therefore carry an arbitrary address after every power-up until the port's first request,
-because the slices lose their state while VDD_SW is off. A gate-level simulation of the chip
-will show the unknown values, so a check for unknown values on these pins must be qualified by
-``memN_req_valid``. The item is open in the pending list (``signoff/pending``, row
-``gather_unit.netlist_slices_off``), and the run record Memory ready into the strips (section
-What remains) gives its cause and the fix that was tried.
+The controller must take ``memN_req_addr`` and ``memN_req_tag`` only at a transfer. Between
+requests they carry no request, but the strip's output stage loads zeros while its slice offers
+nothing, so they are never unknown once ``rst_n`` has been asserted, also in the power-up after
+it, when the slices' own request registers are unknown. A chip-level check for unknown values on
+these pins needs no qualification by ``memN_req_valid``. The element stream differs:
+``elem_data`` and ``elem_keep`` leave registers that take no reset, so they are unknown after
+power-on until the first element, and a check of them must be qualified by ``elem_valid``.
 
 The controller must not drop requests at any other time, because the unit waits for every
 outstanding line before it can release its elements or power the slices down. The interface
@@ -526,12 +518,12 @@ Scan test
 ---------
 
 The unit has 36 scan chains of muxed scan flops, 4 in the top and 8 in each slice (interface
-specification, section Scan). In run 61's final netlists, traced by the scan check's script, the
-top's chains hold 3,647 or 3,648 flops and each slice chain 2,022 or 2,023, as in run 41. A kit
+specification, section Scan). In run 69's final netlists, traced by the scan check's script, the
+top's chains hold 3,653 or 3,654 flops and each slice chain 2,022 or 2,023, as in run 41. A kit
 scan flop keeps its value inverted, so a chain with an odd number of flops and inverters
-inverts its data. Chain 0 inverts, as do chains ``5+8N``, ``7+8N``, ``8+8N``, ``10+8N`` and
-``11+8N`` of slice ``N``. The project's scan shift check passes all 36 chains on run 61's final
-netlists at 5 ns. A scan test is set up in this order:
+inverts its data. Chains 0, 1 and 2 invert, as do chains ``5+8N``, ``7+8N``, ``8+8N``,
+``10+8N`` and ``11+8N`` of slice ``N``. The project's scan shift check passes all 36 chains on
+run 69's final netlists at 5 ns. A scan test is set up in this order:
 
 1. Hold ``rst_n`` high, and keep it high until the test ends, since a reset during the test would
    also reset the power controller and switch VDD_SW off under the slices' chains.
@@ -541,7 +533,7 @@ netlists at 5 ns. A scan test is set up in this order:
 3. Wait until ``pwr_ack`` is 1. The slices may have been off, and their chains hold nothing until
    VDD_SW is good.
 4. Shift with ``scan_en`` = 1 at up to 200 MHz on ``clk``, and capture with ``scan_en`` = 0. A
-   full load takes 3,648 shift cycles.
+   full load takes 3,654 shift cycles.
 5. After the test, set ``test_mode`` to 0 and assert ``rst_n`` for its full length, because the
    sequencer's flops hold scan data.
 

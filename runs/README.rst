@@ -724,6 +724,86 @@ below the table give the cause and fix for each run that decided something.
      - 0
      - 10,334
      - `Top sign-off <top_signoff.rst>`_
+   * - 62
+     - top
+     - ECO, filled, GDS
+     - 3.1
+     - 0.0
+     - -0.8
+     - 0
+     - 0
+     - 10,334
+     - `Top RTL mends and their layout <top_rtl_mends.rst>`_
+   * - 63
+     - top
+     - ECO, filled, GDS
+     - -24.2
+     - not kept
+     - -3.9
+     - 0
+     - 0
+     - not kept
+     - `Top RTL mends and their layout <top_rtl_mends.rst>`_
+   * - 64
+     - top
+     - ECO, filled, GDS
+     - -18.8
+     - not kept
+     - -5.6
+     - 0
+     - 0
+     - not kept
+     - `Top RTL mends and their layout <top_rtl_mends.rst>`_
+   * - 65
+     - top
+     - full sign-off
+     - -5.1
+     - -29.9
+     - 2.0
+     - 0
+     - 0
+     - 10,537
+     - `Top RTL mends and their layout <top_rtl_mends.rst>`_
+   * - 66
+     - top
+     - ECO, filled, GDS
+     - 3.9
+     - 0.0
+     - -11.4
+     - 0
+     - 0
+     - 10,461
+     - `Top RTL mends and their layout <top_rtl_mends.rst>`_
+   * - 67
+     - top
+     - ECO, filled, GDS
+     - -3.6
+     - -21.0
+     - 3.9
+     - 0
+     - 0
+     - 10,537
+     - `Top RTL mends and their layout <top_rtl_mends.rst>`_
+   * - 68
+     - top
+     - ECO, filled, GDS
+     - -5.5
+     - -45.4
+     - 3.2
+     - 0
+     - 0
+     - 10,537
+     - `Top RTL mends and their layout <top_rtl_mends.rst>`_
+   * - 69
+     - top
+     - full sign-off
+     - -3.6
+     - -21.0
+     - 3.9
+     - 0
+     - 0
+     - 10,537
+     - `Top RTL mends and their layout <top_rtl_mends.rst>`_
 
 Hold is reported but not repaired before the clock tree; negative hold at placement is
 expected there. Run 10 stopped at the gate after global routing. Run 11 gives the slack of
@@ -773,6 +853,20 @@ and its slew rounds, run 60 in the form that the build of the present commit car
 is ``make signoff`` and ``make handoff RUN=61`` in a fresh clone of commit 059e3fa with an
 empty build folder. It rebuilt run 60's top and run 55's slice DEF byte for byte, and gave
 SIGNOFF PASS at both levels; its row gives the top's ECO figures.
+
+Runs 62 to 66 were built on this machine after it was replaced, each from an empty build
+folder or from the previous run's folder with the stages that its commit changed. Run 62 is the
+flow on commit 17b70ca and gave run 60's ECO figures and cell count. Runs 63 to 66 lay out the
+top's RTL mends of the memory test, the dropped-beat count, the checks in scan test and the
+request stage: run 63 as the flow stood, run 64 with the registers behind each clock gate
+gathered after global placement, run 65 with the strip attach that joins gates feeding each
+other, and run 66 with an attach by inputs alone, which was taken back. Runs 67 and 68 add the
+ECO's last swaps for flat timing to run 65, two strip leaves and a branch buffer in turn, and
+run 69 is run 67's configuration built again at the commit that the sign-off read. The slice
+is run 41's layout in each of them (the same final DEF). Run 69 is the layout of the top's full
+sign-off and of the netlist checks, beside the slice's own sign-off on run 65's build
+(`Top RTL mends and their layout <top_rtl_mends.rst>`_). The rows give the ECO's own figures
+against its 4 ps margins on the memory inputs.
 
 The netlist checks on run 41's final netlists, and their failures on bad inputs, are recorded
 in `Netlist checks <netlist_checks.rst>`_. The equivalence of the last netlists, and its

@@ -1,6 +1,32 @@
 Flat timing of the top and its slices
 =====================================
 
+Run 69
+------
+
+``make flat-timing`` on run 69's final netlists and SPEF fails at SS in func by 0.02 ps on one
+end, the output ``mem3_req_addr[24]``, and passes in every other mode and corner. The own
+column is the top's last stage summary, since the table ran before the top's sign-off.
+
+.. code-block:: text
+
+   mode        corner  setup_wns  setup_tns  hold_wns  hold_tns  crossing_setup  crossing_hold  own_setup  own_hold
+   func        slow        -0.02      -0.02     20.80      0.00            12.7           96.6       -5.3      23.6
+   func        fast        91.65       0.00      6.72      0.00           262.7           37.1       90.2       7.4
+   slices_off  slow         1.09       0.00     20.80      0.00            54.8          120.3          -         -
+   slices_off  fast        91.90       0.00      6.72      0.00           293.1           37.4          -         -
+   shift       slow       219.94       0.00     20.80      0.00          2443.8           96.7          -         -
+   shift       fast       477.55       0.00      6.72      0.00          2648.7           37.1          -         -
+   FAIL negative slack: func slow
+
+The check counts the port budgets from the mean clock arrival over every register of the unit,
+the slices' included, where sign-off counts from the top's own. On run 65, the same layout
+without the ECO's last swaps, it failed by 1.5 ps on ``elem_data[234]`` and by 1.0 and 0.04 ps on
+port 3's ``req_addr[29]`` and ``req_addr[9]``. The swaps and the two failed alternatives are in
+`Top RTL mends and their layout <top_rtl_mends.rst>`_. On run 67, the same layout as run 69, the
+table wrote the miss as -0.0 and passed it; it now writes two decimals and fails on any minus
+sign.
+
 Run 61
 ------
 

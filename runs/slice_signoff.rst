@@ -1,6 +1,35 @@
 Slice sign-off
 ==============
 
+Run 65
+------
+
+The slice's sign-off ran in full with ``signoff run signoff/gather_slice.toml -j 4`` on the
+build folder of run 65 at commit 53047f7, whose RTL carries the checks' ``test_mode`` inputs and
+whose bench carries the new memory-test, drop-count, scan and reset tests. Synthesis of the new
+slice RTL gave run 41's netlist byte for byte, so the layout is run 41's again (the same final
+DEF and GDS). It gave SIGNOFF PASS with 29 checks in 41 minutes, with the lock check passing
+from a checkout beside the requirements' lock. The same slice files are the ones that the top's
+sign-off on run 69 read.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 180 s
+   PASS  rtl          6 of 6 items passed, 1035 s
+   PASS  slack        36 of 36 items passed, 1088 s
+   PASS  bench        15 of 15 items passed, 1184 s
+   PASS  coverage     3 of 3 items passed, 1352 s
+   PASS  ir           2 of 2 items passed, 1670 s
+   PASS  drc          3 of 3 items passed, 2156 s
+   PASS  gatesim      24 of 24 items passed, 2253 s
+   PASS  mutants      2 of 2 items passed, 2427 s
+   SIGNOFF PASS gather_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup slack is +24.9 ps and hold +6.6 ps, power 91.55 mW and the drop 0.32%, as on run 61. The
+bench's twelve runs took 32.4 s of the 40 s allowed, coverage is 100% of lines and branches,
+and the mutant check catches 29 of 30 and 19 of 20 in control logic, with survivors 14 and 100
+as before.
+
 Run 61
 ------
 
