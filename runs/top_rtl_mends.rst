@@ -168,11 +168,25 @@ that configuration built again at the commit that the sign-off read, with the sa
      - -1.46
      - six of ``mem3_req_addr``
 
+Sign-off and checks
+-------------------
+
+The slice's full sign-off ran on run 65's build and gave SIGNOFF PASS with 29 checks (record
+Slice sign-off). The top's full sign-off on run 69 passed every check but its record, whose
+figures the new layout moved (record Top sign-off): setup +5.0 ps and hold +5.1 ps, 487.0 mW,
+VDD 1.90%, mutants 27 of 30 and 18 of 20. The two moved figures were then recorded in ``runs/signoff.csv``. The crossing check passed with the
+acknowledge's synchronizer and the new reason for the ``FAIL`` bits. On run 69's final netlists
+the clamp, scan shift, unknowns-after-reset, slices-off, power-cycle and BIST runs pass, SLVT is
+18.7% at the top, and flat timing misses by 0.02 ps as above. A CI trial on a clean clone of
+commit d3744d3 (empty HOME, ``bash .ci/run``) passed 13 of 13 in 28 minutes and rebuilt run 69's
+final DEF at both levels byte for byte.
+
 What remains
 ------------
 
 The memory ready's window stays the top's narrowest margin: the ECO's own figures on port 3's
 ready sit below its 4 ps margin, and run 66 shows that the same paths turn into hold misses when
 their wires shrink. Flat timing misses by 0.02 ps on one output of port 3, which no swap of the
-same outline can mend without a miss elsewhere on the same leaf or strip. ``elem_data`` and ``elem_keep`` are unknown after power-on until the
+same outline can mend without a miss elsewhere on the same leaf or strip. Two new survivors of
+the top's mutant check have no better test yet: 0, and 23, which no test at the ports can see (record Top sign-off). ``elem_data`` and ``elem_keep`` are unknown after power-on until the
 first element.

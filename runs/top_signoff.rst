@@ -1,6 +1,90 @@
 Top sign-off
 ============
 
+Run 69
+------
+
+The top of run 69 is laid out again for the mends of its RTL (record Top RTL mends and their
+layout). Its full sign-off ran with ``signoff run signoff/gather_unit.toml -j 4`` in run 69's
+build folder at commit 0569fe8, beside the slice's sign-off report of run 65's build, whose slice
+files are the same. It took 85 minutes. Every check but one passed; the record check failed on
+two figures that the new layout moved.
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed, 632 s
+   PASS  coverage     3 of 3 items passed, 711 s
+   PASS  electrical   28 of 28 items passed, 1571 s
+   PASS  slack        63 of 63 items passed, 1574 s
+   PASS  gatesim      24 of 24 items passed, 1634 s
+   PASS  ir           3 of 3 items passed, 2028 s
+   PASS  mutants      2 of 2 items passed, 4633 s
+           note: survivor 0 (all): rtl/slice/bloom_filter.sv:86: u_slice3.u_filter.g_bank[2].up_select[92] inverted
+           note: survivor 23 (all): rtl/common/clamp_low.sv:11: g_clamps[2].u_clamps.u_bist_done.pass stuck at 1 at pin B of g_clamps[2].u_clamps.u_mem_req_addr.g_bit[20].u_clamp
+           note: survivor 25 (all): rtl/slice/gather_slice.sv:444: u_slice3.u_release.busy stuck at 0 in 'intake_busy || table_busy || write_valid || request_busy || release_busy', in the logic of u_slice3.idle
+           note: survivor 95 (control): rtl/slice/miss_table.sv:209: '!definite_miss' stuck at 1, in the logic of u_slice2.u_table.use_match
+           note: survivor 106 (control): rtl/top/release_collect.sv:153: 'request[bank][half] != 4'd0' stuck at 1, in the logic of u_release_collect.g_bank[1].g_half[0].first
+   PASS  drc          3 of 3 items passed, 5098 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       25 of 27 items passed, 0 s
+           fail excepted_endpoints: 496, recorded as 478 (within 0.02)
+           fail wire_length_um: 7.5514e+05, recorded as 7.2389e+05 (within 1.45e+04)
+   SIGNOFF FAIL gather_unit (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: Slack by mode and corner (ps), run 69
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - func
+     - SS
+     - +5.3
+     - +22.1
+   * - func
+     - TT
+     - +66.7
+     - +15.8
+   * - func
+     - FF
+     - +97.0
+     - +5.1 (``mem3_rsp_data[161]`` into port 3's response register)
+   * - slices_off
+     - SS
+     - +5.0 (port 3's ready into its request registers)
+     - +22.7
+   * - slices_off
+     - TT
+     - +66.7
+     - +16.0
+   * - slices_off
+     - FF
+     - +96.2
+     - +6.1
+   * - shift
+     - SS
+     - +235.8
+     - +22.1
+   * - shift
+     - FF
+     - +483.7
+     - +5.1
+
+The top draws 487.0 mW with its four slices, the drop reads VDD 1.90%, VDD_SW 1.84% and VSS
+1.82%, port skew is 15.8 ps, coverage 99.8% of lines and 99.5% of branches, and the bench's
+runs took 31.0 s. The mutant check catches 27 of 30 and 18 of 20 in control logic. Survivors 25
+and 95 stay from run 61 with the reasons given in the record Reset tests and mutant survivors,
+and 106 is run 61's 105 under a new number. Survivor 23 leaves one of slice 2's request-address
+clamps open: since the strip's output stage loads zeros without an offer and its spare stage
+loads only with one, an unclamped address bit no longer reaches any output, so no test on the
+ports can see it. Survivor 0 inverts one counter select in one bank of slice 3's filter. No
+test yet aims at that counter, and it stays listed without a better test.
+
+The two figures were then written to ``runs/signoff.csv`` by ``signoff run
+signoff/gather_unit.toml --record --only routing,exceptions`` (34 minutes), which gave the same
+wire length and excepted endpoints.
+
 Run 61
 ------
 
