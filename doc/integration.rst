@@ -12,8 +12,8 @@ The hand-off comes from run 69, the flow at commit 0569fe8, whose top is laid ou
 the mends of its memory test, dropped-beat count, checks in scan test and request stage, and
 whose slice is run 41's layout. A clean clone of commit d3744d3 rebuilt both final DEF byte for
 byte. The slice's full sign-off gave SIGNOFF PASS on the same slice files, and the top's full
-sign-off on run 69 passed every check but its record, whose figures the new layout moved and
-which were then recorded (the top and slice sign-off records).
+sign-off on run 69 gave SIGNOFF PASS with 30 checks, once the two figures of its record check
+that the new layout moved had been recorded (the top and slice sign-off records).
 
 .. list-table::
    :header-rows: 1

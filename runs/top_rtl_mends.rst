@@ -174,7 +174,7 @@ Sign-off and checks
 The slice's full sign-off ran on run 65's build and gave SIGNOFF PASS with 29 checks (record
 Slice sign-off). The top's full sign-off on run 69 passed every check but its record, whose
 figures the new layout moved (record Top sign-off): setup +5.0 ps and hold +5.1 ps, 487.0 mW,
-VDD 1.90%, mutants 27 of 30 and 18 of 20. The two moved figures were then recorded in ``runs/signoff.csv``. The crossing check passed with the
+VDD 1.90%, mutants 27 of 30 and 18 of 20. The two moved figures were then recorded in ``runs/signoff.csv``, and the full sign-off on the same build then gave SIGNOFF PASS with 30 checks. The crossing check passed with the
 acknowledge's synchronizer and the new reason for the ``FAIL`` bits. On run 69's final netlists
 the clamp, scan shift, unknowns-after-reset, slices-off, power-cycle and BIST runs pass, SLVT is
 18.7% at the top, and flat timing misses by 0.02 ps as above. A CI trial on a clean clone of

@@ -83,7 +83,20 @@ test yet aims at that counter, and it stays listed without a better test.
 
 The two figures were then written to ``runs/signoff.csv`` by ``signoff run
 signoff/gather_unit.toml --record --only routing,exceptions`` (34 minutes), which gave the same
-wire length and excepted endpoints.
+wire length and excepted endpoints. The full sign-off then ran again on the same build with
+``-j 6`` and gave SIGNOFF PASS with 30 checks in 64 minutes, with the same slack, power, drop,
+coverage and mutant survivors:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 1098 s
+   PASS  ir           3 of 3 items passed, 1373 s
+   PASS  routing      6 of 6 items passed, 3094 s
+   PASS  mutants      2 of 2 items passed, 3528 s
+   PASS  drc          3 of 3 items passed, 3853 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS gather_unit: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Run 61
 ------

@@ -11,21 +11,21 @@ switched supply (VDD_SW), clamped in the always-on top.
 
 ![The top of run 69, routed: four slices on the south edge, the memory-port strips under them, the channels between them, and the top's band with its eight output-buffer SRAMs across the north, drawn by make picture-final](runs/gather_unit_final.png)
 
-The design is **not signed off**, because one of the project's own checks still fails. On run
-69, the top laid out again for the mends of its memory test, dropped-beat count, checks in scan
-test and request stage, the top's full sign-off gave SIGNOFF FAIL on its record check alone,
-whose figures the new layout moved (wire length +4.3%, excepted endpoints +3.8%), and every
-other check passed, in every mode and corner. The slice's full sign-off on the same slice
-gave SIGNOFF PASS (29 checks). The netlist checks pass on run 69's final netlists, the
-slices-off run among them, which no longer finds `memN_req_addr` unknown. Flat timing misses
-by 0.02 ps on one output, `mem3_req_addr[24]`, counted from the unit's mean clock arrival
-over every register. These items and the flow's stage figures that sign-off does not judge are
-listed with their figures in [signoff/pending](signoff/pending), and the run records are in
-[runs/](runs/README.rst): the top's mends and layout in
-[runs/top_rtl_mends.rst](runs/top_rtl_mends.rst), the drop work in
+The design is **not signed off**, because one of the project's own checks still fails. Run 69
+lays the top out again for the mends of its memory test, dropped-beat count, checks in scan
+test and request stage. Its full sign-off gave SIGNOFF PASS (30 checks) in every mode and
+corner, once the two figures that the new layout moved (wire length +4.3%, excepted endpoints
++3.8%) had been recorded, since the first run failed on that record check alone. The slice's
+full sign-off on the same slice gave SIGNOFF PASS (29 checks). The netlist checks pass on run
+69's final netlists, the slices-off run among them, which no longer finds `memN_req_addr`
+unknown. Flat timing misses by 0.02 ps on one output, `mem3_req_addr[24]`, counted from the
+unit's mean clock arrival over every register, so version 1.0 is not released. That miss and
+the flow's stage figures that sign-off does not judge are listed with their figures in
+[signoff/pending](signoff/pending), and the run records are in [runs/](runs/README.rst): the
+top's mends and layout in [runs/top_rtl_mends.rst](runs/top_rtl_mends.rst), the drop work in
 [runs/top_ir_drop.rst](runs/top_ir_drop.rst), the ECO's reading of the clock nets as sign-off
 extracts them in [runs/clock_extraction.rst](runs/clock_extraction.rst), and the memory-port
-work in [runs/memory_port_ready.rst](runs/memory_port_ready.rst). Version 1.0 is not released.
+work in [runs/memory_port_ready.rst](runs/memory_port_ready.rst).
 
 RTL freeze is declared at commit 66e07d4, the RTL that run 35's full sign-off runs read. From there
 on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -73,7 +73,7 @@ files. Run 35 is the flow on commit 1e5441c.
 | Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | pass in the power, BIST and ports runs | `make netlist-sim`, run 69 |
 | Power cycle in mid-workload | no element lost, duplicated or out of order | pass, with every stray second beat counted in `DROP_COUNT` | `make netlist-sim`, run 69 |
 | Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off (run 69); a planted fault in each of the 28 reported at its own bit (run 41) | `make netlist-sim`, `make bad-sram-each` |
-| Sign-off at both levels in every mode | SIGNOFF PASS | slice PASS (29 checks, run 65's build); top FAIL on the record check alone, 29 other checks passing (run 69) | full sign-off |
+| Sign-off at both levels in every mode | SIGNOFF PASS | slice PASS (29 checks, run 65's build); top PASS (30 checks, run 69, after its moved figures were recorded) | full sign-off |
 
 The run records are in [runs/](runs/README.rst).
 
