@@ -1,5 +1,6 @@
 // Test access port for the memory test, IEEE 1149.1 state machine on tck with a 4-bit IR.
-// BIST_CTRL holds the RUN bit, which the clk side synchronizes and Test-Logic-Reset clears.
+// BIST_CTRL holds the RUN bit, which the clk side synchronizes. The tck edge that enters
+// Test-Logic-Reset clears RUN and selects IDCODE, so no later edge need come.
 // BIST_STATUS captures DONE through a two-flop synchronizer and the FAIL bits directly. The
 // synchronized DONE goes back to the clk side as its acknowledge, and the FAIL bits change only
 // while DONE and that acknowledge are both 0, so they hold still whenever a capture passes them
@@ -106,7 +107,7 @@ module tap_controller (
       end else if (state == SHIFT_IR) begin
         ir_shift <= {tdi, ir_shift[3:1]};
       end
-      if (state == TEST_LOGIC_RESET) begin
+      if (state_next == TEST_LOGIC_RESET) begin
         instruction <= IDCODE;
       end else if (state == UPDATE_IR) begin
         instruction <= ir_shift;
@@ -143,7 +144,7 @@ module tap_controller (
       end else if (state == SHIFT_DR) begin
         dr_shift <= dr_shifted;
       end
-      if (state == TEST_LOGIC_RESET) begin
+      if (state_next == TEST_LOGIC_RESET) begin
         bist_run <= 1'b0;
       end else if ((state == UPDATE_DR) && (instruction == BIST_CTRL)) begin
         bist_run <= dr_shift[0];
