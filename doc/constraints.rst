@@ -146,7 +146,7 @@ that a synchronizer's latency stays as designed.
    * - Path
      - Bound
      - Reason
-   * - ``tck`` to ``clk`` (the ``RUN`` bit)
+   * - ``tck`` to ``clk`` (the ``RUN`` bit and the acknowledge of ``DONE``)
      - 714
      - enters a two-flop synchronizer on ``clk``, one ``clk`` period of wire
    * - ``clk`` to ``tck`` (``DONE`` and ``FAIL``)

@@ -468,9 +468,10 @@ Resets
      - What it does alone
    * - ``rst_n``
      - 16 cycles of ``clk``, and until ``pwr_ack`` has been 0 for 4 cycles
-     - Clears every ``clk``-domain register of the top, asserts the slice resets, activates the
-       clamps and drives ``pwr_req`` to 0. Every slot is freed, the registers return to their
-       reset values and the memory-test engines stop. The test access port keeps its state.
+     - Clears every ``clk``-domain register of the top except the memory test's ``DONE`` and
+       ``FAIL`` (section Test access), asserts the slice resets, activates the clamps and
+       drives ``pwr_req`` to 0. Every slot is freed, the registers return to their reset values
+       and the memory-test engines stop. The test access port keeps its state.
        With ``RUN`` still 1, the memory test starts again when ``rst_n`` ends and keeps the
        SRAMs until ``RUN`` is written 0.
    * - ``trst_n``

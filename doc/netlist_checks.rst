@@ -205,29 +205,30 @@ that the run ``bist`` serves before its first test.
 Results
 -------
 
-The figures come from the run record Netlist checks, on the final netlists of run 41.
+The figures come from the checks on the final netlists of run 69 (run record Top RTL mends and
+their layout). The bad inputs were last run on run 41's netlists (run record Netlist checks).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Run 41
-     - Its bad input
+     - Run 69
+     - Its bad input (run 41)
    * - Scan chains traced
-     - pass, 14,591 top flops in 4 chains, 16,181 slice flops in 8
+     - pass, 14,613 top flops in 4 chains, 16,181 slice flops in 8
      - not rerun (set 1 of the run record)
    * - Scan shift
-     - pass, all 36 chains, 4,160 shift cycles
+     - pass, all 36 chains, 4,166 shift cycles
      - not rerun (set 1 of the run record)
    * - Outputs after reset
      - pass, 465 cycles checked
      - not rerun (set 1 of the run record)
    * - Slices off
-     - fails, ``memN_req_addr`` unknown in the 31 cycles after the clamps open in the
-       power-up after ``rst_n``, in each run; no output unknown while the slices are off
+     - pass in ``power``, ``bist`` and ``ports``, no top output unknown in 60, 7 and 11 periods
+       with the slices off and the power-ups after them
      - fails, ``mem1_req_valid`` unknown from cycle 40
    * - Power cycles in mid-workload
-     - pass, no element lost, duplicated or out of order, 57 drains in ``power`` of which 12
+     - pass, no element lost, duplicated or out of order, 61 drains in ``power`` of which 12
        began with a spare stage held (42 requests), and one of the 2 drains in ``ports``
      - fails on a dropped release and on a request lost from a spare stage, since the drain
        never ends
@@ -241,18 +242,8 @@ The figures come from the run record Netlist checks, on the final netlists of ru
 Open misses
 -----------
 
-The slices-off check fails on the final netlists. In the power-up after ``rst_n`` the
-``memN_req_addr`` pins of all four ports read unknown from the cycle after the clamps open
-until the slices' first requests, while ``memN_req_valid`` is 0. The strip's output stage
-takes the slice's request address in every cycle in which it holds no request, and the
-slice's request register is not cleared by reset, so the pins show whatever that register
-holds. In the simulation the later power-ups keep the slices' state and the pins keep the last
-address, but silicon loses that state at every power-off. Loading the output stage only on a
-transfer, or clearing the slice's request register at reset, would clear the miss. It is
-listed in the pending list as ``gather_unit.netlist_slices_off``. While it is listed, a run
-whose only unknown outputs are request addresses in a power-up ends ``SLICE OFF OPEN`` and
-``make netlist-sim`` reports it as open. Any other unknown output still fails, and so does the
-row once no run shows the miss.
+No miss is open. A run in which any top output is unknown with the slices off or in the
+power-up after it fails.
 
 Limits
 ------

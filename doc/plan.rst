@@ -199,9 +199,10 @@ specification, section Resets, gives each reset's minimum length and what each d
 16 cycles of ``rst_n`` cover its synchronizer, the slices' registered reset inputs and the
 buffered reset nets inside each slice. ``clk`` must run while ``rst_n`` is low.
 
-Three signals cross between clocks, and each passes a two-flop synchronizer (``sync_bits``):
-the memory-test run bit from ``tck`` to ``clk``, the memory-test done bit back to ``tck``, and
-``pwr_ack`` from the power controller. The memory-test control word and result bits are static
+Four signals cross between clocks, and each passes a two-flop synchronizer: the memory-test
+run bit from ``tck`` to ``clk`` (``sync_bits``), the memory-test ``DONE`` to ``tck`` through two
+flops that ``trst_n`` sets, the acknowledge of ``DONE`` back to ``clk`` (``sync_bits``), and
+``pwr_ack`` from the power controller (``sync_bits``). The memory-test control word and result bits are static
 while the bit that qualifies them is stable, so they cross without synchronizers. ``pwr_req``
 leaves a flop. The paths of ``pwr_req`` and ``pwr_ack`` are bounded with ``set_max_delay``.
 
