@@ -14,6 +14,7 @@ module gather_unit_tb;
   // Clocks
   logic clk = 1'b0;
   logic tck = 1'b0;
+  bit tck_running = 1'b1;
 
   // Design ports
   logic rst_n = 1'b1;
@@ -4351,8 +4352,9 @@ module gather_unit_tb;
 
   // Test-Logic-Reset by tms in mid-test
   // tdi stays at 1 through the five edges, so that an Update-DR passed on the way with BIST_CTRL
-  // selected writes RUN = 1 just before the port reaches Test-Logic-Reset. The sixth edge, with
-  // tms at 0, is the first in that state and leaves it for Run-Test/Idle.
+  // selected writes RUN = 1 just before the port reaches Test-Logic-Reset. The port is in that
+  // state after the fifth edge from any state, and the edge that enters it clears RUN. The event
+  // marks the fifth edge, and a sixth with tms at 0 then leaves for Run-Test/Idle.
   longint unsigned tms_reset_cycle = 0;
   event tms_reset_event;
 
@@ -4361,9 +4363,9 @@ module gather_unit_tb;
     repeat (5) begin
       tap_step(1'b1, 1'b1, ignored);
     end
-    tap_step(1'b0, 1'b0, ignored);
     tms_reset_cycle = cycle;
     -> tms_reset_event;
+    tap_step(1'b0, 1'b0, ignored);
     current_instruction = IR_IDCODE;
   endtask
 
@@ -4410,10 +4412,13 @@ module gather_unit_tb;
     report("bist: Test-Logic-Reset by tms from Select-DR-Scan, Shift-DR, Pause-DR, Shift-IR and Pause-IR clears RUN");
 
     // Stop within 4 cycles
-    // Test-Logic-Reset acts while the port is in that state, so the four cycles count from the
-    // first rising edge of tck in it. Traffic offered a cycle after them must be served.
+    // From Shift-DR the fifth rising edge of tck is the one that enters Test-Logic-Reset, and the
+    // four cycles count from it. Traffic offered a cycle after them must be served.
     write_run(1'b1);
     wait_cycles(300);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
     fork
       tap_reset_by_tms_tdi_high();
       begin
@@ -4427,6 +4432,57 @@ module gather_unit_tb;
     read_done(done);
     check(!done, "DONE is 1 after a tms reset stopped the memory test");
     report("bist: a tms reset in mid-test stops it and the memories serve traffic 5 cycles later");
+  endtask
+
+  // Test-Logic-Reset by tms with tck stopped in it
+  // The port goes from Pause-DR to Test-Logic-Reset in five rising edges of tck with tms at 1, and
+  // tck then stays low with no edge taken in that state. The entering edge alone must stop the
+  // memory test, so traffic is offered while tck is still stopped.
+  task automatic bist_tms_reset_tck_stopped();
+    logic ignored;
+    logic [63:0] data;
+    bit done;
+
+    watchdog_cycle += 5000;
+
+    // RUN after trst_n
+    reset_tap();
+    write_run(1'b1);
+
+    // Pause-DR after three shifts of BIST_STATUS
+    tap_instruction(IR_BIST_STATUS);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_move(1'b0);
+    wait_cycles(200);
+
+    // Five edges to Test-Logic-Reset, then tck held low
+    repeat (5) begin
+      tap_move(1'b1);
+    end
+    tck_running = 1'b0;
+    current_instruction = IR_IDCODE;
+
+    // Traffic with tck stopped
+    wait_cycles(100);
+    push_random_groups(100, 50);
+    wait_drained();
+    check(!tck && tms, "tck or tms moved while tck was stopped in Test-Logic-Reset");
+    report("bist: tms reset from Pause-DR with tck stopped after the fifth edge, traffic served");
+
+    // Port state after tck restarts
+    tck_running = 1'b1;
+    tap_move(1'b0);
+    tap_instruction(IR_BIST_CTRL);
+    tap_shift_dr(1, 64'h0, data);
+    check(data[0] === 1'b0, $sformatf("tms reset with tck stopped: BIST_CTRL captures RUN %b", data[0]));
+    tap_instruction(IR_BIST_STATUS);
+    read_done(done);
+    check(!done, "tms reset with tck stopped: DONE is 1");
   endtask
 
   // rst_n just before a capture of BIST_STATUS
@@ -4569,6 +4625,7 @@ module gather_unit_tb;
     // rst_n before a status capture, and Test-Logic-Reset by tms
     bist_reset_before_capture();
     bist_tms_reset();
+    bist_tms_reset_tck_stopped();
   endtask
 
   // Memory ports at the pins
@@ -5100,9 +5157,13 @@ module gather_unit_tb;
   initial begin
     read_settings();
     #(tck_period_ns * real'($urandom_range(1000)) / 1000.0);
+
+    // tck stops low while tck_running is 0
     forever begin
       #(tck_period_ns / 2.0);
-      tck = ~tck;
+      if (tck_running || tck) begin
+        tck = ~tck;
+      end
     end
   end
 
