@@ -479,8 +479,8 @@ Resets
      - Puts the test access port in Test-Logic-Reset with ``IDCODE`` selected and clears ``RUN``.
        A memory test that is running stops within 4 cycles of ``clk`` and the SRAMs return to
        their functions. The ``clk`` domain is not otherwise affected. Five rising edges of
-       ``tck`` with ``tms`` at 1 reach Test-Logic-Reset from any state, and the first rising
-       edge in that state does the same.
+       ``tck`` with ``tms`` at 1 reach Test-Logic-Reset from any state and do the same. The 4
+       cycles then count from the edge that enters that state, and ``tck`` may stop after it.
    * - slice reset (one per slice, from the power sequencer)
      - 16 cycles of ``clk``
      - Clears the slice's filter, miss table, line buffer map and queues. Asserted whenever the
