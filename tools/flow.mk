@@ -288,7 +288,7 @@ $(BUILD_TOP)/route.odb: $(BUILD_TOP)/route.sha256
 
 .PHONY: eco-slice eco-top
 ECO_ROUNDS := fast typical slow check check_typical
-TOP_ECO_ROUNDS := fast typical slow second_fast second_typical second_slow third_fast third_typical third_slow slew slew_apply check check_typical
+TOP_ECO_ROUNDS := branches fast typical slow second_fast second_typical second_slow third_fast third_typical third_slow slew slew_apply check check_typical
 eco-slice: $(BUILD_SLICE)/eco.odb
 eco-top:
 	@$(MAKE) --no-print-directory route-top
