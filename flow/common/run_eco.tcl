@@ -24,19 +24,61 @@ if {$second_pass} {
   set round $base
   set database eco
 } else {
-  set database [dict get {fast route typical route slow route slew eco slew_apply eco check eco check_typical eco} $round]
+  set database [dict get {branches route fast route typical route slow route slew eco slew_apply eco check eco check_typical eco} $round]
 }
-set corner [dict get {fast fast typical typical slow slow slew slow slew_apply slow check fast check_typical typical} $round]
+set corner [dict get {branches slow fast fast typical typical slow slow slew slow slew_apply slow check fast check_typical typical} $round]
+set corners [expr {$round eq "branches" ? {slow fast} : [list $corner]}]
 
-define_corners $corner
+define_corners {*}$corners
 source [file join [file dirname [info script]] setup.tcl]
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty -corner $corner $library
+foreach name $corners {
+  foreach library $::env([string toupper $name]_LIB_FILES) {
+    read_liberty -corner $name $library
+  }
 }
 source $flow_dir/common/report.tcl
 source $flow_dir/$level/clock.tcl
 
 read_db $build/$database.odb
+
+# Branch trims of the branches round
+# Removed delay buffers leave their input net to the next cell, and the rest take the chosen
+# sizes. The slow round makes them after it has recorded the database, so that their nets are
+# routed again.
+set trim_file $build/reports/eco_branch_trims.txt
+proc apply_branch_trims {file} {
+  set block [ord::get_db_block]
+  set channel [open $file]
+  set trims [string trim [read $channel]]
+  close $channel
+  foreach {name action master} $trims {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name for the branch trims"
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {$action eq "remove"} {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setDoNotTouch $held
+    }
+    puts "eco: branch trim $name $action $master"
+  }
+}
+if {!$second_pass && $round in {fast typical} && [info exists eco_branch_target]} {
+  apply_branch_trims $trim_file
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 # Margins at the memory inputs
@@ -149,6 +191,195 @@ if {$round eq "slew_apply"} {
 }
 
 extract
+
+# Strip branches against the routed clock
+# The tree stage balances each strip's branch on estimated wires, and the routed branches then
+# came out up to 10 ps earlier against the mean over every register (run 69) or up to 6 ps
+# later (run 70), where port 3's memory inputs missed hold at FF by 8.5 ps. This round times
+# the routed database at both corners and brings each branch toward its target: it removes
+# delay buffers from the end of the chain while that brings the worse corner closer, then
+# tries the other sizes on the rest. The rounds after it make the same changes.
+proc corner_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc mean_at {pins corner} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {corner_arrival $pin $corner}]] / [llength $pins]}
+}
+
+proc trim_error {pins means target} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set offset [expr {[mean_at $pins $corner] - [dict get $means $corner]}]
+    set worst [expr {max($worst, abs($offset - [dict get $target $corner]))}]
+  }
+  return $worst
+}
+
+if {$round eq "branches"} {
+  set trims {}
+  if {[info exists eco_branch_target]} {
+    set registers [all_registers -rise_clock clk -edge_triggered -clock_pins]
+    set sample {}
+    set count 0
+    foreach pin $registers {
+      if {[incr count] % 5 == 0} {
+        lappend sample $pin
+      }
+    }
+    set means [dict create slow [mean_at $sample slow] fast [mean_at $sample fast]]
+    dict for {branch target} $eco_branch_target {
+      set pins {}
+      foreach pin $registers {
+        if {[regexp $branch_registers [get_full_name [$pin instance]] -> owner] && $owner eq $branch} {
+          lappend pins $pin
+        }
+      }
+      set delays {}
+      for {set index 1} {[set inst [$block findInst trunk_strip${branch}_0_delay_$index]] ne "NULL"} {incr index} {
+        lappend delays $inst
+      }
+      set error [trim_error $pins $means $target]
+      set before $error
+      set removed 0
+      while {$removed < [llength $delays]} {
+        set inst [lindex $delays end-$removed]
+        set offsets {}
+        foreach corner {slow fast} {
+          set pin_delay [expr {[corner_arrival [get_pins [$inst getName]/Y] $corner] - [corner_arrival [get_pins [$inst getName]/A] $corner]}]
+          set offset [expr {[mean_at $pins $corner] - [dict get $means $corner] - $pin_delay}]
+          dict set offsets $corner [expr {abs($offset - [dict get $target $corner])}]
+        }
+        set trial [expr {max([dict get $offsets slow], [dict get $offsets fast])}]
+        if {$trial >= $error} break
+        set error $trial
+        incr removed
+      }
+      set kept [lrange $delays 0 end-$removed]
+      if {$removed} {
+        foreach inst [lrange $delays end-[expr {$removed - 1}] end] {
+          set name [$inst getName]
+          set input [[$inst findITerm A] getNet]
+          set output [[$inst findITerm Y] getNet]
+          foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+              $iterm connect $input
+            }
+          }
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $output
+          lappend trims $name remove -
+        }
+      }
+
+      # Sizes on the buffers that stay
+      foreach inst $kept {
+        set original [[$inst getMaster] getName]
+        set best $original
+        set best_error [trim_error $pins $means $target]
+        foreach cell $branch_fine_cells {
+          if {$cell eq $best} continue
+          set previous [[$inst getMaster] getName]
+          $inst swapMaster [[ord::get_db] findMaster $cell]
+          set trial [trim_error $pins $means $target]
+          if {$trial < $best_error} {
+            set best $cell
+            set best_error $trial
+          } else {
+            $inst swapMaster [[ord::get_db] findMaster $previous]
+          }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        if {$best ne $original} {
+          lappend trims [$inst getName] size $best
+        }
+      }
+      puts [format "eco: branch %s, %d delay buffers removed, %.1f ps from the target at the worse corner before and %.1f ps after (target %s)" \
+        $branch $removed $before [trim_error $pins $means $target] $target]
+    }
+  }
+  set channel [open $trim_file w]
+  puts $channel [join [lmap {name action master} $trims {list $name $action $master}] \n]
+  close $channel
+  exit
+}
+
+# Port budgets against the unit's mean
+# Flat timing counts the port budgets from the mean clock arrival over every register of the
+# unit, the slices' included, where sign-off counts from the top's own registers. A level that
+# names its hardened blocks' netlists times its ports against both means. Where the unit's
+# mean comes earlier, outputs lose setup and inputs lose hold by the difference, and where it
+# comes later, inputs lose setup and outputs lose hold.
+proc block_registers {netlist} {
+  set channel [open $netlist]
+  set count [regexp -all -line {^\s*(?:\w*DFF\w*|SDF\w*|fake\w+)\s} [read $channel]]
+  close $channel
+  if {!$count} {
+    error "eco: no registers in $netlist"
+  }
+  return $count
+}
+
+proc pin_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc unit_mean_offset {blocks corner} {
+  set top_mean [mean_clock_arrival clk]
+  set top_count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property [$pin instance] liberty_cell] name] ni [dict keys $blocks]} {
+      incr top_count
+    }
+  }
+  set sum [expr {$top_mean * $top_count}]
+  set count $top_count
+  dict for {master netlist} $blocks {
+    set registers [block_registers $netlist]
+    set latency [block_latency $master $corner]
+    foreach instance [get_cells -filter "ref_name == $master" *] {
+      set sum [expr {$sum + $registers * ([pin_arrival [get_pins [get_full_name $instance]/clk]] + $latency)}]
+      incr count $registers
+    }
+  }
+  set unit_mean [expr {$sum / $count}]
+  puts [format "eco: mean clock arrival %.1f ps over the top's %d registers, %.1f ps over the unit's %d" \
+    $top_mean $top_count $unit_mean $count]
+  expr {$top_mean - $unit_mean}
+}
+
+proc shift_port_budgets {offset} {
+  set file $::reports/eco_budgets_$::round.sdc
+  write_sdc $file
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  file delete $file
+  set early [expr {max($offset, 0.0)}]
+  set late [expr {max(-$offset, 0.0)}]
+  set shifted 0
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\] -(min|max) (.*)$} $line -> kind value side rest]} continue
+    set change [dict get [dict create input,max $late input,min [expr {-$early}] output,max $early output,min $late] $kind,$side]
+    if {$change == 0} continue
+    regsub -- {-add_delay } $rest {} rest
+    eval "set_${kind}_delay [expr {$value + $change}] -clock clk -$side $rest"
+    incr shifted
+  }
+  puts [format "eco: %d port delays shifted, unit mean %.1f ps before the top's" $shifted $offset]
+}
+
+if {[info exists eco_unit_mean_blocks]} {
+  shift_port_budgets [unit_mean_offset $eco_unit_mean_blocks $corner]
+}
 
 if {$round eq "slew"} {
   set held_ports [get_ports $eco_constant_ports]
@@ -469,6 +700,21 @@ proc net_pins {} {
 
 set instances_before [instance_records]
 set nets_before [net_pins]
+if {!$second_pass && [info exists eco_branch_target]} {
+  set channel [open $trim_file]
+  set gone {}
+  foreach {name action master} [string trim [read $channel]] {
+    if {$action eq "remove"} {
+      set inst [$block findInst $name]
+      lappend gone $inst [[$inst findITerm Y] getNet]
+    }
+  }
+  close $channel
+  foreach list {held_cells held_nets end_objects} {
+    set $list [lmap object [set $list] {expr {$object in $gone ? [continue] : $object}}]
+  }
+  apply_branch_trims $trim_file
+}
 
 # Repair
 # A level may repair slew and load first. Its test controls are freed for it, because sign-off
@@ -531,7 +777,11 @@ if {[info exists eco_slew_margin]} {
       set bigger [[ord::get_db] findMaster $stem[expr {$size + 1}]$flavor]
       if {$bigger ne "NULL"} {
         puts "eco: [$driver getName] [[$driver getMaster] getName] to [$bigger getName] for the slew at $name"
+        # The scan enable's tree buffers are held against repair, not against this sizing
+        set held [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
         $driver swapMaster $bigger
+        $driver setDoNotTouch $held
       }
     }
   }

@@ -398,15 +398,21 @@ proc build_register_branches {branch_pins} {
   }
 }
 
-# Flat timing's last ends
-# Flat timing counts the port budgets from the mean clock arrival over every register of the
-# unit, the slices' included, which sits a few ps from the top's own mean. On run 65 its last
-# ends at SS were elem_data[234] (-1.5 ps), whose register was RVT, and port 3's req_addr[29]
-# and req_addr[9] (-1.0 and -0.04 ps) on two strip leaves. The register goes to SLVT and the
-# two leaves to LVT, which clocks their 64 registers a few ps later. The cells keep their
-# outlines, so nothing is routed again.
-set eco_last_swaps {
-  u_drain.elem_data\[234\]$_DFFE_PP_ SDFHx1_ASAP7_75t_SL
-  trunk_strip3_leaf_8 BUFx12_ASAP7_75t_L
-  trunk_strip3_leaf_9 BUFx12_ASAP7_75t_L
+# Port budgets against the unit's mean
+# Flat timing counts the port budgets from the mean over every register of the unit. The
+# slices hold four fifths of them, so that mean follows the slices' registers, and it came
+# 7 ps before the top's own mean at SS on run 70, where flat timing missed by 2.9 ps on
+# ahb_hrdata[14] and sign-off's count from the top's mean passed. The ECO times the ports
+# against both means, with the slice's register count taken from its final netlist.
+set eco_unit_mean_blocks [dict create gather_slice [file join [file dirname $build] gather_slice final.v]]
+
+# Strip branches against the routed clock
+# Targets for each branch's mean arrival against the mean over every register, in the ECO's
+# view of the routed clock. On run 69, whose memory inputs passed sign-off with +5.0 ps of setup
+# and +5.1 ps of hold, port 3's branch stood at -1.5 ps at SS and +5.2 ps at FF.
+set eco_branch_target {
+  0 {slow -1.5 fast 5.2}
+  1 {slow -1.5 fast 5.2}
+  2 {slow -1.5 fast 5.2}
+  3 {slow -1.5 fast 5.2}
 }
