@@ -10,10 +10,13 @@ FLAT_CORNERS := slow fast
 FLAT_CONSTRAINTS ?= constraints/$(TOP)
 FLAT_TOP_NETLIST ?= $(BUILD_TOP)/final.v
 FLAT_SLICE_NETLIST ?= $(BUILD_SLICE)/final.v
-# The kit has one set of extraction rules, so each level's final SPEF serves both corners.
-# A % in these names stands for the corner.
-FLAT_TOP_SPEF ?= $(BUILD_TOP)/final.spef
-FLAT_SLICE_SPEF ?= $(BUILD_SLICE)/final.spef
+# Each level's parasitics as sign-off extracted them for the corner, which a % in these names
+# stands for (SS or FF), so that flat timing reads the clock and wires that each level's
+# sign-off timed. The flow's own final SPEF reads the top's clock differently (run 71: -1.9 ps
+# on ahb_hrdata[14] with it, where sign-off's parasitics read the same output as met), and
+# FLAT_TOP_SPEF=$(BUILD_TOP)/final.spef FLAT_SLICE_SPEF=$(BUILD_SLICE)/final.spef still take it.
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/%.spef
+FLAT_SLICE_SPEF ?= $(BUILD)/signoff/$(SLICE)/parasitics/%.spef
 FLAT_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 FLAT_TOP_SUMMARIES ?= $(foreach stage,final route cts place,$(BUILD_TOP)/reports/$(stage)_summary.txt)
 
@@ -25,15 +28,15 @@ flat-timing:
 	@failed=""; \
 	for corner in $(FLAT_CORNERS); do \
 	  case $$corner in \
-	    slow) libs="$(SLOW_LIBS) $(MACRO_LIBS)";; \
-	    fast) libs="$(FAST_LIBS) $(MACRO_LIBS)";; \
-	    *) libs="";; \
+	    slow) libs="$(SLOW_LIBS) $(MACRO_LIBS)"; extraction=SS;; \
+	    fast) libs="$(FAST_LIBS) $(MACRO_LIBS)"; extraction=FF;; \
+	    *) libs=""; extraction="";; \
 	  esac; \
 	  for mode in $(FLAT_MODES); do \
 	    echo "$(LAYOUT): flat timing $$mode $$corner"; \
 	    TOP=$(TOP) SLICE=$(SLICE) MODE=$$mode CORNER=$$corner THREADS=$(THREADS) \
 	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-	    TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) SLICE_SPEF=$(subst %,$$corner,$(FLAT_SLICE_SPEF)) \
+	    TOP_SPEF=$(subst %,$$extraction,$(FLAT_TOP_SPEF)) SLICE_SPEF=$(subst %,$$extraction,$(FLAT_SLICE_SPEF)) \
 	    SDC=$(FLAT_CONSTRAINTS)/$$mode.sdc LIB_FILES="$$libs" TYPICAL_ONLY_CELLS="$(MACROS)" \
 	    RESULTS=$(FLAT_TIMING)/results \
 	    /usr/bin/time -f "wall %e s, peak %M kB" -o $(FLAT_TIMING)/logs/$${mode}_$$corner.time \
