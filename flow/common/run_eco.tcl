@@ -194,7 +194,7 @@ extract
 
 # Strip branches against the routed clock
 # The tree stage balances each strip's branch on estimated wires, and the routed branches then
-# came out up to 10 ps earlier against the mean over every register (run 69) or up to 6 ps
+# came out up to 10 ps earlier against the mean over every register (run 69) or up to 7 ps
 # later (run 70), where port 3's memory inputs missed hold at FF by 8.5 ps. This round times
 # the routed database at both corners and brings each branch toward its target: it removes
 # delay buffers from the end of the chain while that brings the worse corner closer, then
@@ -784,6 +784,36 @@ if {[info exists eco_slew_margin]} {
         $driver setDoNotTouch $held
       }
     }
+  }
+
+  # A block's output cannot take a faster driver, so in the third pass its one load moves
+  # beside the pin. The slices' north clamps share a row across the slice, and slice 3's
+  # req_ready clamp stood 42 um from its pin, 203 ps of slew at sign-off on run 71. Moved in
+  # the first pass with the whole repair, two clamps took the router 17 minutes and left setup
+  # 12 ps short (run 72).
+  set moved {}
+  if {$third_pass} {
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+  } else {
+    set violators ""
+  }
+  foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $violators] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || ![[[$source getInst] getMaster] isBlock]} continue
+    set loads [lmap load [$net getITerms] {expr {$load eq $source ? [continue] : $load}}]
+    if {[llength $loads] != 1} continue
+    set load [[lindex $loads 0] getInst]
+    if {[dict exists $moved [$load getName]]} continue
+    dict set moved [$load getName] 1
+    set pin_box [$source getBBox]
+    lassign [$load getLocation] x y
+    set new_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$load getMaster] getWidth] / 2}]
+    puts [format "eco: %s moved %.1f um toward its block pin %s for the slew" [$load getName] \
+      [expr {abs($new_x - $x) / double($dbu)}] [[$source getMTerm] getName]]
+    $load setLocation $new_x $y
   }
   set_max_transition $limit [current_design]
   set_case_analysis 0 $held_ports

@@ -400,19 +400,20 @@ proc build_register_branches {branch_pins} {
 
 # Port budgets against the unit's mean
 # Flat timing counts the port budgets from the mean over every register of the unit. The
-# slices hold four fifths of them, so that mean follows the slices' registers, and it came
-# 7 ps before the top's own mean at SS on run 70, where flat timing missed by 2.9 ps on
-# ahb_hrdata[14] and sign-off's count from the top's mean passed. The ECO times the ports
-# against both means, with the slice's register count taken from its final netlist.
+# slices hold four fifths of them, so that mean follows the slices' registers. On run 70 flat
+# timing missed by 2.9 ps on ahb_hrdata[14] where sign-off's count from the top's mean passed,
+# and the ECO's estimate put the unit's mean 6.2 ps before the top's at SS (run 71). The ECO
+# shifts the port delays by that difference, with the slice's register count taken from its
+# final netlist.
 set eco_unit_mean_blocks [dict create gather_slice [file join [file dirname $build] gather_slice final.v]]
 
 # Strip branches against the routed clock
-# Targets for each branch's mean arrival against the mean over every register, in the ECO's
-# view of the routed clock. On run 69, whose memory inputs passed sign-off with +5.0 ps of setup
-# and +5.1 ps of hold, port 3's branch stood at -1.5 ps at SS and +5.2 ps at FF.
+# Targets for a branch's mean arrival against the mean over every register, in the ECO's view
+# of the routed clock. On run 69, whose memory inputs passed sign-off with +5.0 ps of setup and
+# +5.1 ps of hold, port 3's branch stood at -1.5 ps at SS and +5.2 ps at FF. Run 70 left it 11 ps
+# from there, and sign-off read port 3's responses 0.85 ps short of hold at FF. Run 71 trimmed
+# branches 2 and 3 to within 4 ps, and sign-off then read hold +5.6 ps but port 2's ready paths
+# 6.4 ps short of setup at SS, so branch 2 keeps the tree stage's balance.
 set eco_branch_target {
-  0 {slow -1.5 fast 5.2}
-  1 {slow -1.5 fast 5.2}
-  2 {slow -1.5 fast 5.2}
   3 {slow -1.5 fast 5.2}
 }
