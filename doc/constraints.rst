@@ -320,9 +320,14 @@ netlist, reads the top's parasitics and then the slice's once for each of ``u_sl
 propagated clocks. The derates are those of the top's clock file. Every SRAM with only a typical
 view gets 10%, as in the slice's constraints, because the top's file names only its own SRAM.
 Each mode and corner is timed in a session of its own, since with several corners loaded a
-view gets the wrong delays. Each level has one final SPEF, since the kit has one set of
-extraction rules, and it serves both corners: the slow corner reads it with the SS libraries and
-the fast corner with the FF libraries.
+view gets the wrong delays. Each level's parasitics are those that its own sign-off extracted
+for the corner (``build/signoff/LEVEL/parasitics/SS.spef`` with the SS libraries and
+``FF.spef`` with the FF libraries), so that flat timing reads the same clock and wires as the
+timing that signed off each level. The check therefore runs after both sign-offs, as
+``make signoff`` orders it. The flow's own final SPEF reads the top's clock tree differently
+from sign-off's extraction, and on run 71 it gave -1.9 ps on ``ahb_hrdata[14]`` where sign-off's
+parasitics gave a pass (run record Flat timing). It can still be read with
+``FLAT_TOP_SPEF=build/gather_unit/final.spef FLAT_SLICE_SPEF=build/gather_slice/final.spef``.
 
 ``make flat-timing`` runs the six sessions and writes ``flat_timing/flat_timing.txt`` in the
 build folder. It gives setup and hold WNS and TNS for each mode and corner, the worst path

@@ -2,54 +2,54 @@ Integration notes
 =================
 
 Tributary-GU is placed on the chip as one hard block, the top ``gather_unit`` with its four slices
-inside, 511.056 x 293.76 um in run 69 (as in run 41). It needs two supplies, a power controller
+inside, 511.056 x 293.76 um in run 73 (as in run 41). It needs two supplies, a power controller
 that switches the slices' supply, a memory controller with four ports, a clock, a reset and the
 test access and scan connections. These notes give what the chip must provide and what it
 receives. The ports, registers and protocols are specified in the interface specification, and
 the sizes and floorplan in the design plan.
 
-The hand-off comes from run 69, the flow at commit 0569fe8, whose top is laid out again for
-the mends of its memory test, dropped-beat count, checks in scan test and request stage, and
-whose slice is run 41's layout. A clean clone of commit d3744d3 rebuilt both final DEF byte for
-byte. The slice's full sign-off gave SIGNOFF PASS on the same slice files, and the top's full
-sign-off on run 69 gave SIGNOFF PASS with 30 checks, once the two figures of its record check
-that the new layout moved had been recorded (the top and slice sign-off records).
+The hand-off comes from run 73, whose top is laid out again for the test access port's mend,
+and whose slice is run 41's layout. The slice's full sign-off gave SIGNOFF PASS on the same
+slice files, and the top's full sign-off on run 73 gave SIGNOFF PASS with 29 checks, the record
+check not being applicable in the run that wrote its figures (the top and slice sign-off
+records).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Check
-     - Result in run 69
+     - Result in run 73
    * - top
      - power
-     - 487.0 mW on the workload at TT, the slices at 91.55 mW each
+     - 487.8 mW on the workload at TT, the slices at 91.55 mW each
    * - top
      - static IR drop
-     - VDD 1.90% (``trunk_strip1_tap``, in the strip under slice 1), VDD_SW 1.84% (slice 2),
-       VSS 1.82% (an output-buffer SRAM of bank 3), against 2.0%
+     - VDD 1.83% (``trunk_strip1_leaf_11``, in the strip under slice 1), VDD_SW 1.84% (slice 2),
+       VSS 1.82% (an output-buffer SRAM of bank 2), against 2.0%
    * - top
      - setup and hold
-     - worst setup +5.0 ps (``slices_off`` at SS, on port 3's ready into its request
-       registers), worst hold +5.1 ps (``func`` at FF, ``mem3_rsp_data`` into port 3's
-       response register)
+     - worst setup +0.9 ps (``func`` at SS, on port 3's ready into its request registers),
+       worst hold +4.4 ps (``func`` at FF, ``idx_data[38]`` into the intake's spare stage)
    * - top
      - port skew
-     - 15.8 ps at SS against 35.7 ps
+     - 14.0 ps at SS against 35.7 ps
    * - slice
      - setup, hold, power and drop
      - +24.9 ps, +6.6 ps, 91.55 mW, 0.32% on VDD and 0.31% on VSS against 0.4%
 
-The project's netlist checks passed on run 69's final netlists (clamps, scan shift, unknowns
-after reset, slice outputs forced unknown, power cycle and BIST). Flat timing misses by 0.02 ps
-of setup at SS on the output ``mem3_req_addr[24]``, counted from the unit's mean clock arrival
-over every register; sign-off, which counts from the top's own registers, passes it.
+The project's netlist checks passed on run 73's final netlists (clamps, scan shift, unknowns
+after reset, slice outputs forced unknown, power cycle and BIST). Flat timing misses by 4.40 ps
+of setup at SS on the output ``ahb_hrdata[27]``, counted from the unit's mean clock arrival
+over every register; sign-off, which counts from the top's own registers, passes it. The chip
+should allow for that output arriving up to 4.4 ps later than its budget says, counted from the
+unit's mean, until the miss is mended.
 
 Pins
 ----
 
 Signal pins stand on M5 on the north and south edges and on M4 on the east edge. The west edge has
-none. Positions are the pins' placement points in the block's own coordinates, read from run 69's
+none. Positions are the pins' placement points in the block's own coordinates, read from run 73's
 final DEF. Each memory port lies under its own slice, whose south edge is 8.64 um above the
 block's.
 
@@ -75,7 +75,7 @@ block's.
      - ``idx_*``
      - 134
      - north, M5
-     - x = 268.1 to 285.5
+     - x = 272.7 to 285.5
    * - memory port 0
      - ``mem0_*``
      - 312
@@ -100,35 +100,34 @@ block's.
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 74
      - east, M4
-     - y = 234.8 to 286.3
+     - y = 234.6 to 286.3
    * - test access
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - 5
      - east, M4
-     - y = 244.1 to 246.0
+     - y = 243.8 to 244.9
    * - AHB-Lite
      - ``ahb_*``
      - 86
      - east, M4
-     - y = 257.2 to 285.9, and six unread inputs at the ends of the edge
+     - y = 256.5 to 277.0, and six unread inputs at the ends of the edge
    * - power handshake
      - ``pwr_req``, ``pwr_ack``
      - 2
      - east, M4
-     - y = 263.1 to 264.4
+     - y = 264.1 to 264.2
    * - reset
      - ``rst_n``
      - 1
      - east, M4
-     - y = 251.5
+     - y = 246.7
 
-Against run 61, the memory ports, the clock and the element stream keep their spans, the index
-stream's span starts 4.6 um further west, and pins were reordered inside the spans
-(``elem_valid`` is at x = 207.9 um, as in run 41, where run 61 had 184.7 um). The east edge's
-pins are placed anew with each layout of the top: ``rst_n`` moved from y = 255.6 to 251.5 um,
-the test access pins from y = 234.4 to 241.0 um to y = 244.1 to 246.0 um, and the AHB-Lite span
-from y = 248.7 to 279.5 um to y = 257.2 to 285.9 um. The chip should take exact positions from
-the top's LEF of run 69.
+Against run 69, the memory ports, the clock and the element stream keep their spans, the index
+stream's span starts 4.6 um further east, and ``elem_valid`` is at x = 208.5 um. The east edge's
+pins are placed anew with each layout of the top: ``rst_n`` moved from y = 251.5 to 246.7 um,
+the test access pins from y = 244.1 to 246.0 um to y = 243.8 to 244.9 um, and the AHB-Lite span
+from y = 257.2 to 285.9 um to y = 256.5 to 277.0 um. The chip should take exact positions from
+the top's LEF of run 73.
 
 The six unread AHB-Lite inputs (``ahb_haddr[1:0]``, ``ahb_hsize[2:0]`` and ``ahb_htrans[0]``)
 are placed at y = 0.7 to 1.0 um and y = 292.9 um, as in run 41. They reach no cell inside, so
@@ -308,9 +307,9 @@ VSS stands under the band's VDD bump over the slice's pair of output-buffer SRAM
 The block's share of the static drop is 2.4% of the supply on each rail at the workload's power,
 2.0% in the top's grid and 0.4% inside a slice (design plan, section Power grid and IR drop).
 That is the requirements' 3% at 1.25 times the power. The drop of the package and of the chip up
-to the bumps is the chip's budget. Sign-off read the top's grid at VDD 1.90%, VDD_SW 1.84% and
-VSS 1.82% in run 69, and the slice at 0.32% on its supply (VDD_SW in the top) and 0.31% on VSS.
-The block's drop is therefore 1.90% on VDD, 2.16% on VDD_SW and 2.13% on VSS, within the 2.4%.
+to the bumps is the chip's budget. Sign-off read the top's grid at VDD 1.83%, VDD_SW 1.84% and
+VSS 1.82% in run 73, and the slice at 0.32% on its supply (VDD_SW in the top) and 0.31% on VSS.
+The block's drop is therefore 1.83% on VDD, 2.16% on VDD_SW and 2.13% on VSS, within the 2.4%.
 
 Power sequence and handshake
 ----------------------------
@@ -365,7 +364,7 @@ After ``rst_n`` the unit powers its slices up by itself, since ``CTRL.SLICES_ON`
 power controller must be reset by ``rst_n`` as well. Its reset returns ``pwr_ack`` to 0 and
 switches VDD_SW off, because the unit's sequencer returns to off with ``pwr_req`` at 0 on
 ``rst_n``, and a controller left at on would answer a later ``pwr_req`` with a stale
-acknowledge. The testbench's power run passes on run 69's final netlists with a controller
+acknowledge. The testbench's power run passes on run 73's final netlists with a controller
 model that takes a random 2 to 40 cycles for each phase. It covers two power cycles in
 mid-workload, a power-down in each of the 9 cycles after the last group and a power-up written
 in each cycle from 3 to 24 cycles after ``pwr_req`` fell.
@@ -520,12 +519,12 @@ Scan test
 ---------
 
 The unit has 36 scan chains of muxed scan flops, 4 in the top and 8 in each slice (interface
-specification, section Scan). In run 69's final netlists, traced by the scan check's script, the
+specification, section Scan). In run 73's final netlists, traced by the scan check's script, the
 top's chains hold 3,653 or 3,654 flops and each slice chain 2,022 or 2,023, as in run 41. A kit
 scan flop keeps its value inverted, so a chain with an odd number of flops and inverters
 inverts its data. Chains 0, 1 and 2 invert, as do chains ``5+8N``, ``7+8N``, ``8+8N``,
 ``10+8N`` and ``11+8N`` of slice ``N``. The project's scan shift check passes all 36 chains on
-run 69's final netlists at 5 ns. A scan test is set up in this order:
+run 73's final netlists at 5 ns. A scan test is set up in this order:
 
 1. Hold ``rst_n`` high, and keep it high until the test ends, since a reset during the test would
    also reset the power controller and switch VDD_SW off under the slices' chains.
@@ -563,7 +562,7 @@ interface specification (section Test access). The procedure:
 6. Load ``BIST_CTRL`` again and write ``RUN`` = 0, which clears ``DONE`` and ``FAIL`` and gives the
    SRAMs back to their functions.
 
-The testbench's memory-test run passes this procedure on run 69's final netlists, with all 28
+The testbench's memory-test run passes this procedure on run 73's final netlists, with all 28
 SRAMs passing, a stop by ``RUN`` = 0 and by ``trst_n`` in mid-test, and ``DONE`` staying 0 with the
 slices off.
 
@@ -596,11 +595,11 @@ use the project's own SRAM models without delays, so they show function only.
 Hand-off views
 --------------
 
-``make handoff RUN=69`` gathers the views of the current build into ``build/handoff``, with a
+``make handoff RUN=73`` gathers the views of the current build into ``build/handoff``, with a
 manifest of each file's size, corners and contents and a file of SHA-256 sums. It runs only the
 stages whose output is missing or out of date, and a missing view stops it with the view's name
 before anything is copied. The clean rebuild does not write the top's LEF and timing views, so
-for run 69 it first writes them from the final database (``make views-top``). Nothing in it is
+for run 73 it first writes them from the final database (``make views-top``). Nothing in it is
 committed.
 
 .. list-table::
@@ -608,18 +607,18 @@ committed.
 
    * - View
      - Contents
-     - Status on run 69
+     - Status on run 73
    * - GDS
      - the top with its four slices merged in as the cell ``gather_slice``
      - built; the 28 SRAMs are abstracts with no layout, to be replaced by the real macros.
-       DRC and LVS see only the abstracts. Both passed in the top's full sign-off of run 69 and
+       DRC and LVS see only the abstracts. Both passed in the top's full sign-off of run 73 and
        in the slice's on the same slice.
    * - LEF
      - abstract of the top for the chip, and of the slice
-     - built by ``make handoff RUN=69``
+     - built by ``make handoff RUN=73``
    * - Liberty
      - timing views of the top and of the slice at SS, TT and FF, in ``func`` mode
-     - built by ``make handoff RUN=69``, one corner a session from the final databases, without
+     - built by ``make handoff RUN=73``, one corner a session from the final databases, without
        outside drivers
    * - netlist
      - final netlists of the top and of the slice, with scan stitched, without taps and fill
@@ -639,9 +638,9 @@ committed.
    * - IR maps
      - static drop of VDD, VDD_SW and VSS at the workload's power
      - not gathered by ``make handoff``. ``make drop-maps RUN=N`` draws both levels' maps from
-       a sign-off run's voltage files into ``runs/drop_maps``, where run 69's are committed
+       a sign-off run's voltage files into ``runs/drop_maps``, where run 73's are committed
 
 The top's timing view leaves out the constraints' exceptions on ``pwr_req``, so it times
-``pwr_req`` as an ordinary output of ``clk``, about 540 ps after the edge at the pin at SS in
-run 69's view (542 ps at the smallest load). The chip should treat it
+``pwr_req`` as an ordinary output of ``clk``, about 550 ps after the edge at the pin at SS in
+run 73's view (546 ps at the smallest load). The chip should treat it
 as asynchronous, as the unit's constraints do.

@@ -1,6 +1,38 @@
 Flat timing of the top and its slices
 =====================================
 
+Run 73
+------
+
+``make flat-timing`` on run 73's final netlists fails at SS in ``func`` by 4.40 ps on one end,
+the output ``ahb_hrdata[27]``, and passes in every other mode and corner. From run 73 on the
+check reads each level's parasitics as its sign-off extracted them for the corner (here the
+top's from ``signoff run --only slack,electrical`` on run 73 and the slice's from its full
+sign-off on the same slice files). The own columns are the top's last stage summary.
+
+.. code-block:: text
+
+   mode        corner  setup_wns  setup_tns  hold_wns  hold_tns  crossing_setup  crossing_hold  own_setup  own_hold
+   func        slow        -4.40      -4.40     20.58      0.00            31.5           87.3        2.3      21.1
+   func        fast        93.63       0.00      4.09      0.00           258.6           31.6       91.0       1.0
+   slices_off  slow         4.55       0.00     20.58      0.00            64.1          107.4          -         -
+   slices_off  fast        94.19       0.00      4.65      0.00           280.6           32.1          -         -
+   shift       slow       327.45       0.00     20.58      0.00          2453.3           87.3          -         -
+   shift       fast       531.28       0.00      4.09      0.00          2644.6           31.6          -         -
+   FAIL negative slack: func slow
+
+The end is the AHB read register through the read multiplexer. The top's own view counts its
+budget from a top register whose clock path shares most of the read register's, and credits
+the common path back. In flat timing the reference register nearest the unit's mean is a
+slice register, and the credit falls to 6.8 ps (run record Top TMS reset mend and its layout).
+
+The same netlists read with the flow's own final SPEF of both levels, as the check read them up
+to run 69, give -7.74 ps in ``func`` and -8.16 ps in ``slices_off`` on the same end. On run 71
+the flow's SPEF gave -1.89 ps on ``ahb_hrdata[14]`` and -1.34 ps on port 2's ready paths, where
+sign-off's parasitics gave a pass on that output and -0.36 ps on the ready paths, which sign-off
+itself read 6.4 ps short. The flow's extraction of the top's clock tree differs from sign-off's,
+so the check now reads sign-off's.
+
 Run 69
 ------
 

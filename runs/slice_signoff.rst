@@ -1,6 +1,34 @@
 Slice sign-off
 ==============
 
+Run 73
+------
+
+The slice's sign-off ran again in full with ``signoff run signoff/gather_slice.toml -j 4`` in the
+build folder of runs 70 to 73, because its bench and the top's RTL, which the slice's bench
+runs, changed with the test access port's mend. The slice's files are run 41's (the same
+final DEF and GDS). It gave SIGNOFF PASS with 29 checks in 46 minutes, while the top's flow ran
+beside it.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 303 s
+   PASS  coverage     3 of 3 items passed, 927 s
+   PASS  bench        15 of 15 items passed, 1109 s
+   PASS  slack        36 of 36 items passed, 1130 s
+   PASS  rtl          6 of 6 items passed, 1454 s
+   PASS  ir           2 of 2 items passed, 2261 s
+   PASS  drc          3 of 3 items passed, 2586 s
+   PASS  gatesim      24 of 24 items passed, 2599 s
+   PASS  mutants      2 of 2 items passed, 2781 s
+   SIGNOFF PASS gather_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup slack is +24.9 ps and hold +6.6 ps, power 91.55 mW and the drop 0.32%, as on run 65.
+The bench's twelve runs took 38.8 s of the 40 s allowed, with the flow's eight threads running
+on the same machine (32.4 s on run 65's build). Coverage is 100% of lines and branches, and the
+mutant check catches 29 of 30 and 19 of 20 in control logic, with survivors 14 and 100 as
+before.
+
 Run 65
 ------
 

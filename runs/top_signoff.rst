@@ -1,6 +1,82 @@
 Top sign-off
 ============
 
+Run 73
+------
+
+The top of run 73 is laid out again for the test access port's mend (record Top TMS reset mend
+and its layout). Its full sign-off ran with ``signoff run signoff/gather_unit.toml -j 6
+--record`` in run 73's build folder, whose RTL, bench and constraints are those of commit
+82abac8, beside the slice's sign-off report on the same slice files. It took 80 minutes, with a
+CI trial running beside it for the last 50. Every check passed. The run wrote its figures to
+``runs/signoff.csv``, so its record check had nothing to compare.
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed, 216 s
+   PASS  coverage     3 of 3 items passed, 780 s
+   PASS  electrical   28 of 28 items passed, 1347 s
+   PASS  slack        63 of 63 items passed, 1353 s
+   PASS  gatesim      24 of 24 items passed, 1910 s
+   PASS  ir           3 of 3 items passed, 2236 s
+   PASS  mutants      2 of 2 items passed, 4577 s
+   PASS  drc          3 of 3 items passed, 4787 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gather_unit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Slack by mode and corner (ps), run 73
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - func
+     - SS
+     - +0.9 (port 3's ready into its request registers)
+     - +20.6
+   * - func
+     - TT
+     - +62.5
+     - +10.4
+   * - func
+     - FF
+     - +98.4
+     - +4.4 (``idx_data[38]`` into the intake's spare stage)
+   * - slices_off
+     - SS
+     - +1.5
+     - +20.6
+   * - slices_off
+     - TT
+     - +61.8
+     - +10.4
+   * - slices_off
+     - FF
+     - +97.8
+     - +5.2
+   * - shift
+     - SS
+     - +512.7
+     - +20.6
+   * - shift
+     - TT
+     - +580.5
+     - +10.4
+   * - shift
+     - FF
+     - +620.6
+     - +4.4
+
+Power is 487.8 mW on the workload at TT. The drop is 1.83% on VDD (``trunk_strip1_leaf_11``),
+1.84% on VDD_SW (slice 2) and 1.82% on VSS (an output-buffer SRAM of bank 2), against 2.0%. Port
+skew is 14.0 ps at SS against 35.7 ps, and no pin is over the slew limit. Coverage is 99.8% of
+lines and 99.5% of branches, and the mutant check catches 27 of 30 and 18 of 20 in control
+logic, with survivors 0, 23, 25, 95 and 106 as on run 69. The bench's twelve runs took 48.3 s
+in this run, with the CI trial's flow on the same machine; the sign-off command's guide asks
+for under 40 s together, and the time on an idle machine was not measured.
+
 Run 69
 ------
 

@@ -9,23 +9,24 @@ spreads the indices over the slices and drains a 1,024-slot output buffer in ord
 is ASAP7 at 1.4 GHz (714 ps) at SS, 0.63 V, 100 C. The slices are hardened partitions on a
 switched supply (VDD_SW), clamped in the always-on top.
 
-![The top of run 69, routed: four slices on the south edge, the memory-port strips under them, the channels between them, and the top's band with its eight output-buffer SRAMs across the north, drawn by make picture-final](runs/gather_unit_final.png)
+![The top of run 73, routed: four slices on the south edge, the memory-port strips under them, the channels between them, and the top's band with its eight output-buffer SRAMs across the north, drawn by make picture-final](runs/gather_unit_final.png)
 
-The design is **not signed off**, because one of the project's own checks still fails. Run 69
-lays the top out again for the mends of its memory test, dropped-beat count, checks in scan
-test and request stage. Its full sign-off gave SIGNOFF PASS (30 checks) in every mode and
-corner, once the two figures that the new layout moved (wire length +4.3%, excepted endpoints
-+3.8%) had been recorded, since the first run failed on that record check alone. The slice's
-full sign-off on the same slice gave SIGNOFF PASS (29 checks). The netlist checks pass on run
-69's final netlists, the slices-off run among them, which no longer finds `memN_req_addr`
-unknown. Flat timing misses by 0.02 ps on one output, `mem3_req_addr[24]`, counted from the
-unit's mean clock arrival over every register, so version 1.0 is not released. That miss and
-the flow's stage figures that sign-off does not judge are listed with their figures in
-[signoff/pending](signoff/pending), and the run records are in [runs/](runs/README.rst): the
-top's mends and layout in [runs/top_rtl_mends.rst](runs/top_rtl_mends.rst), the drop work in
+The design is **not signed off**, because one of the project's own checks still fails. Run 73
+lays the top out again for the test access port's mend, with which the `tck` edge that enters
+Test-Logic-Reset clears `RUN`. Its full sign-off gave SIGNOFF PASS (29 checks, the record check
+not applicable in the run that wrote its figures), and the slice's full sign-off on the same
+slice gave SIGNOFF PASS (29 checks). The netlist checks pass on run 73's
+final netlists. Flat timing misses by 4.40 ps of setup at SS on one output, `ahb_hrdata[27]`,
+counted from the unit's mean clock arrival over every register with each level's sign-off
+parasitics, so version 1.0 is not released. That miss and the flow's stage figures that
+sign-off does not judge are listed with their figures in [signoff/pending](signoff/pending),
+and the run records are in [runs/](runs/README.rst): the mend and its layout in
+[runs/top_tms_reset.rst](runs/top_tms_reset.rst), the top's earlier mends in
+[runs/top_rtl_mends.rst](runs/top_rtl_mends.rst), the drop work in
 [runs/top_ir_drop.rst](runs/top_ir_drop.rst), the ECO's reading of the clock nets as sign-off
 extracts them in [runs/clock_extraction.rst](runs/clock_extraction.rst), and the memory-port
-work in [runs/memory_port_ready.rst](runs/memory_port_ready.rst).
+work in [runs/memory_port_ready.rst](runs/memory_port_ready.rst). Run 69's last ECO swaps, which
+the new layout no longer runs, are kept in `flow/retired/` and run at commit 05719f6.
 
 RTL freeze is declared at commit 66e07d4, the RTL that run 35's full sign-off runs read. From there
 on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -38,17 +39,18 @@ req_valid alone (run 41's ready-path table), proved equal by induction. Five fau
 top, each with a test that failed on the RTL before its mend, changed it again: Test-Logic-Reset
 by `tms` clears `RUN`, `DONE` and `FAIL` cross to `tck` by a handshake, the strips count beats
 that the slices cannot see, every check of both levels is off through a scan test, and the
-request stage loads zeros without an offer (runs/top_rtl_mends.rst). The slice's modules gained
+request stage loads zeros without an offer (runs/top_rtl_mends.rst). A sixth, found the same
+way, makes the `tck` edge that enters Test-Logic-Reset clear `RUN`, so that a TMS reset after
+which `tck` stops ends the memory test (runs/top_tms_reset.rst). The slice's modules gained
 a `test_mode` input for their checks alone, and synthesis gives the slice's netlist byte for
 byte as before.
 
 ## Targets and results
 
-Figures come from the runs named beside them. Run 69 is the flow at commit 0569fe8 in the build
-folder of runs 63 to 68, with the top's full sign-off, the netlist checks and flat timing on
-it; a clean clone of commit d3744d3 rebuilt its top and slice DEF byte for byte. Its slice is run
-41's layout, whose full sign-off ran on run 65's build at commit 53047f7 with the same slice
-files. Run 35 is the flow on commit 1e5441c.
+Figures come from the runs named beside them. Run 73 is the flow at commit 82abac8 in the build
+folder of runs 70 to 72, with the top's full sign-off, the netlist checks and flat timing on
+it. Its slice is run 41's layout, whose full sign-off ran again in the same build folder on the
+bench and RTL of the same commit. Run 35 is the flow on commit 1e5441c.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,24 +58,24 @@ files. Run 35 is the flow on commit 1e5441c.
 | Element rate, sustained workload | at least 4.0 a cycle | 4.00 | the same run |
 | Index to line request, uncontended | at most 12 cycles | 8 | sign-off bench check at the top, commit 90165a2 |
 | Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,318 after synthesis, 82,112 in the final netlist: 73,069 logic and registers, 4,509 repair, 2,841 hold, 782 scan enable and scan out, 587 clock tree, 324 port buffers | run 41 |
-| Unit cells | about 310,000 (estimate) | 392,007 in the final netlists (four slices and the top, without taps and fill), 340,220 after synthesis; the rest is hold, repair, port, clock-tree and scan-enable cells, and synthesis gave the slice 5,300 cells and the top 7,900 cells over their estimates | run 69 |
-| Top cells | about 35,000 (estimate) | 42,948 after synthesis, 63,579 in the final netlist: 42,211 logic and registers, 9,602 hold, 7,653 repair, 1,685 port buffers, 1,343 clock tree, 1,085 scan enable and scan out (by instance name) | run 69 |
+| Unit cells | about 310,000 (estimate) | 391,140 in the final netlists (four slices and the top, without taps and fill), 340,440 after synthesis; the rest is hold, repair, port, clock-tree and scan-enable cells, and synthesis gave the slice 5,300 cells and the top 8,200 cells over their estimates | run 73 |
+| Top cells | about 35,000 (estimate) | 43,168 after synthesis, 62,712 in the final netlist: 42,984 logic and registers, 8,696 hold, 6,823 repair, 1,695 port buffers, 1,432 clock tree, 1,082 scan enable and scan out (by instance name) | run 73 |
 | Slice outline and utilization | 62% | 114.5 x 229.0 um; 62% at the floorplan, 64.9% routed | run 35 |
 | Die | | 511.1 x 293.8 um | run 35 |
-| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF (sign-off: +24.9 ps setup, +6.6 ps hold) | slice full sign-off on run 65's build |
-| Setup and hold at 714 ps, top | no negative slack in any mode and corner | passes in func, slices_off and shift at SS, TT and FF (sign-off: +5.0 ps setup in slices_off at SS, +5.1 ps hold at FF; the ECO reads -3.6 ps and +3.9 ps against its 4 ps margins on the memory inputs) | top full sign-off, run 69 |
-| Flat timing across the hierarchy | no negative slack | fails by 0.02 ps: setup at SS -0.02 ps in func (the output `mem3_req_addr[24]`) and +1.09 ps in slices_off, hold at FF +6.72 ps; paths through a slice's boundary +12.7 ps setup and +37.1 ps hold | `make flat-timing`, run 69 |
-| Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32% VDD, 0.31% VSS; top VDD 1.90%, VDD_SW 1.84%, VSS 1.82%, with the slices' current; SRAM powers are estimates; maps in [runs/drop_maps](runs/drop_maps) | slice full sign-off on run 65's build, top full sign-off, run 69 |
-| SLVT share | at most 25% of cells | slice 9.5%, top 18.7%, unit 11.0% | `make slvt-check`, run 69 |
-| Coverage of the RTL by the bench | 90% of lines and branches | passes: slice 100% and 100%, top 99.8% and 99.5% | sign-off coverage check, runs 65 and 69 |
-| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass; the slice catches 29 of 30 and 19 of 20 (survivors 14 and 100), the top 27 of 30 and 18 of 20 (survivors 0, 23, 25, 95 and 106) | sign-off mutant check, runs 65 and 69; [runs/top_rtl_mends.rst](runs/top_rtl_mends.rst) |
-| Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps on VDD, pass | `make clamp-check`, run 69 |
-| Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,166 shift cycles, no error | `make scan-check`, run 69 |
-| No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 69 |
-| Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | pass in the power, BIST and ports runs | `make netlist-sim`, run 69 |
-| Power cycle in mid-workload | no element lost, duplicated or out of order | pass, with every stray second beat counted in `DROP_COUNT` | `make netlist-sim`, run 69 |
-| Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off (run 69); a planted fault in each of the 28 reported at its own bit (run 41) | `make netlist-sim`, `make bad-sram-each` |
-| Sign-off at both levels in every mode | SIGNOFF PASS | slice PASS (29 checks, run 65's build); top PASS (30 checks, run 69, after its moved figures were recorded) | full sign-off |
+| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF (sign-off: +24.9 ps setup, +6.6 ps hold) | slice full sign-off on run 73's slice files |
+| Setup and hold at 714 ps, top | no negative slack in any mode and corner | passes in func, slices_off and shift at SS, TT and FF (sign-off: +0.9 ps setup in func at SS on port 3's ready, +4.4 ps hold at FF; the ECO reads +0.6 ps and -4.0 ps against its 4 ps margins on the memory inputs) | top full sign-off, run 73 |
+| Flat timing across the hierarchy | no negative slack | fails by 4.40 ps: setup at SS -4.40 ps in func (the output `ahb_hrdata[27]`) and +4.55 ps in slices_off, hold at FF +4.09 ps; paths through a slice's boundary +31.5 ps setup and +31.6 ps hold; read with each level's sign-off parasitics (-7.74 ps with the flow's own SPEF) | `make flat-timing`, run 73 |
+| Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32% VDD, 0.31% VSS; top VDD 1.83%, VDD_SW 1.84%, VSS 1.82%, with the slices' current; SRAM powers are estimates; maps in [runs/drop_maps](runs/drop_maps) | slice and top full sign-off, run 73 |
+| SLVT share | at most 25% of cells | slice 9.5%, top 15.7%, unit 10.5% | `make slvt-check`, run 73 |
+| Coverage of the RTL by the bench | 90% of lines and branches | passes: slice 100% and 100%, top 99.8% and 99.5% | sign-off coverage check, run 73 |
+| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass; the slice catches 29 of 30 and 19 of 20 (survivors 14 and 100), the top 27 of 30 and 18 of 20 (survivors 0, 23, 25, 95 and 106) | sign-off mutant check, run 73; [runs/top_rtl_mends.rst](runs/top_rtl_mends.rst) |
+| Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps on VDD, pass | `make clamp-check`, run 73 |
+| Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,166 shift cycles, no error | `make scan-check`, run 73 |
+| No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 73 |
+| Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | pass in the power, BIST and ports runs | `make netlist-sim`, run 73 |
+| Power cycle in mid-workload | no element lost, duplicated or out of order | pass, with every stray second beat counted in `DROP_COUNT` | `make netlist-sim`, run 73 |
+| Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off (run 73); a planted fault in each of the 28 reported at its own bit (run 41) | `make netlist-sim`, `make bad-sram-each` |
+| Sign-off at both levels in every mode | SIGNOFF PASS | slice PASS (29 checks); top PASS (29 checks, the record check not applicable in the run that wrote its figures) | full sign-off, run 73 |
 
 The run records are in [runs/](runs/README.rst).
 
@@ -87,7 +89,7 @@ router violations against the open items, the equivalence with the RTL of each s
 netlist and each ECO database, the netlist checks (clamps, scan chains and shift, unknowns
 after reset, BIST and power sequence) and the SLVT check. `make signoff` builds every level
 from a clean build folder to GDS, runs the full sign-off command at each level, one at a time,
-and then the netlist, SLVT and flat timing checks; it is kept out of CI for its time (the
+and then the netlist, SLVT and flat timing checks, the last on each level's sign-off parasitics; it is kept out of CI for its time (the
 whole of run 61 took 138 minutes at 4 jobs: the slice's sign-off 55 minutes, the top's 79,
 most of it in drc and the mutant check, which CI runs at the slice alone). `make handoff RUN=N` gathers the views for chip integration (GDS, LEF, Liberty, netlists,
 SPEF, SDC and UPF) of the current build into `build/handoff`, and the integration notes in
@@ -110,7 +112,7 @@ the constraints in `constraints/` use OpenROAD's commands.
 | `tests/` | the benches of the netlist checks (scan shift, X after reset, slices off) |
 | `model/` | the Murphi models of the miss-merging protocol |
 | `constraints/` | the SDC of each level and mode |
-| `flow/` | the layout scripts, by level, and the project's own checks |
+| `flow/` | the layout scripts, by level, the project's own checks, and in `retired/` the ECO settings that the present layout no longer runs, each with the commit at which it runs |
 | `upf/` | the power intent |
 | `signoff/`, `designs/` | the sign-off configuration of each level and its open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
