@@ -74,8 +74,9 @@ Power is 487.8 mW on the workload at TT. The drop is 1.83% on VDD (``trunk_strip
 skew is 14.0 ps at SS against 35.7 ps, and no pin is over the slew limit. Coverage is 99.8% of
 lines and 99.5% of branches, and the mutant check catches 27 of 30 and 18 of 20 in control
 logic, with survivors 0, 23, 25, 95 and 106 as on run 69. The bench's twelve runs took 48.3 s
-in this run, with the CI trial's flow on the same machine; the sign-off command's guide asks
-for under 40 s together, and the time on an idle machine was not measured.
+in this run, with the CI trial's flow on the same machine. On the idle machine afterwards
+``make sim-verilator`` ran them in 38.2 s together (bist 9.2 s, reset_crossing 9.5 s), within
+the 40 s that the sign-off command's guide asks for, against 35.6 s before the new test.
 
 Run 69
 ------

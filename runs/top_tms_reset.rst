@@ -30,8 +30,9 @@ RTL of commit 05719f6 (the simulator, seed 1) both fail and both pass on the men
    CHECK cycle 63352: bist: tms reset from Pause-DR with tck stopped after the fifth edge, traffic served
 
 The new test needs a stopped ``tck``, so the bench's ``tck`` now stops low while a flag is
-cleared. Every other run keeps it running. All twelve runs pass in Verilator as well, and the
-slice's full sign-off on the new bench and RTL passed its bench check within the 40 s limit.
+cleared. Every other run keeps it running. All twelve runs pass in Verilator as well, in 38.2 s
+together on an idle machine (35.6 s before), against the 40 s that the sign-off command's guide
+asks for.
 
 Layout
 ------
