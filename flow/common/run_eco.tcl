@@ -308,77 +308,133 @@ if {$round eq "branches"} {
   exit
 }
 
-# Port budgets against the unit's mean
-# Flat timing counts the port budgets from the mean clock arrival over every register of the
-# unit, the slices' included, where sign-off counts from the top's own registers. A level that
-# names its hardened blocks' netlists times its ports against both means. Where the unit's
-# mean comes earlier, outputs lose setup and inputs lose hold by the difference, and where it
-# comes later, inputs lose setup and outputs lose hold.
-proc block_registers {netlist} {
-  set channel [open $netlist]
-  set count [regexp -all -line {^\s*(?:\w*DFF\w*|SDF\w*|fake\w+)\s} [read $channel]]
+# Port budgets as the chip times them
+# The integration notes count each port budget from the unit's mean clock arrival over every
+# register, the slices' included, and the chip's register at the far end of a port shares no
+# clock path with the unit's registers. Sign-off counts the budgets from the register nearest
+# the top's own mean and credits the clock path that this register shares with the port's
+# register, which a register outside the top does not share. A level that names its hardened
+# blocks therefore times every port budget a second time, from the unit's mean and with no clock
+# path credit: an output's setup from the mean early arrival and its hold from the mean late
+# arrival, an input's setup from the mean late arrival and its hold from the mean early arrival.
+# Sign-off's budgets stay as well, so each port meets the worse of the two.
+
+# A view's clock tree path (min or max) at the slew of the block's clock pin, from its table
+proc view_clock_path {library type slew} {
+  set channel [open $library]
+  set text [read $channel]
   close $channel
-  if {!$count} {
-    error "eco: no registers in $netlist"
+  if {![regexp "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\((\\S+)\\) .\\s*values\\(\"(\[^\"\]+)\"" \
+        $text -> template values]} {
+    error "eco: $library gives no $type clock tree path"
   }
-  return $count
+  if {![regexp "lu_table_template\\($template\\) \\{\[^\\}\]*index_1\\(\"(\[^\"\]+)\"" $text -> slews]} {
+    error "eco: $library has no template $template"
+  }
+  set slews [split $slews ,]
+  set values [split $values ,]
+  if {[llength $slews] != [llength $values] || [llength $slews] < 2} {
+    error "eco: $library has a $type clock tree path of [llength $values] values on [llength $slews] slews"
+  }
+  set slew [expr {min(max($slew, [lindex $slews 0]), [lindex $slews end])}]
+  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+  set x0 [lindex $slews [expr {$i - 1}]]
+  set x1 [lindex $slews $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
 
-proc pin_arrival {pin} {
+# The block's register count and mean latency from its clk pin, as its views stage measured
+# them at zero slew
+proc block_latency_record {directory master corner} {
+  set file [file join $directory ${master}_${corner}_latency.txt]
+  if {![file readable $file]} {
+    error "eco: $file is missing"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^registers (\d+) early ([-0-9.]+) late ([-0-9.]+)$} $text -> count early late] || !$count} {
+    error "eco: $file gives no register count and latency"
+  }
+  list $count $early $late
+}
+
+proc pin_arrivals {pin} {
   with_output_to_variable text {report_arrival -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "eco: no clock arrival at [get_full_name $pin]"
   }
-  expr {($early + $late) / 2}
+  list $early $late
 }
 
-proc unit_mean_offset {blocks corner} {
-  set top_mean [mean_clock_arrival clk]
-  set top_count 0
+# {early late}: the unit's mean clock arrival over every register at this session's corner
+proc unit_arrival {blocks corner} {
+  set count 0
+  set early_sum 0.0
+  set late_sum 0.0
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    if {[get_property [get_property [$pin instance] liberty_cell] name] ni [dict keys $blocks]} {
-      incr top_count
-    }
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
+    lassign [pin_arrivals $pin] early late
+    incr count
+    set early_sum [expr {$early_sum + $early}]
+    set late_sum [expr {$late_sum + $late}]
   }
-  set sum [expr {$top_mean * $top_count}]
-  set count $top_count
-  dict for {master netlist} $blocks {
-    set registers [block_registers $netlist]
-    set latency [block_latency $master $corner]
+  set top_count $count
+  dict for {master directory} $blocks {
+    lassign [block_latency_record $directory $master $corner] registers inner_early inner_late
+    set library [file join $directory ${master}_$corner.lib]
     foreach instance [get_cells -filter "ref_name == $master" *] {
-      set sum [expr {$sum + $registers * ([pin_arrival [get_pins [get_full_name $instance]/clk]] + $latency)}]
+      set pin [get_pins [get_full_name $instance]/clk]
+      lassign [pin_arrivals $pin] early late
+      set slew [get_property $pin slew_max]
+      set early [expr {$early + $inner_early + [view_clock_path $library min $slew] - [view_clock_path $library min 0]}]
+      set late [expr {$late + $inner_late + [view_clock_path $library max $slew] - [view_clock_path $library max 0]}]
       incr count $registers
+      set early_sum [expr {$early_sum + $registers * $early}]
+      set late_sum [expr {$late_sum + $registers * $late}]
     }
   }
-  set unit_mean [expr {$sum / $count}]
-  puts [format "eco: mean clock arrival %.1f ps over the top's %d registers, %.1f ps over the unit's %d" \
-    $top_mean $top_count $unit_mean $count]
-  expr {$top_mean - $unit_mean}
+  set early [expr {$early_sum / $count}]
+  set late [expr {$late_sum / $count}]
+  puts [format "eco: mean clock arrival over the unit's %d registers (%d of the top's) %.1f ps early, %.1f ps late" \
+    $count $top_count $early $late]
+  list $early $late
 }
 
-proc shift_port_budgets {offset} {
+# Every budget on clk again, without its reference register, moved by the unit's mean arrival
+proc add_unit_budgets {early late} {
   set file $::reports/eco_budgets_$::round.sdc
   write_sdc $file
   set channel [open $file]
   set lines [split [read $channel] \n]
   close $channel
   file delete $file
-  set early [expr {max($offset, 0.0)}]
-  set late [expr {max(-$offset, 0.0)}]
-  set shifted 0
+  set change [dict create input,max $late input,min $early output,max [expr {-$early}] output,min [expr {-$late}]]
+  set added 0
   foreach line $lines {
-    if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\] -(min|max) (.*)$} $line -> kind value side rest]} continue
-    set change [dict get [dict create input,max $late input,min [expr {-$early}] output,max $early output,min $late] $kind,$side]
-    if {$change == 0} continue
+    if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\] (.*)$} $line -> kind value rest]} continue
+    if {![regexp {(?:^| )-(min|max)(?: |$)} $rest -> side]} {
+      error "eco: a port delay without -min or -max: $line"
+    }
     regsub -- {-add_delay } $rest {} rest
-    eval "set_${kind}_delay [expr {$value + $change}] -clock clk -$side $rest"
-    incr shifted
+    if {![regsub -- {-reference_pin \[get_pins \{[^\}]*\}\] } $rest {} rest]} {
+      error "eco: a port delay without a reference register: $line"
+    }
+    eval "set_${kind}_delay -add_delay [expr {$value + [dict get $change $kind,$side]}] -clock clk $rest"
+    incr added
   }
-  puts [format "eco: %d port delays shifted, unit mean %.1f ps before the top's" $shifted $offset]
+  if {!$added} {
+    error "eco: no port delay on clk"
+  }
+  puts "eco: $added port delays added against the unit's mean, without clock path credit"
 }
 
 if {[info exists eco_unit_mean_blocks]} {
-  shift_port_budgets [unit_mean_offset $eco_unit_mean_blocks $corner]
+  add_unit_budgets {*}[unit_arrival $eco_unit_mean_blocks $corner]
 }
 
 if {$round eq "slew"} {

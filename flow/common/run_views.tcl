@@ -31,3 +31,34 @@ write_timing_model -library_name ${top_module}_$corner $views/${top_module}_$cor
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
 }
+
+# Mean clock latency of the block's registers
+# The level above counts port budgets from the mean clock arrival over every register, its
+# blocks' included, so each view has a record of the mean early and late latency from the
+# block's clk pin at zero slew, over the rising-edge registers that sign-off counts as the
+# tree's sinks (no macros, clock gates or dividers). The level above adds the change that the
+# view's clock tree paths give for the slew at its pin.
+if {[llength [get_clocks -quiet clk]]} {
+  set count 0
+  set early_sum 0.0
+  set late_sum 0.0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "views: no clock arrival at [get_full_name $pin]"
+    }
+    incr count
+    set early_sum [expr {$early_sum + $early}]
+    set late_sum [expr {$late_sum + $late}]
+  }
+  if {!$count} {
+    error "views: no registers on clk"
+  }
+  set channel [open $views/${top_module}_${corner}_latency.txt w]
+  puts $channel "# Mean clock latency of $top_module's registers from its clk pin at zero slew, in ps, at the $corner corner (flow/common/run_views.tcl)"
+  puts $channel [format "registers %d early %.3f late %.3f" $count [expr {$early_sum / $count}] [expr {$late_sum / $count}]]
+  close $channel
+}

@@ -399,13 +399,11 @@ proc build_register_branches {branch_pins} {
 }
 
 # Port budgets against the unit's mean
-# Flat timing counts the port budgets from the mean over every register of the unit. The
-# slices hold four fifths of them, so that mean follows the slices' registers. On run 70 flat
-# timing missed by 2.9 ps on ahb_hrdata[14] where sign-off's count from the top's mean passed,
-# and the ECO's estimate put the unit's mean 6.2 ps before the top's at SS (run 71). The ECO
-# shifts the port delays by that difference, with the slice's register count taken from its
-# final netlist.
-set eco_unit_mean_blocks [dict create gather_slice [file join [file dirname $build] gather_slice final.v]]
+# The integration notes count the port budgets from the mean clock arrival over every
+# register of the unit. The slices hold four fifths of them, so that mean follows the slices'
+# registers. The ECO times each port budget a second time from that mean, with no clock path
+# credit, taking each slice's register count and mean latency from its views folder.
+set eco_unit_mean_blocks [dict create gather_slice [file join [file dirname $build] gather_slice views]]
 
 # Strip branches against the routed clock
 # Targets for a branch's mean arrival against the mean over every register, in the ECO's view
