@@ -99,6 +99,11 @@ $(BUILD_SLICE)/views/$(SLICE)_%.lib: $(BUILD_SLICE)/views/inputs.sha256
 
 $(BUILD_SLICE)/views/$(SLICE).lef: $(BUILD_SLICE)/views/$(SLICE)_slow.lib
 
+# Each view's session also records the mean clock latency of the slice's registers, which the
+# top's ECO counts into the unit's mean
+SLICE_LATENCIES := $(foreach c,slow typical fast,$(BUILD_SLICE)/views/$(SLICE)_$(c)_latency.txt)
+$(SLICE_LATENCIES): $(BUILD_SLICE)/views/$(SLICE)_%_latency.txt: $(BUILD_SLICE)/views/$(SLICE)_%.lib ;
+
 # Top views for the chip, one corner a session, from the final top with the slice's view of
 # the same corner
 
@@ -317,7 +322,7 @@ $(BUILD_TOP)/%_clock.spef: $(BUILD_TOP)/%.odb flow/common/clock_parasitics.tcl
 	$(EXTRACT) -exit -no_init flow/common/clock_parasitics.tcl > $(BUILD_TOP)/$*_clock.log 2>&1 || { tail -20 $(BUILD_TOP)/$*_clock.log; exit 1; }
 	@tail -1 $(BUILD_TOP)/$*_clock.log
 
-$(BUILD_TOP)/eco.sha256: $(BUILD_TOP)/route.odb $(BUILD_TOP)/route_clock.spef flow/common/run_eco.tcl flow/common/setup.tcl flow/common/report.tcl $(FLOW_TOP) $(TOP_SDC_FILES) FORCE
+$(BUILD_TOP)/eco.sha256: $(BUILD_TOP)/route.odb $(BUILD_TOP)/route_clock.spef $(SLICE_LATENCIES) flow/common/run_eco.tcl flow/common/setup.tcl flow/common/report.tcl $(FLOW_TOP) $(TOP_SDC_FILES) FORCE
 	$(call stamp,$(DONT_USE))
 
 $(BUILD_TOP)/eco.odb: $(BUILD_TOP)/eco.sha256
