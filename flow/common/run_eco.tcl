@@ -24,9 +24,9 @@ if {$second_pass} {
   set round $base
   set database eco
 } else {
-  set database [dict get {branches route fast route typical route slow route slew eco slew_apply eco check eco check_typical eco} $round]
+  set database [dict get {branches route trim route fast route typical route slow route slew eco slew_apply eco check eco check_typical eco} $round]
 }
-set corner [dict get {branches slow fast fast typical typical slow slow slew slow slew_apply slow check fast check_typical typical} $round]
+set corner [dict get {branches slow trim slow fast fast typical typical slow slow slew slow slew_apply slow check fast check_typical typical} $round]
 set corners [expr {$round eq "branches" ? {slow fast} : [list $corner]}]
 
 define_corners {*}$corners
@@ -39,12 +39,15 @@ foreach name $corners {
 source $flow_dir/common/report.tcl
 source $flow_dir/$level/clock.tcl
 
+# A level with strip branches runs its first pass on the database of the trim round
+if {$database eq "route" && $round in {fast typical slow} && [info exists eco_branch_target]} {
+  set database trim
+}
 read_db $build/$database.odb
 
 # Branch trims of the branches round
 # Removed delay buffers leave their input net to the next cell, and the rest take the chosen
-# sizes. The slow round makes them after it has recorded the database, so that their nets are
-# routed again.
+# sizes. The trim round makes them on the routed database and routes their nets again.
 set trim_file $build/reports/eco_branch_trims.txt
 proc apply_branch_trims {file} {
   set block [ord::get_db_block]
@@ -75,10 +78,6 @@ proc apply_branch_trims {file} {
     puts "eco: branch trim $name $action $master"
   }
 }
-if {!$second_pass && $round in {fast typical} && [info exists eco_branch_target]} {
-  apply_branch_trims $trim_file
-}
-
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 # Margins at the memory inputs
@@ -144,8 +143,23 @@ proc count_markers {file} {
   return $count
 }
 
+# Wires of the named nets taken out, so that the router takes them from new guides
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Clock nets as sign-off extracts them, where the level has them (clock_parasitics.tcl).
-# The clock nets are held through the ECO, so those of the routed database serve.
+# The clock nets are held through the ECO's repair, so from the trim round on those of the
+# trim round's database serve.
 proc extract {} {
   set_cut_resistance
   extract_parasitics -for_timing -ext_model_file $::kit/rcx_patterns.rules
@@ -187,6 +201,46 @@ if {$round eq "slew_apply"} {
   report_stage eco_slow
   append_summary eco_slow [list "router_violations [dict get $slow router_violations]" {*}[corner_lines slow] \
     "eco_slew_swaps [dict size $swaps]"]
+  exit
+}
+
+# Branch trims, routed
+# A trim changes a delay buffer's master or removes it, and the router takes the nets at its
+# pins again, the trunk's wire from its root among them. The ECO reads the clock nets as
+# sign-off extracts them from a routed database, so the trims are routed in a round of their
+# own, and the clock nets are extracted again from its database for every round after it.
+# Read on the wires of the database before the trims, port 3's branch came out 5.7 ps later
+# at SS than sign-off read it on the final database (run 74), and the ECO closed the memory
+# ready's paths against that clock.
+if {$round eq "trim"} {
+  set touched {}
+  set channel [open $trim_file]
+  foreach {name action master} [string trim [read $channel]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name for the branch trims"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  close $channel
+  global_route -start_incremental
+  apply_branch_trims $trim_file
+  puts "eco: wires of [destroy_wires [dict keys $touched]] nets taken out for the branch trims"
+  global_route -end_incremental
+  set violations $reports/eco_trim_drc.rpt
+  detailed_route -output_drc $violations -verbose 1
+  set drc [count_markers $violations]
+  if {$drc} {
+    error "eco: the branch trims' route has $drc violations ($violations)"
+  }
+  puts "eco: branch trims routed, no router violation"
+  write_db $build/trim.odb
+  write_def $build/trim.def
   exit
 }
 
@@ -756,21 +810,6 @@ proc net_pins {} {
 
 set instances_before [instance_records]
 set nets_before [net_pins]
-if {!$second_pass && [info exists eco_branch_target]} {
-  set channel [open $trim_file]
-  set gone {}
-  foreach {name action master} [string trim [read $channel]] {
-    if {$action eq "remove"} {
-      set inst [$block findInst $name]
-      lappend gone $inst [[$inst findITerm Y] getNet]
-    }
-  }
-  close $channel
-  foreach list {held_cells held_nets end_objects} {
-    set $list [lmap object [set $list] {expr {$object in $gone ? [continue] : $object}}]
-  }
-  apply_branch_trims $trim_file
-}
 
 # Repair
 # A level may repair slew and load first. Its test controls are freed for it, because sign-off
@@ -994,19 +1033,6 @@ puts [format "eco: %d cells new, resized or moved, %d removed, %d nets to route 
 # The wires of every touched net go, so that the router takes it from its new guides.
 # A routed block can stop the router with DRT-1231 (a pin without an access point) on a net
 # next to a patch that was not touched; that net's wires go too and the route runs again.
-proc destroy_wires {names} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
 set violations $reports/${stage}_drc.rpt
 if {[dict size $touched]} {
   puts "eco: wires of [destroy_wires [dict keys $touched]] nets taken out"
