@@ -293,7 +293,10 @@ $(BUILD_TOP)/route.odb: $(BUILD_TOP)/route.sha256
 
 .PHONY: eco-slice eco-top
 ECO_ROUNDS := fast typical slow check check_typical
-TOP_ECO_ROUNDS := branches fast typical slow second_fast second_typical second_slow third_fast third_typical third_slow slew slew_apply check check_typical
+# The top's branches and trim rounds read the routed database's clock nets; the trim round
+# routes the branch trims, and every round after it reads the clock nets of its database
+TOP_ECO_TRIM_ROUNDS := branches trim
+TOP_ECO_ROUNDS := fast typical slow second_fast second_typical second_slow third_fast third_typical third_slow slew slew_apply check check_typical
 eco-slice: $(BUILD_SLICE)/eco.odb
 eco-top:
 	@$(MAKE) --no-print-directory route-top
@@ -313,9 +316,9 @@ $(BUILD_SLICE)/eco.odb: $(BUILD_SLICE)/eco.sha256
 	done
 	@cat $(BUILD_SLICE)/reports/eco_run.txt
 
-# The top's clock nets as sign-off extracts them, by openroad from the routed and the ECO's
-# DEF (flow/common/clock_parasitics.tcl), which the ECO and the final stage read over the
-# router's extraction
+# The top's clock nets as sign-off extracts them, by openroad from the routed, the trim round's
+# and the ECO's DEF (flow/common/clock_parasitics.tcl), which the ECO and the final stage read
+# over the router's extraction
 $(BUILD_TOP)/%_clock.spef: $(BUILD_TOP)/%.odb flow/common/clock_parasitics.tcl
 	@echo "$(EXTRACT): $@"
 	@LEF_FILES="$(TOP_LEFS)" DEF=$(BUILD_TOP)/$*.def SPEF=$@ FLOW_HOME=$(FLOW_HOME) \
@@ -328,9 +331,15 @@ $(BUILD_TOP)/eco.sha256: $(BUILD_TOP)/route.odb $(BUILD_TOP)/route_clock.spef $(
 $(BUILD_TOP)/eco.odb: $(BUILD_TOP)/eco.sha256
 	@echo "$(LAYOUT): $@"
 	@mkdir -p $(BUILD_TOP)/reports
-	@rm -f $(BUILD_TOP)/eco.log $(BUILD_TOP)/reports/eco_run.txt
-	@for round in $(TOP_ECO_ROUNDS); do \
+	@rm -f $(BUILD_TOP)/eco.log $(BUILD_TOP)/reports/eco_run.txt $(BUILD_TOP)/trim.odb $(BUILD_TOP)/trim_clock.spef
+	@for round in $(TOP_ECO_TRIM_ROUNDS); do \
 	  $(call LAYOUT_ENV,$(TOP)) SDC=$(TOP_SDC) $(TOP_CORNER_LIBS) ECO_ROUND=$$round CLOCK_SPEF=$(BUILD_TOP)/route_clock.spef \
+	  /usr/bin/time -a -f "eco $$round wall %e s, peak %M kB" -o $(BUILD_TOP)/reports/eco_run.txt \
+	  $(LAYOUT) -threads $(THREADS) -exit flow/common/run_eco.tcl >> $(BUILD_TOP)/eco.log 2>&1 || { tail -30 $(BUILD_TOP)/eco.log; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory $(BUILD_TOP)/trim_clock.spef
+	@for round in $(TOP_ECO_ROUNDS); do \
+	  $(call LAYOUT_ENV,$(TOP)) SDC=$(TOP_SDC) $(TOP_CORNER_LIBS) ECO_ROUND=$$round CLOCK_SPEF=$(BUILD_TOP)/trim_clock.spef \
 	  /usr/bin/time -a -f "eco $$round wall %e s, peak %M kB" -o $(BUILD_TOP)/reports/eco_run.txt \
 	  $(LAYOUT) -threads $(THREADS) -exit flow/common/run_eco.tcl >> $(BUILD_TOP)/eco.log 2>&1 || { tail -30 $(BUILD_TOP)/eco.log; exit 1; }; \
 	done
