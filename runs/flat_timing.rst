@@ -1,6 +1,58 @@
 Flat timing of the top and its slices
 =====================================
 
+Run 75
+------
+
+``make flat-timing`` on run 75's final netlists, with each level's sign-off parasitics for its
+corner (the top's from its full sign-off on run 75 and the slice's from its full sign-off on run
+74's slice files, which run 75 keeps), passes in every mode and corner. The own columns are the
+top's last stage summary, which times both corners in one session and so reads the memory
+inputs' hold against another reference than sign-off (-3.7 ps, where sign-off reads +2.9 ps).
+
+.. code-block:: text
+
+   mode        corner  setup_wns  setup_tns  hold_wns  hold_tns  crossing_setup  crossing_hold  own_setup  own_hold
+   func        slow         5.56       0.00     20.60      0.00            25.8           86.1        6.0      21.2
+   func        fast        91.00       0.00      2.20      0.00           261.5           34.1       85.1      -3.7
+   slices_off  slow         5.79       0.00     20.60      0.00            73.3          145.5          -         -
+   slices_off  fast        91.69       0.00      2.89      0.00           277.5           52.9          -         -
+   shift       slow       326.36       0.00     20.60      0.00          2447.4           86.1          -         -
+   shift       fast       530.82       0.00      2.20      0.00          2647.5           34.1          -         -
+   PASS flat timing
+
+The worst setup ends are port 3's request registers from ``mem3_req_ready`` and the worst hold
+ends port 2's from ``mem2_req_ready``. ``ahb_hrdata[27]`` reads +46.7 ps: the reference nearest
+the unit's mean is now a top register on the AHB read register's branch, with 23.7 ps of credit
+(record Top port budgets without clock path credit). With the flow's own final SPEF the check
+reads +0.85 ps of setup and +1.62 ps of hold.
+
+Run 74
+------
+
+``make flat-timing`` on run 74's final netlists, with each level's sign-off parasitics for its
+corner (the top's from its full sign-off run on run 74, before it was stopped, and the slice's
+from its full sign-off on the same slice files), passes in every mode and corner. The own
+columns are the top's last stage summary.
+
+.. code-block:: text
+
+   mode        corner  setup_wns  setup_tns  hold_wns  hold_tns  crossing_setup  crossing_hold  own_setup  own_hold
+   func        slow         2.87       0.00     20.57      0.00            34.0           85.6        1.6      21.2
+   func        fast        93.09       0.00      2.49      0.00           258.1           34.0       91.5       0.9
+   slices_off  slow         3.53       0.00     20.57      0.00            71.6          147.3          -         -
+   slices_off  fast        94.01       0.00      3.42      0.00           282.9           54.4          -         -
+   shift       slow       325.89       0.00     20.57      0.00          2441.7           85.7          -         -
+   shift       fast       530.63       0.00      2.49      0.00          2644.1           34.0          -         -
+   PASS flat timing
+
+The top's ECO now times every port budget also from the unit's mean clock arrival with no
+clock path credit (record Top port budgets without clock path credit). ``ahb_hrdata[27]``,
+which missed by 4.40 ps on run 73, has +24.3 ps, and the worst ends are port 3's request
+registers from ``mem3_req_ready``. With the flow's own final SPEF the check reads +4.22 ps of
+setup and +3.05 ps of hold. The top's sign-off then failed on the same ready paths (-4.2 ps),
+which run 75 mends.
+
 Run 73
 ------
 

@@ -35,16 +35,16 @@ gather_unit,bench_request_latency,8
 gather_unit,bench_set_conflict_stalls,154
 gather_unit,bench_workload_window_end_ns,1510.1
 gather_unit,bench_workload_window_start_ns,796.1
-gather_unit,cell_area_um2,10293
+gather_unit,cell_area_um2,10375.7
 gather_unit,core_area_um2,148394
 gather_unit,die_area_um2,150128
 gather_unit,excepted_endpoints,496
 gather_unit,exceptions,20
-gather_unit,hold_slack_ns,0.004411
+gather_unit,hold_slack_ns,0.00287
 gather_unit,max_delays_ns,10.714
 gather_unit,period_ns,0.714
-gather_unit,power_mw,487.834
-gather_unit,setup_slack_ns,0.000881
+gather_unit,power_mw,487.964
+gather_unit,setup_slack_ns,0.002271
 gather_unit,synth_cells,43168
 gather_unit,timed_endpoints,86221
-gather_unit,wire_length_um,763584
+gather_unit,wire_length_um,767111

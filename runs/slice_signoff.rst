@@ -1,6 +1,34 @@
 Slice sign-off
 ==============
 
+Run 74
+------
+
+The slice's sign-off ran in full with ``signoff run signoff/gather_slice.toml -j 4`` on run
+74's build, made from an empty build folder on a new machine at commit 760b882. The slice's
+files are run 41's layout, and run 75 kept them byte for byte (the same SHA-256 sums of the
+final database, DEF, netlist and GDS). It gave SIGNOFF PASS with 29 checks in 85 minutes,
+beside the top's flow and sign-off.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1282 s
+   PASS  coverage     3 of 3 items passed, 2190 s
+   PASS  bench        15 of 15 items passed, 3386 s
+   PASS  ir           2 of 2 items passed, 4540 s
+   PASS  drc          3 of 3 items passed, 4730 s
+   PASS  gatesim      24 of 24 items passed, 4784 s
+   PASS  mutants      2 of 2 items passed, 5099 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS gather_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup slack is +24.9 ps and hold +6.6 ps, power 91.55 mW and the drop 0.32%, as on run 73.
+The bench's twelve runs took 59 s, with the top's flow and sign-off running on the same
+machine (38.2 s on an idle machine, record Top TMS reset mend and its layout), where the
+sign-off command's guide notes that over 40 s slows its gate-level and mutant checks. Coverage
+is 100% of lines and branches, and the mutant check catches 29 of 30 and 19 of 20 in control
+logic, with survivors 14 and 100 as before.
+
 Run 73
 ------
 

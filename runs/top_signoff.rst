@@ -1,6 +1,87 @@
 Top sign-off
 ============
 
+Run 75
+------
+
+The top of run 75 times every port budget also from the unit's mean clock arrival with no
+clock path credit, and routes the ECO's branch trim before the ECO reads the clock nets (record
+Top port budgets without clock path credit). Its full sign-off ran with ``signoff run
+signoff/gather_unit.toml -j 6 --record`` in run 75's build folder, whose RTL, bench and
+constraints are those of commit 159ec94, beside the slice's sign-off report of run 74 on the
+same slice files. It took 116 minutes, with the netlist checks, flat timing and a CI trial on
+the same machine. Every check passed. The run wrote its figures to ``runs/signoff.csv``, so its
+record check had nothing to compare.
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed, 268 s
+   PASS  coverage     3 of 3 items passed, 1043 s
+   PASS  electrical   28 of 28 items passed, 1901 s
+   PASS  slack        63 of 63 items passed, 1915 s
+   PASS  gatesim      24 of 24 items passed, 2406 s
+   PASS  ir           3 of 3 items passed, 2594 s
+   PASS  mutants      2 of 2 items passed, 6248 s
+   PASS  drc          3 of 3 items passed, 6946 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gather_unit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Slack by mode and corner (ps), run 75
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - func
+     - SS
+     - +2.3 (port 3's ready into its request registers)
+     - +20.6
+   * - func
+     - TT
+     - +63.4
+     - +10.5
+   * - func
+     - FF
+     - +101.3
+     - +2.9 (``mem0_rsp_data[117]`` and port 2's ready)
+   * - slices_off
+     - SS
+     - +4.3
+     - +20.6
+   * - slices_off
+     - TT
+     - +64.8
+     - +10.5
+   * - slices_off
+     - FF
+     - +100.9
+     - +4.2
+   * - shift
+     - SS
+     - +326.4
+     - +20.6
+   * - shift
+     - TT
+     - +460.0
+     - +10.5
+   * - shift
+     - FF
+     - +530.8
+     - +2.9
+
+Power is 488.0 mW on the workload at TT. The drop is 1.83% on VDD (``trunk_strip1_leaf_11``),
+1.84% on VDD_SW (slice 2) and 1.82% on VSS (an output-buffer SRAM of bank 2), against 2.0%. Port
+skew is 15.5 ps at SS against 35.7 ps, and no pin is over the slew limit. Coverage is 99.8% of
+lines and 99.5% of branches, and the mutant check catches 27 of 30 and 18 of 20 in control
+logic, with survivors 0, 23, 25, 95 and 106 as on run 69. The bench's twelve runs took 63 s in
+this run with the machine loaded (38.2 s idle, record Top TMS reset mend and its layout).
+
+Run 74's full sign-off, on the layout before the trim round, failed its slack check by 4.2 ps
+of setup at SS on port 3's ready and was stopped after 58 minutes (record Top port budgets
+without clock path credit).
+
 Run 73
 ------
 

@@ -155,7 +155,8 @@ flow's own SPEF the same end reads -7.74 ps.
 
 A mend would time the ports in the ECO against a reference that shares no clock path, or
 speed up the read multiplexer by the same margin. Neither is in run 73, so the miss is listed
-as ``gather_unit.flat_timing`` and the design is not signed off.
+as ``gather_unit.flat_timing`` and the design is not signed off. Runs 74 and 75 take the first
+(record Top port budgets without clock path credit).
 
 Sign-off
 --------
