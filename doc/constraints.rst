@@ -72,6 +72,13 @@ streams, memory ports and AHB-Lite take their budgets from the limits of the req
 minimum delays are 0, so every port keeps its hold check against an outside device with no hold
 margin.
 
+The procedure names a register of the level as the budgets' reference, and the timer credits
+back the clock path that this register shares with the port's register. The chip's register at
+the far end of a port shares none of it. The top's ECO therefore times every budget a second
+time, from the unit's mean early and late clock arrival over every register, the slices'
+included, with no reference register and so with no credit, and closes the layout against the
+worse of the two (``flow/common/run_eco.tcl``, section Port budgets as the chip times them).
+
 .. list-table::
    :header-rows: 1
 
@@ -341,7 +348,10 @@ have nothing to time.
 
 The port budgets count from the mean clock arrival at the registers. In flat timing that mean
 takes in the slices' registers, which the top's own timing sees only as macros, so the
-reference of every budget moves by a few ps between the two.
+reference of every budget moves by a few ps between the two, and the reference is a slice
+register, which shares only the clock port and the trunk's root with the top's port registers.
+Flat timing therefore credits little clock path, as the chip's registers would, and the top's
+ECO closes against budgets with no credit for that reason (section Top port budgets).
 
 The first run had no final stage to read, so it used the routed slice with extracted wires and
 the top after its clock tree with estimated wires (run record Flat timing of the top and its

@@ -8,8 +8,8 @@ come from the first review and SR-1 to SR-3 from the second. Testbench runs are 
 plusarg, and their results are from the bench check of the sign-off command on the RTL
 (``signoff run --only lock,design,bench``), in which all twelve runs pass. The model results are
 from the model check record. The layout results were first read at placement, and the final
-status of each row gives the full sign-off of run 73 at both levels, the slice's on the same
-slice files.
+status of each row gives the full sign-off of run 75 at the top and of run 74 at the slice,
+whose files run 75 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ slice files.
      - Sources are each bump's pad area on the M9 straps, with a bump map per rail, M8 and M9
        straps sized from the drop, the output-buffer SRAMs spread along the band, and the split
        set to 2.0% for the top and 0.4% for a slice.
-     - Passes. Run 73's sign-off reads VDD 1.83%, VDD_SW 1.84% and VSS 1.82% at the top and
+     - Passes. Run 75's sign-off reads VDD 1.83%, VDD_SW 1.84% and VSS 1.82% at the top and
        0.32% in the slice, with the SRAMs' own straps built after placement and a VDD bump at
        the strip's east end (the run record Top static IR drop)
    * - DR-10
@@ -121,7 +121,7 @@ slice files.
      - The request flops sit at the slice's south edge directly above their clamps, the path may
        use SLVT (about 770 cells), the slice's views are written without the clock port's driving
        cell, and the slice's output budget is 465 ps plus the top's clamp, buffer and wire.
-     - Passes. Run 73's sign-off meets setup at both levels in every mode and corner, and the
+     - Passes. Run 75's sign-off meets setup at both levels in every mode and corner, and the
        flat timing of the final netlists meets the request path across the slice's edge. The
        clamp control's two-cycle path rests on an RTL assertion, which holds in all twelve runs
    * - DR-11
@@ -201,8 +201,8 @@ through an independent review.
        reports a request as sent one edge later to keep the order of beats and transfers at the
        pins. Returns take one cycle more. The hold of ``memN_req_ready`` into the slice was
        left open here and is closed by LR-5.
-     - Passes. Run 73's sign-off meets hold at FF on every response input (the worst hold of
-       the top, +4.4 ps, is on an index input). Layout: the run record Memory ports of the top. Bench: the stray-beat cases of
+     - Passes. Run 75's sign-off meets hold at FF on every response input (the worst hold of
+       the top, +2.9 ps, is on ``mem0_rsp_data[117]`` and on port 2's ready). Layout: the run record Memory ports of the top. Bench: the stray-beat cases of
        ``+test=protocol`` and ``+test=races`` check the order at the pins, and ``+test=ports``
        puts beats at, one before and one and two after a held request's transfer edge, with
        two drops in adjacent cycles
@@ -213,7 +213,7 @@ through an independent review.
      - high
      - Each strip has its own LVT branch of the trunk down a channel, balanced at SS and FF
        against the register tree's mean arrival.
-     - Passes. Run 73's sign-off meets setup and hold on every memory input, and the top's
+     - Passes. Run 75's sign-off meets setup and hold on every memory input, and the top's
        port skew passes. Layout: the run record Clock branches for the memory-port strips
    * - LR-3
      - Over the slices the top has only M7, which runs north to south, so every east-west wire
@@ -222,7 +222,7 @@ through an independent review.
      - high
      - The band is 55.1 um high (die 511.1 x 293.8 um), and the top's global route has no
        overflow.
-     - Passes. Run 73's global route has no overflow and its detailed route no violation.
+     - Passes. Run 75's global route has no overflow and its detailed route no violation.
        Layout: the run record Top routing
    * - LR-4
      - The test controls are constants in every mode's constraints, so the flow never repaired
@@ -232,7 +232,7 @@ through an independent review.
      - The slice's ``test_mode`` has repeaters, and the ``scan_en`` tree is grouped by place
        with repeaters on long branches, and the ECO repairs the slew of nets that the test
        controls hold constant, with those controls freed.
-     - Passes. Run 73's electrical check reads no pin over the slew limit at either level in
+     - Passes. Run 75's electrical check reads no pin over the slew limit at either level in
        any mode. Layout: the run record Scan enable, test_mode and the ECO stage
    * - LR-5
      - ``memN_req_ready`` needs about 30 ps of delay at FF for hold into the slice, where SS
@@ -242,9 +242,11 @@ through an independent review.
      - The request side of each memory port is registered in the strip behind a two-entry
        skid buffer, so ``memN_req_ready`` ends at strip registers and the slice sees a
        registered ready (section Memory-port strip below).
-     - Passes. Run 73's sign-off meets setup at SS (+0.9 ps at worst, ``mem3_req_ready`` in
-       func) and hold at FF on the strips. The strip branch of port 3 is trimmed on the routed
-       clock in the ECO (run record Top TMS reset mend and its layout). The margin is narrow: a layout whose
+     - Passes. Run 75's sign-off meets setup at SS (+2.3 ps at worst, ``mem3_req_ready`` in
+       func) and hold at FF on the strips (+2.9 ps at worst, ``mem2_req_ready``). The strip
+       branch of port 3 is trimmed on the routed clock in the ECO, and the trim is routed
+       before the ECO reads the clock nets (run records Top TMS reset mend and its layout, and
+       Top port budgets without clock path credit). The margin is narrow: a layout whose
        ready fan-out stood closer to its registers left hold 11.4 ps short of the ECO's margin
        (run 66). Layout: the run records Memory ready into the strips, Clock nets as sign-off
        extracts them, and Top RTL mends and their layout
@@ -330,7 +332,7 @@ and E the edge that samples a beat.
      - The output stage loads zero address and tag whenever the slice offers nothing, since
        the slice's request fields have no reset and are unknown after each power-up.
      - Passes. The unknown-after-reset check and the run with the slice outputs forced unknown
-       pass on run 73's netlists, and ``+test=resets`` checks every top output in a four-state
+       pass on run 75's netlists, and ``+test=resets`` checks every top output in a four-state
        run of the RTL
    * - MP-10
      - A beat while the slices are off: the strip drops it but the slice's clamped drop
@@ -345,7 +347,7 @@ and E the edge that samples a beat.
      - low
      - The strip branches are rebuilt with more leaves (12 a strip) and balanced again; scan
        stitching takes the new flops.
-     - Passes. The scan check flushes all 36 chains on run 73's netlists
+     - Passes. The scan check flushes all 36 chains on run 75's netlists
    * - MP-12
      - Text in the interface and the plan still had the clamps driving the pins.
      - medium

@@ -2,54 +2,54 @@ Integration notes
 =================
 
 Tributary-GU is placed on the chip as one hard block, the top ``gather_unit`` with its four slices
-inside, 511.056 x 293.76 um in run 73 (as in run 41). It needs two supplies, a power controller
+inside, 511.056 x 293.76 um in run 75 (as in run 41). It needs two supplies, a power controller
 that switches the slices' supply, a memory controller with four ports, a clock, a reset and the
 test access and scan connections. These notes give what the chip must provide and what it
 receives. The ports, registers and protocols are specified in the interface specification, and
 the sizes and floorplan in the design plan.
 
-The hand-off comes from run 73, whose top is laid out again for the test access port's mend,
-and whose slice is run 41's layout. The slice's full sign-off gave SIGNOFF PASS on the same
-slice files, and the top's full sign-off on run 73 gave SIGNOFF PASS with 29 checks, the record
-check not being applicable in the run that wrote its figures (the top and slice sign-off
-records).
+The hand-off comes from run 75, whose top's ECO closes every port budget also as the chip
+times it, from the unit's mean clock arrival with no clock path credit, and whose slice is run
+41's layout. The slice's full sign-off gave SIGNOFF PASS on run 74's slice files, which
+run 75 keeps byte for byte, and the top's full sign-off on run 75 gave SIGNOFF PASS with 29
+checks, the record check not being applicable in the run that wrote its figures (the top and
+slice sign-off records).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Check
-     - Result in run 73
+     - Result in run 75
    * - top
      - power
-     - 487.8 mW on the workload at TT, the slices at 91.55 mW each
+     - 488.0 mW on the workload at TT, the slices at 91.55 mW each
    * - top
      - static IR drop
      - VDD 1.83% (``trunk_strip1_leaf_11``, in the strip under slice 1), VDD_SW 1.84% (slice 2),
        VSS 1.82% (an output-buffer SRAM of bank 2), against 2.0%
    * - top
      - setup and hold
-     - worst setup +0.9 ps (``func`` at SS, on port 3's ready into its request registers),
-       worst hold +4.4 ps (``func`` at FF, ``idx_data[38]`` into the intake's spare stage)
+     - worst setup +2.3 ps (``func`` at SS, on port 3's ready into its request registers),
+       worst hold +2.9 ps (``func`` at FF, ``mem0_rsp_data[117]`` and port 2's ready)
    * - top
      - port skew
-     - 14.0 ps at SS against 35.7 ps
+     - 15.5 ps at SS against 35.7 ps
    * - slice
      - setup, hold, power and drop
      - +24.9 ps, +6.6 ps, 91.55 mW, 0.32% on VDD and 0.31% on VSS against 0.4%
 
-The project's netlist checks passed on run 73's final netlists (clamps, scan shift, unknowns
-after reset, slice outputs forced unknown, power cycle and BIST). Flat timing misses by 4.40 ps
-of setup at SS on the output ``ahb_hrdata[27]``, counted from the unit's mean clock arrival
-over every register; sign-off, which counts from the top's own registers, passes it. The chip
-should allow for that output arriving up to 4.4 ps later than its budget says, counted from the
-unit's mean, until the miss is mended.
+The project's netlist checks passed on run 75's final netlists (clamps, scan shift, unknowns
+after reset, slice outputs forced unknown, power cycle and BIST), and flat timing across the
+hierarchy, counted from the unit's mean clock arrival over every register with each level's
+sign-off parasitics, passes in every mode and corner (setup +5.56 ps at SS, hold +2.20 ps at
+FF). Its narrowest ends are the memory ports' ready paths, the unit's narrowest window.
 
 Pins
 ----
 
 Signal pins stand on M5 on the north and south edges and on M4 on the east edge. The west edge has
-none. Positions are the pins' placement points in the block's own coordinates, read from run 73's
+none. Positions are the pins' placement points in the block's own coordinates, read from run 75's
 final DEF. Each memory port lies under its own slice, whose south edge is 8.64 um above the
 block's.
 
@@ -127,7 +127,7 @@ stream's span starts 4.6 um further east, and ``elem_valid`` is at x = 208.5 um.
 pins are placed anew with each layout of the top: ``rst_n`` moved from y = 251.5 to 246.7 um,
 the test access pins from y = 244.1 to 246.0 um to y = 243.8 to 244.9 um, and the AHB-Lite span
 from y = 257.2 to 285.9 um to y = 256.5 to 277.0 um. The chip should take exact positions from
-the top's LEF of run 73.
+the top's LEF of run 75.
 
 The six unread AHB-Lite inputs (``ahb_haddr[1:0]``, ``ahb_hsize[2:0]`` and ``ahb_htrans[0]``)
 are placed at y = 0.7 to 1.0 um and y = 292.9 um, as in run 41. They reach no cell inside, so
@@ -163,7 +163,7 @@ chip's, and the UPF file of the unit creates none. The UPF gives two power state
 Every slice output is clamped in the top by a kit cell on VDD, an AND2 that holds it at 0 or, for
 the slice's ``idle`` flag, an OR2 that holds it at 1. The clamps are instantiated in the RTL, so
 the UPF's isolation strategies describe existing cells and must not make a tool insert more. Run
-61's final netlist has 139 AND2 clamps and one OR2 clamp for each slice, 560 in all, each
+75's final netlist has 139 AND2 clamps and one OR2 clamp for each slice, 560 in all, each
 controlled from its slice's ``pass_q`` flop in the power sequencer, and the project's
 clamp-structure check (``make clamp-check``) passes on it. Timing repair has resized the clamps
 and changed their threshold voltage, which leaves these masters:
@@ -176,29 +176,29 @@ and changed their threshold voltage, which leaves these masters:
      - LVT (``_L``)
      - SLVT (``_SL``)
    * - ``AND2x2_ASAP7_75t``
-     - 120
-     - 55
-     - 268
+     - 215
+     - 50
+     - 102
    * - ``AND2x4_ASAP7_75t``
+     - 70
+     - 13
      - 38
-     - 7
-     - 49
    * - ``AND2x6_ASAP7_75t``
-     - 0
-     - 1
-     - 18
+     - 8
+     - 3
+     - 57
    * - ``OR2x2_ASAP7_75t``
-     - 2
+     - 3
      - 0
      - 0
    * - ``OR2x4_ASAP7_75t``
      - 0
-     - 0
      - 1
+     - 0
    * - ``OR2x6_ASAP7_75t``
      - 0
      - 0
-     - 1
+     - 0
 
 The UPF lists AND2 and OR2 of drive 2, 4 and 6 in all three threshold voltages, so it covers
 every master in the table. Its isolation signals (``clamp_pass[N]`` and ``clamp_set[N]``) are
@@ -212,9 +212,10 @@ M8 and M9 carry VDD_SW over the slices and VDD over the rest of the block, with 
 They are fed from the chip's bump array at a 50 um pitch, on 60 sites of the block: 10 columns
 from x = 30.528 um and 6 rows from y = 21.88 um, in the block's own coordinates. Each site
 carries one rail and lands on the block's M9 straps through a pad of 16 um, the size that the
-block's drop analysis assumes. The table below is the map of runs 61 and 69, which share the grid, with north at the top. It is
-generated by ``flow/checks/bump_table.py`` from the map that the top's grid script writes at the
-floorplan stage (``build/gather_unit/reports/bumps.csv``).
+block's drop analysis assumes. The table below is the map of run 75, the same as that of runs 61
+and 69, with north at the top. It is generated by ``flow/checks/bump_table.py`` from the map
+that the top's grid script writes at the floorplan stage
+(``build/gather_unit/reports/bumps.csv``).
 
 .. Generated by flow/checks/bump_table.py from bumps.csv
 
@@ -308,7 +309,7 @@ The block's share of the static drop is 2.4% of the supply on each rail at the w
 2.0% in the top's grid and 0.4% inside a slice (design plan, section Power grid and IR drop).
 That is the requirements' 3% at 1.25 times the power. The drop of the package and of the chip up
 to the bumps is the chip's budget. Sign-off read the top's grid at VDD 1.83%, VDD_SW 1.84% and
-VSS 1.82% in run 73, and the slice at 0.32% on its supply (VDD_SW in the top) and 0.31% on VSS.
+VSS 1.82% in run 75, and the slice at 0.32% on its supply (VDD_SW in the top) and 0.31% on VSS.
 The block's drop is therefore 1.83% on VDD, 2.16% on VDD_SW and 2.13% on VSS, within the 2.4%.
 
 Power sequence and handshake
@@ -364,7 +365,7 @@ After ``rst_n`` the unit powers its slices up by itself, since ``CTRL.SLICES_ON`
 power controller must be reset by ``rst_n`` as well. Its reset returns ``pwr_ack`` to 0 and
 switches VDD_SW off, because the unit's sequencer returns to off with ``pwr_req`` at 0 on
 ``rst_n``, and a controller left at on would answer a later ``pwr_req`` with a stale
-acknowledge. The testbench's power run passes on run 73's final netlists with a controller
+acknowledge. The testbench's power run passes on run 75's final netlists with a controller
 model that takes a random 2 to 40 cycles for each phase. It covers two power cycles in
 mid-workload, a power-down in each of the 9 cycles after the last group and a power-up written
 in each cycle from 3 to 24 cycles after ``pwr_req`` fell.
@@ -441,22 +442,27 @@ access port, and a ``RUN`` bit that powers up at 1 takes all 28 SRAMs from their
 
 The clock enters at the north pin and reaches the registers through the unit's own trees, the
 top's matched to the slices' internal latency (design plan, section Clock distribution). On run
-61 the mean arrival over the top's 14,605 registers is 323.6 ps after the pin at SS, 250.4 ps at
-TT and 211.8 ps at FF (``make port-arrivals``). The 2,511 port registers lie within 17.8 ps of
-that mean at SS, 12.0 ps at TT and 12.5 ps at FF. The widest offsets at SS are the memory
-ports' registers in the strips, 3.3 to 17.8 ps early, because the strips' clock branches are
-balanced between setup at SS and hold at FF. The sign-off slack above includes these offsets.
-The timing views carry the insertion delay in their arcs.
+75 the mean arrival over the top's 14,627 registers is 350.9 ps after the pin at SS, 271.3 ps at
+TT and 229.1 ps at FF, on the flow's final parasitics (``make port-arrivals``). The 2,511 port
+registers lie within 19.7 ps of that mean at SS, 11.6 ps at TT and 8.0 ps at FF. The widest
+offsets at SS are the memory ports' registers in the strips, 0.9 to 19.7 ps early, because the
+strips' clock branches are balanced between setup at SS and hold at FF. Over every register of
+the unit, the slices' 64,744 included, the top's ECO reads the mean arrival at SS as 325.8 ps
+early and 375.2 ps late, and the port budgets count from that mean. The sign-off slack above
+includes these offsets. The timing views carry the insertion delay in their arcs.
 
 Port budgets
 ------------
 
 Each budget is the outside's share of the ``clk`` period, as an input or output delay counted
-from the mean clock arrival at the unit's port registers. The budgets therefore assume that the
-chip clocks its registers at the far end in step with that mean. The constraints take a
-``BUFx4_ASAP7_75t_R`` driver on every input and a 5 fF load on every output, at most 200 ps of
-transition and a fanout of 32, 20 ps of setup and 8 ps of hold uncertainty, and 5% of on-chip
-variation (10% on the SRAMs).
+from the unit's mean clock arrival over every register, the slices' included. The budgets
+therefore assume that the chip clocks its registers at the far end in step with that mean, and
+the unit meets them with no clock path credit, since the chip's registers share none of the
+unit's clock tree. The top's ECO closes the layout against each budget counted so, as well as
+against the budget that sign-off reads from a register of the top, as the end of this section
+describes. The constraints take a ``BUFx4_ASAP7_75t_R`` driver on every input and a 5 fF load on
+every output, at most 200 ps of transition and a fanout of 32, 20 ps of setup and 8 ps of hold
+uncertainty, and 5% of on-chip variation (10% on the SRAMs).
 The timing constraints document derives each figure (sections Top port budgets and Crossings
 and asynchronous ports). Minimum delays are 0 ps unless the table says otherwise, so every
 clocked port keeps its hold check against a device with no hold margin.
@@ -519,12 +525,12 @@ Scan test
 ---------
 
 The unit has 36 scan chains of muxed scan flops, 4 in the top and 8 in each slice (interface
-specification, section Scan). In run 73's final netlists, traced by the scan check's script, the
+specification, section Scan). In run 75's final netlists, traced by the scan check's script, the
 top's chains hold 3,653 or 3,654 flops and each slice chain 2,022 or 2,023, as in run 41. A kit
 scan flop keeps its value inverted, so a chain with an odd number of flops and inverters
 inverts its data. Chains 0, 1 and 2 invert, as do chains ``5+8N``, ``7+8N``, ``8+8N``,
 ``10+8N`` and ``11+8N`` of slice ``N``. The project's scan shift check passes all 36 chains on
-run 73's final netlists at 5 ns. A scan test is set up in this order:
+run 75's final netlists at 5 ns. A scan test is set up in this order:
 
 1. Hold ``rst_n`` high, and keep it high until the test ends, since a reset during the test would
    also reset the power controller and switch VDD_SW off under the slices' chains.
@@ -562,7 +568,7 @@ interface specification (section Test access). The procedure:
 6. Load ``BIST_CTRL`` again and write ``RUN`` = 0, which clears ``DONE`` and ``FAIL`` and gives the
    SRAMs back to their functions.
 
-The testbench's memory-test run passes this procedure on run 73's final netlists, with all 28
+The testbench's memory-test run passes this procedure on run 75's final netlists, with all 28
 SRAMs passing, a stop by ``RUN`` = 0 and by ``trst_n`` in mid-test, and ``DONE`` staying 0 with the
 slices off.
 
@@ -595,11 +601,11 @@ use the project's own SRAM models without delays, so they show function only.
 Hand-off views
 --------------
 
-``make handoff RUN=73`` gathers the views of the current build into ``build/handoff``, with a
+``make handoff RUN=75`` gathers the views of the current build into ``build/handoff``, with a
 manifest of each file's size, corners and contents and a file of SHA-256 sums. It runs only the
 stages whose output is missing or out of date, and a missing view stops it with the view's name
 before anything is copied. The clean rebuild does not write the top's LEF and timing views, so
-for run 73 it first writes them from the final database (``make views-top``). Nothing in it is
+for run 75 it first writes them from the final database (``make views-top``). Nothing in it is
 committed.
 
 .. list-table::
@@ -607,18 +613,18 @@ committed.
 
    * - View
      - Contents
-     - Status on run 73
+     - Status on run 75
    * - GDS
      - the top with its four slices merged in as the cell ``gather_slice``
      - built; the 28 SRAMs are abstracts with no layout, to be replaced by the real macros.
-       DRC and LVS see only the abstracts. Both passed in the top's full sign-off of run 73 and
+       DRC and LVS see only the abstracts. Both passed in the top's full sign-off of run 75 and
        in the slice's on the same slice.
    * - LEF
      - abstract of the top for the chip, and of the slice
-     - built by ``make handoff RUN=73``
+     - built by ``make handoff RUN=75``
    * - Liberty
      - timing views of the top and of the slice at SS, TT and FF, in ``func`` mode
-     - built by ``make handoff RUN=73``, one corner a session from the final databases, without
+     - built by ``make handoff RUN=75``, one corner a session from the final databases, without
        outside drivers
    * - netlist
      - final netlists of the top and of the slice, with scan stitched, without taps and fill
@@ -638,9 +644,9 @@ committed.
    * - IR maps
      - static drop of VDD, VDD_SW and VSS at the workload's power
      - not gathered by ``make handoff``. ``make drop-maps RUN=N`` draws both levels' maps from
-       a sign-off run's voltage files into ``runs/drop_maps``, where run 73's are committed
+       a sign-off run's voltage files into ``runs/drop_maps``, where run 75's are committed
 
 The top's timing view leaves out the constraints' exceptions on ``pwr_req``, so it times
 ``pwr_req`` as an ordinary output of ``clk``, about 550 ps after the edge at the pin at SS in
-run 73's view (546 ps at the smallest load). The chip should treat it
+run 75's view (548 ps at the smallest load). The chip should treat it
 as asynchronous, as the unit's constraints do.

@@ -205,14 +205,14 @@ that the run ``bist`` serves before its first test.
 Results
 -------
 
-The figures come from the checks on the final netlists of run 73 (run record Top TMS reset mend
-and its layout). The bad inputs were last run on run 41's netlists (run record Netlist checks).
+The figures come from the checks on the final netlists of run 75 (run record Top port budgets
+without clock path credit). The bad inputs were last run on run 41's netlists (run record Netlist checks).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Run 73
+     - Run 75
      - Its bad input (run 41)
    * - Scan chains traced
      - pass, 14,613 top flops in 4 chains, 16,181 slice flops in 8

@@ -9,24 +9,32 @@ spreads the indices over the slices and drains a 1,024-slot output buffer in ord
 is ASAP7 at 1.4 GHz (714 ps) at SS, 0.63 V, 100 C. The slices are hardened partitions on a
 switched supply (VDD_SW), clamped in the always-on top.
 
-![The top of run 73, routed: four slices on the south edge, the memory-port strips under them, the channels between them, and the top's band with its eight output-buffer SRAMs across the north, drawn by make picture-final](runs/gather_unit_final.png)
+![The top of run 75, routed: four slices on the south edge, the memory-port strips under them, the channels between them, and the top's band with its eight output-buffer SRAMs across the north, drawn by make picture-final](runs/gather_unit_final.png)
 
-The design is **not signed off**, because one of the project's own checks still fails. Run 73
-lays the top out again for the test access port's mend, with which the `tck` edge that enters
-Test-Logic-Reset clears `RUN`. Its full sign-off gave SIGNOFF PASS (29 checks, the record check
-not applicable in the run that wrote its figures), and the slice's full sign-off on the same
-slice gave SIGNOFF PASS (29 checks). The netlist checks pass on run 73's
-final netlists. Flat timing misses by 4.40 ps of setup at SS on one output, `ahb_hrdata[27]`,
-counted from the unit's mean clock arrival over every register with each level's sign-off
-parasitics, so version 1.0 is not released. That miss and the flow's stage figures that
-sign-off does not judge are listed with their figures in [signoff/pending](signoff/pending),
-and the run records are in [runs/](runs/README.rst): the mend and its layout in
+Run 75 passes sign-off at both levels and the project's own checks: the top's full sign-off
+gave SIGNOFF PASS (29 checks, the record check not applicable in the run that wrote its figures), the slice's full sign-off gave SIGNOFF PASS (29 checks) on run
+74's slice files, which run 75 keeps byte for byte, and flat timing, the netlist checks and the
+SLVT check pass on run 75's final netlists. A clean rebuild of the flow at commit cf71f77 from
+an empty build folder (the CI trial of that commit) gave run 75's final DEF, netlists, SPEF and
+GDS of both levels byte for byte. These were separate runs of the sign-off command and of the
+checks on that build; the one `make signoff` run from a clean checkout that the requirements
+name as the sign-off run (about four hours) has not been made on the present commit, so the
+design is not yet declared signed off. Run 74 lays the top out again with the
+ECO timing every port budget also as the chip times it, from the unit's mean clock arrival over
+every register with no clock path credit, which mends run 73's flat timing miss on
+`ahb_hrdata[27]`. Its top sign-off missed setup by 4.2 ps on port 3's memory ready, because the
+ECO had read the clock nets of the database before its branch trim; run 75 routes the trim
+before the ECO reads them. The flow's stage figures that sign-off does not judge, the ECO's own
+among them, are listed in [signoff/pending](signoff/pending), and the run records are in
+[runs/](runs/README.rst): the port budgets and both layouts in
+[runs/top_port_credit.rst](runs/top_port_credit.rst), the test access port's mend in
 [runs/top_tms_reset.rst](runs/top_tms_reset.rst), the top's earlier mends in
 [runs/top_rtl_mends.rst](runs/top_rtl_mends.rst), the drop work in
 [runs/top_ir_drop.rst](runs/top_ir_drop.rst), the ECO's reading of the clock nets as sign-off
 extracts them in [runs/clock_extraction.rst](runs/clock_extraction.rst), and the memory-port
-work in [runs/memory_port_ready.rst](runs/memory_port_ready.rst). Run 69's last ECO swaps, which
-the new layout no longer runs, are kept in `flow/retired/` and run at commit 05719f6.
+work in [runs/memory_port_ready.rst](runs/memory_port_ready.rst). Run 69's last ECO swaps and
+run 73's shift of the port budgets by the difference of the means, which the present layout no
+longer runs, are kept in `flow/retired/` and run at commits 05719f6 and d411edf.
 
 RTL freeze is declared at commit 66e07d4, the RTL that run 35's full sign-off runs read. From there
 on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its
@@ -47,10 +55,11 @@ byte as before.
 
 ## Targets and results
 
-Figures come from the runs named beside them. Run 73 is the flow at commit 82abac8 in the build
-folder of runs 70 to 72, with the top's full sign-off, the netlist checks and flat timing on
-it. Its slice is run 41's layout, whose full sign-off ran again in the same build folder on the
-bench and RTL of the same commit. Run 35 is the flow on commit 1e5441c.
+Figures come from the runs named beside them. Run 74 is the flow at commit 760b882 from an empty
+build folder, with the slice's full sign-off on it, and run 75 the flow at commit 159ec94 in the
+same folder, which redid the top's ECO and final stages, with the top's full sign-off, the
+netlist checks and flat timing on it. The slice is run 41's layout in both, byte for byte. Run
+35 is the flow on commit 1e5441c.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,24 +67,24 @@ bench and RTL of the same commit. Run 35 is the flow on commit 1e5441c.
 | Element rate, sustained workload | at least 4.0 a cycle | 4.00 | the same run |
 | Index to line request, uncontended | at most 12 cycles | 8 | sign-off bench check at the top, commit 90165a2 |
 | Slice cells (`WAYS` = 4) | about 69,000 (estimate) | 74,318 after synthesis, 82,112 in the final netlist: 73,069 logic and registers, 4,509 repair, 2,841 hold, 782 scan enable and scan out, 587 clock tree, 324 port buffers | run 41 |
-| Unit cells | about 310,000 (estimate) | 391,140 in the final netlists (four slices and the top, without taps and fill), 340,440 after synthesis; the rest is hold, repair, port, clock-tree and scan-enable cells, and synthesis gave the slice 5,300 cells and the top 8,200 cells over their estimates | run 73 |
-| Top cells | about 35,000 (estimate) | 43,168 after synthesis, 62,712 in the final netlist: 42,984 logic and registers, 8,696 hold, 6,823 repair, 1,695 port buffers, 1,432 clock tree, 1,082 scan enable and scan out (by instance name) | run 73 |
+| Unit cells | about 310,000 (estimate) | 392,184 in the final netlists (four slices and the top, without taps and fill), 340,440 after synthesis; the rest is hold, repair, port, clock-tree and scan-enable cells, and synthesis gave the slice 5,300 cells and the top 8,200 cells over their estimates | run 75 |
+| Top cells | about 35,000 (estimate) | 43,168 after synthesis, 63,756 in the final netlist: 42,984 logic and registers, 9,740 hold, 6,823 repair, 1,695 port buffers, 1,432 clock tree, 1,082 scan enable and scan out (by instance name) | run 75 |
 | Slice outline and utilization | 62% | 114.5 x 229.0 um; 62% at the floorplan, 64.9% routed | run 35 |
 | Die | | 511.1 x 293.8 um | run 35 |
-| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF (sign-off: +24.9 ps setup, +6.6 ps hold) | slice full sign-off on run 73's slice files |
-| Setup and hold at 714 ps, top | no negative slack in any mode and corner | passes in func, slices_off and shift at SS, TT and FF (sign-off: +0.9 ps setup in func at SS on port 3's ready, +4.4 ps hold at FF; the ECO reads +0.6 ps and -4.0 ps against its 4 ps margins on the memory inputs) | top full sign-off, run 73 |
-| Flat timing across the hierarchy | no negative slack | fails by 4.40 ps: setup at SS -4.40 ps in func (the output `ahb_hrdata[27]`) and +4.55 ps in slices_off, hold at FF +4.09 ps; paths through a slice's boundary +31.5 ps setup and +31.6 ps hold; read with each level's sign-off parasitics (-7.74 ps with the flow's own SPEF) | `make flat-timing`, run 73 |
-| Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32% VDD, 0.31% VSS; top VDD 1.83%, VDD_SW 1.84%, VSS 1.82%, with the slices' current; SRAM powers are estimates; maps in [runs/drop_maps](runs/drop_maps) | slice and top full sign-off, run 73 |
-| SLVT share | at most 25% of cells | slice 9.5%, top 15.7%, unit 10.5% | `make slvt-check`, run 73 |
-| Coverage of the RTL by the bench | 90% of lines and branches | passes: slice 100% and 100%, top 99.8% and 99.5% | sign-off coverage check, run 73 |
-| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass; the slice catches 29 of 30 and 19 of 20 (survivors 14 and 100), the top 27 of 30 and 18 of 20 (survivors 0, 23, 25, 95 and 106) | sign-off mutant check, run 73; [runs/top_rtl_mends.rst](runs/top_rtl_mends.rst) |
-| Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps on VDD, pass | `make clamp-check`, run 73 |
-| Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,166 shift cycles, no error | `make scan-check`, run 73 |
-| No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 73 |
-| Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | pass in the power, BIST and ports runs | `make netlist-sim`, run 73 |
-| Power cycle in mid-workload | no element lost, duplicated or out of order | pass, with every stray second beat counted in `DROP_COUNT` | `make netlist-sim`, run 73 |
-| Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off (run 73); a planted fault in each of the 28 reported at its own bit (run 41) | `make netlist-sim`, `make bad-sram-each` |
-| Sign-off at both levels in every mode | SIGNOFF PASS | slice PASS (29 checks); top PASS (29 checks, the record check not applicable in the run that wrote its figures) | full sign-off, run 73 |
+| Setup and hold at 714 ps, slice | no negative slack in any mode and corner | passes in func and shift at SS, TT and FF (sign-off: +24.9 ps setup, +6.6 ps hold) | slice full sign-off on run 74's slice files, which run 75 keeps |
+| Setup and hold at 714 ps, top | no negative slack in any mode and corner | passes in func, slices_off and shift at SS, TT and FF (sign-off: +2.3 ps setup in func at SS on port 3's ready, +2.9 ps hold at FF on `mem0_rsp_data[117]` and port 2's ready; the ECO reads -0.5 ps and -2.8 ps against its 4 ps margins on the memory inputs) | top full sign-off, run 75 |
+| Flat timing across the hierarchy | no negative slack | passes: setup at SS +5.56 ps in func (port 3's ready into its request registers) and +5.79 ps in slices_off, hold at FF +2.20 ps; paths through a slice's boundary +25.8 ps setup and +34.1 ps hold; read with each level's sign-off parasitics (+0.85 ps setup and +1.62 ps hold with the flow's own SPEF) | `make flat-timing`, run 75 |
+| Static IR drop at 1.25 times power | 2.0% top, 0.4% slice | slice 0.32% VDD, 0.31% VSS; top VDD 1.83%, VDD_SW 1.84%, VSS 1.82%, with the slices' current; SRAM powers are estimates; maps in [runs/drop_maps](runs/drop_maps) | slice full sign-off, run 74; top full sign-off, run 75 |
+| SLVT share | at most 25% of cells | slice 9.5%, top 15.3%, unit 10.4% | `make slvt-check`, run 75 |
+| Coverage of the RTL by the bench | 90% of lines and branches | passes: slice 100% and 100%, top 99.8% and 99.5% | sign-off coverage check, runs 74 (slice) and 75 (top) |
+| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass; the slice catches 29 of 30 and 19 of 20 (survivors 14 and 100), the top 27 of 30 and 18 of 20 (survivors 0, 23, 25, 95 and 106) | sign-off mutant check, runs 74 (slice) and 75 (top); [runs/top_rtl_mends.rst](runs/top_rtl_mends.rst) |
+| Every slice output through a clamp | on the final netlist | 560 outputs, 560 clamps on VDD, pass | `make clamp-check`, run 75 |
+| Scan chains and shift | every chain flushed on the netlist | 36 chains, 4,166 shift cycles, no error | `make scan-check`, run 75 |
+| No unknown control output after reset | four-state run on the netlist | pass | `make xcheck`, run 75 |
+| Slice outputs forced unknown | no top output unknown with the slices off and in the power-up after | pass in the power, BIST and ports runs | `make netlist-sim`, run 75 |
+| Power cycle in mid-workload | no element lost, duplicated or out of order | pass, with every stray second beat counted in `DROP_COUNT` | `make netlist-sim`, run 75 |
+| Memory BIST of all 28 SRAMs | passes on the netlist | pass, slices on and off (run 75); a planted fault in each of the 28 reported at its own bit (run 41) | `make netlist-sim`, `make bad-sram-each` |
+| Sign-off at both levels in every mode | SIGNOFF PASS | slice PASS (29 checks); top PASS (29 checks, the record check not applicable in the run that wrote its figures) | full sign-off, run 74 (slice) and run 75 (top) |
 
 The run records are in [runs/](runs/README.rst).
 
