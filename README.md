@@ -11,22 +11,19 @@ switched supply (VDD_SW), clamped in the always-on top.
 
 ![The top of run 75, routed: four slices on the south edge, the memory-port strips under them, the channels between them, and the top's band with its eight output-buffer SRAMs across the north, drawn by make picture-final](runs/gather_unit_final.png)
 
-Run 75 passes sign-off at both levels and the project's own checks: the top's full sign-off
-gave SIGNOFF PASS (29 checks, the record check not applicable in the run that wrote its figures), the slice's full sign-off gave SIGNOFF PASS (29 checks) on run
-74's slice files, which run 75 keeps byte for byte, and flat timing, the netlist checks and the
-SLVT check pass on run 75's final netlists. A clean rebuild of the flow at commit cf71f77 from
-an empty build folder (the CI trial of that commit) gave run 75's final DEF, netlists, SPEF and
-GDS of both levels byte for byte. These were separate runs of the sign-off command and of the
-checks on that build; the one `make signoff` run from a clean checkout that the requirements
-name as the sign-off run (about four hours) has not been made on the present commit, so the
-design is not yet declared signed off. Run 74 lays the top out again with the
-ECO timing every port budget also as the chip times it, from the unit's mean clock arrival over
-every register with no clock path credit, which mends run 73's flat timing miss on
-`ahb_hrdata[27]`. Its top sign-off missed setup by 4.2 ps on port 3's memory ready, because the
-ECO had read the clock nets of the database before its branch trim; run 75 routes the trim
-before the ECO reads them. The flow's stage figures that sign-off does not judge, the ECO's own
-among them, are listed in [signoff/pending](signoff/pending), and the run records are in
-[runs/](runs/README.rst): the port budgets and both layouts in
+Run 75 passes sign-off at both levels and the project's own checks: the top's full sign-off gave
+SIGNOFF PASS (29 checks, the record check not applicable in the run that wrote its figures), the
+slice's full sign-off gave SIGNOFF PASS (29 checks) on run 74's slice files, which run 75 keeps
+byte for byte, and flat timing, the netlist checks and the SLVT check pass on run 75's final
+netlists. A clean rebuild of the flow at commit cf71f77 from an empty build folder (the CI trial
+of that commit) gave run 75's final DEF, netlists, SPEF and GDS of both levels byte for byte.
+These were separate runs of the sign-off command and of the checks on that build; the one `make
+signoff` run from a clean checkout that the requirements name as the sign-off run (about four
+hours) has not been made on the present commit, so the design is not yet declared signed off.
+The top's ECO closes every port budget also as the chip times it, from the unit's mean clock
+arrival over every register with no clock path credit. The flow's stage figures that sign-off
+does not judge, the ECO's own among them, are listed in [signoff/pending](signoff/pending), and
+the run records are in [runs/](runs/README.rst): the port budgets and both layouts in
 [runs/top_port_credit.rst](runs/top_port_credit.rst), the test access port's mend in
 [runs/top_tms_reset.rst](runs/top_tms_reset.rst), the top's earlier mends in
 [runs/top_rtl_mends.rst](runs/top_rtl_mends.rst), the drop work in
